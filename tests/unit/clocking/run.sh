@@ -1,32 +1,62 @@
 #!/bin/sh
-# Runs every clocking and bus unit test in Verilator and fails on the first miss.
+# Runs the clocking and bus unit tests in Verilator and stops at the first miss.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${OUT:-$root/build/clocking/unit}
+rtl=$root/rtl
+cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 
-run() {
+build() {
   name=$1
   shift
   rm -rf "$out/$name"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD \
-    --top-module "${name}_tb" -Mdir "$out/$name" "$@" "$here/${name}_tb.v" >"$out/$name.build.log" 2>&1 || {
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --top-module "${name}_tb" -Mdir "$out/$name" "$here/${name}_tb.v" "$@" \
+    >"$out/$name.build.log" 2>&1 || {
     echo "FAIL $name (build, see $out/$name.build.log)"
     exit 1
   }
-  "$out/$name/V${name}_tb" >"$out/$name.log" 2>&1 || {
-    tail -n 20 "$out/$name.log"
-    echo "FAIL $name"
-    exit 1
-  }
-  grep "^PASS" "$out/$name.log" || { echo "FAIL $name (no pass line)"; exit 1; }
 }
 
-tests=${*:-sync_2ff}
+run() {
+  name=$1
+  log=$2
+  shift 2
+  "$out/$name/V${name}_tb" "$@" >"$out/$log.log" 2>&1 || {
+    tail -n 20 "$out/$log.log"
+    echo "FAIL $log"
+    exit 1
+  }
+  grep "^PASS" "$out/$log.log" || {
+    echo "FAIL $log (no pass line)"
+    exit 1
+  }
+}
+
+tests=${*:-sync_2ff xcvr_clocking}
 for name in $tests; do
   case $name in
-    sync_2ff) run sync_2ff "$root/rtl/sync_2ff.v" ;;
-    *) echo "FAIL unknown test $name"; exit 1 ;;
+    sync_2ff)
+      build sync_2ff "$rtl/sync_2ff.v"
+      run sync_2ff sync_2ff
+      ;;
+    xcvr_clocking)
+      build xcvr_clocking "$rtl/xcvr_clocking.v" "$rtl/clk_mux.v" "$rtl/clk_gate.v" \
+        "$rtl/clk_test_mux.v" "$rtl/sync_reset.v" "$rtl/sync_2ff.v" \
+        "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
+      # cdr_half leads a cdr_full rise by 0.3 ns in the first run
+      run xcvr_clocking xcvr_clocking_lead_0p3 +half_lead=0.3
+      run xcvr_clocking xcvr_clocking_lead_0p0 +half_lead=0.0
+      run xcvr_clocking xcvr_clocking_lead_1p9 +half_lead=1.9 +pll_skew=0.3
+      run xcvr_clocking xcvr_clocking_lead_3p6 +half_lead=3.6 +pll_skew=3.4
+      run xcvr_clocking xcvr_clocking_lead_6p9 +half_lead=6.9
+      run xcvr_clocking xcvr_clocking_drift +half_lead=0.3 +cdr_half_period=14.391
+      ;;
+    *)
+      echo "FAIL unknown test $name"
+      exit 1
+      ;;
   esac
 done

@@ -53,9 +53,10 @@ module sync_2ff_tb;
 
     if (errors == 0) begin
       $display("PASS sync_2ff");
-      $finish;
+    end else begin
+      $fatal(1, "sync_2ff: %0d errors", errors);
     end
-    $fatal(1, "sync_2ff: %0d errors", errors);
+    $finish;
   end
 
 endmodule
