@@ -1,0 +1,740 @@
+ocotillo-xcvr Specification
+===========================
+
+ocotillo-xcvr is the modified-duobinary link transceiver of the camera
+serializer. It carries eight symbols per clock in each direction, 1.12 Gbaud
+at full rate (140 MHz, 7.142 ns) and 560 Mbaud at half rate (70 MHz) for long
+harnesses. The transmitter takes a 32-bit valid/ready packet stream, frames it,
+scrambles it, precodes it and hands eight bits per cycle to the front-end
+driver. The receiver takes eight 6-bit ADC samples per cycle, equalizes them to
+the 1-D^2 target, removes baseline wander, decides three-level symbols and
+returns decisions and error signs to the front end's CDR. Sent frames stay in
+eight 256x32 SRAMs until the far end acknowledges them and are sent again after
+a NACK or a timeout.
+
+The block is built flat as one level, ``ocotillo_xcvr``, on IHP SG13G2 with the
+PDK's standard cells and its RM_IHPSG13_1P_256x32_c2_bm_bist SRAM. It is sized
+for about 31,000 cells and eight SRAM macros. Registers are reached over a
+32-bit AHB-Lite port on the bus clock.
+
+The ports, registers and the rules that a testbench checks at the boundary are
+given in *ocotillo-xcvr Interface*. The line format, framing and replay rules
+are given in *Line Protocol*, and the equalizer, adaptation and slicer
+arithmetic in *Receive DSP Arithmetic*. This document does not repeat them.
+
+Clocks and domains
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin edge
+     - Period
+     - Relation
+   * - pll_full
+     - south
+     - 7.142 ns
+     - synchronous with pll_half, common origin
+   * - pll_half
+     - south
+     - 14.284 ns
+     - rises with every other rise of pll_full
+   * - cdr_full
+     - south
+     - 7.142 ns
+     - recovered, asynchronous to every other clock
+   * - cdr_half
+     - south
+     - 14.284 ns
+     - recovered, asynchronous to every other clock
+   * - hclk
+     - north
+     - 20.0 ns
+     - asynchronous
+
+There are three clock domains. The core domain (``core_clk``) runs from a
+glitch-free mux of pll_full and pll_half. The receive domain (``rx_clk``) runs
+from a second glitch-free mux of cdr_full and cdr_half. The bus domain runs from
+hclk. The requirements give no phase relation between the two CDR outputs, so
+they are treated as asynchronous to each other.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Domain
+     - Contents
+   * - clocking
+     - xcvr_clocking
+     - all
+     - two glitch-free muxes, six test muxes, reset synchronizers
+   * - bus registers
+     - ahb_regs
+     - bus
+     - AHB-Lite slave, control and status registers, interrupt
+   * - register crossing
+     - cfg_cdc
+     - bus, core, receive
+     - held configuration with toggle handshakes, snapshots
+   * - link control
+     - link_ctrl
+     - core
+     - link state, INIT exchange, rate change sequence, held rate select
+   * - transmit frame engine
+     - tx_frame_engine
+     - core
+     - intake with skid buffer, 32-entry frame table, sequence numbers,
+       window, replay timer, CRC-32, line word composer
+   * - replay buffer
+     - replay_buffer
+     - core
+     - 2,048-word circular buffer over eight ``sram_256x32``, port
+       arbitration, read capture, read select
+   * - transmit line
+     - tx_line
+     - core
+     - marker insertion, scrambler, precoder, 32-to-8 serializer
+   * - equalizer
+     - rx_ffe
+     - receive
+     - eight lanes of an FFE_TAPS-tap FIR (FFE_TAPS planned 5, 4 to 7
+       allowed)
+   * - adaptation
+     - rx_lms
+     - receive
+     - sign-sign LMS on every tap
+   * - slicers
+     - rx_slicer
+     - receive
+     - baseline-wander loop, even and odd three-level slicers, error signs
+   * - aligner
+     - rx_aligner
+     - receive
+     - marker search, word lock, 32-bit word assembly
+   * - receive FIFO
+     - async_fifo
+     - receive to core
+     - eight line words with their slot flags, Gray-coded pointers
+   * - receive frame engine
+     - rx_frame_engine
+     - core
+     - descrambler, deframer, CRC and sequence checks, ACK and NACK
+       requests, receive stream
+
+Every cell that the RTL names from the PDK sits behind a wrapper:
+``sram_256x32`` (BIST inputs off, A_DLY tied to 1, bit mask all ones),
+``clk_gate`` (sg13g2_slgcp_1, test enable from scan_en), ``clk_mux`` and
+``clk_test_mux`` (kept through synthesis) and ``sync_2ff``. Reset
+synchronizers are ``sync_reset``.
+
+Transmit path
+-------------
+
+The packetizer delivers frames of 1 to 256 words, the last marked by
+pkt_last. The transmit frame engine writes each word into the replay buffer and
+enters the frame in a 32-entry frame table, so up to 32 frames or 2,048 words
+are outstanding. pkt_ready falls early enough that words already in the input
+and output registers fit the intake's skid buffer.
+
+A frame goes on the line as a header word, its payload and a CRC-32 word. The
+header and CRC are made again at every sending, so only payload is stored.
+Between frames the line carries control words. The composer answers each
+request of the transmit line with one 32-bit line word, an IDLE when it has
+nothing else.
+
+The transmit line inserts the alignment marker as word 0 of every 64-word
+block and requests the control slot as word 1. Every word other than the marker
+passes the self-synchronizing x^58 + x^39 + 1 scrambler and then the precoder
+b(n) = a(n) xor b(n-2). The serializer sends one line word in four cycles,
+byte 0 first and bit 0 of each byte first. One line word therefore leaves every
+four core cycles at either rate.
+
+Of every 64 line words, one is the marker and one the control slot, so at most
+62 carry frame words. A 256-word frame takes 258 of them. The payload rate is
+therefore at most 35 Mword/s x 32 bit x 62/64 x 256/258, or 1.077 Gbit/s at
+full rate and half of it at half rate.
+
+Receive path and latency
+------------------------
+
+Sample lane i of cycle n is symbol 8n+i. Lane i of the equalizer uses samples
+8n+i-k for k from 0 to FFE_TAPS-1, with tap 0 the precursor and tap 1 the
+cursor, so each lane needs the last FFE_TAPS-1 samples of the cycle before.
+The FFE output goes to the wander loop and the two interleaved three-level
+slicers. Decisions and error signs leave at the decision port, and the data bit
+of each decision (1 when the decision is not 0) goes to the aligner.
+
+.. list-table:: Receive pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Logic ahead of it
+   * - R0
+     - sample register, in the bottom rows beside the sample pins
+     - none
+   * - R1
+     - FFE products and first adder level
+     - FFE_TAPS signed multiplies per lane
+   * - R2
+     - FFE outputs, eight lanes
+     - rest of the adder tree, rounding and saturation
+   * - R3
+     - decisions, error signs, wander estimate
+     - subtract, slice, combine eight error signs, update the estimate
+   * - R4
+     - decision and error registers beside their pins
+     - none
+
+R0 has no logic ahead of it because the 3.9 ns input delay leaves
+7.142 - 3.9 - 0.2 = 3.04 ns, and 2.7 ns after the scan flop's 0.35 ns setup,
+which is spent on the wire from the south edge.
+
+A sample at the port in cycle k is captured by R0 at the end of cycle k, and
+its decision is at the port in cycle k+5. The output of lane i equalizes
+symbol 8n+i-1, so lanes 1 to 7 decide symbols 0 to 6 of their own cycle in five
+cycles. Symbol 7 of a cycle needs the precursor sample in lane 0 of the next
+cycle and is decided in lane 0 of that cycle, six cycles after its own sample.
+The CDR's loop bandwidth sets six cycles as the limit, so no stage can be added
+to this path and the cursor stays at tap 1.
+
+The wander loop closes in one receive cycle. The estimate w is held as five
+registers (w, w+T, w-T, w+A, w-A for threshold T and target level A) that are
+updated together. Each lane compares its FFE output with all five at once. The
+two threshold compares give the decision, which selects one of the three level
+compares as the error sign. The loop is then one compare, a one-bit select, a
+count of eight signs and one add. A serial compare, select and compare failed
+at full rate with a 10-bit slicer input. The five registers are placed in the
+middle of the lane row, between lanes 3 and 4, so that no lane is more than
+four lanes from them.
+
+The aligner searches the decided bit stream for the marker at every bit
+offset, locks after two markers 64 words apart at the same offset and loses
+lock after four consecutive missing markers. It strips the marker and writes
+every other word with its slot flag into the receive FIFO. The receive frame
+engine in the core domain descrambles, deframes and checks each word, streams
+good in-sequence frames to the receive stream and asks the transmit side for
+ACK and NACK words.
+
+Memories
+--------
+
+The replay buffer is one 2,048-word circular buffer over eight
+RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs. Word address bits 2:0 select the SRAM
+and bits 10:3 the SRAM row, so consecutive words fall in different SRAMs. Each
+SRAM is 416.64 by 118.78 um (49,488 um2), 395,904 um2 for all eight.
+
+The intake writes up to one word per cycle and the line reads one word every
+four cycles. When both want one SRAM in the same cycle, the read wins and the
+intake word waits in the skid buffer. Space freed by an ACK stays reserved until
+the frame that is being sent from it ends, so a replay never reads a word that
+the intake has overwritten.
+
+A read takes four cycles from request to data: the SRAM inputs are registered
+in its channel, the SRAM is accessed, DOUT is captured in a register in the
+SRAM's own channel, and the eight-way select is registered in the next cycle.
+The capture register is there because of the read path's margin at the slow
+corner:
+
+.. list-table:: SRAM read path at the slow corner, full rate
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - clock period
+     - 7.142
+   * - A_CLK to A_DOUT, Liberty, at the capture register's load
+     - 5.10 to 5.30
+   * - late derate, 5% of 5.30
+     - 0.27
+   * - setup uncertainty
+     - 0.20
+   * - scan flop setup
+     - 0.35
+   * - left before clock branches and wire
+     - 1.03
+   * - clock branches under derate and a short wire (estimate)
+     - 0.08
+   * - margin (estimate)
+     - 0.95
+
+The margin is an estimate until placed timing gives the SRAM read path's
+slack, which then replaces the last two rows. At half rate the same path has
+7.142 ns more. Should the margin not hold, the fallback is a two-cycle
+multicycle path on DOUT, which is valid only with a testbench assertion that no
+access to an SRAM follows a read of it in the next cycle.
+
+Clocking and modes
+------------------
+
+Glitch-free muxes
+~~~~~~~~~~~~~~~~~
+
+Each mux has, for each input, a two-flop synchronizer clocked by that input
+whose output enables a latch clock gate on that input. The two gated clocks are
+combined in an OR gate. The latch passes the enable only while its clock is
+low, so a gate opens and closes at a falling edge and neither a short last
+pulse nor a short first phase can reach the output.
+
+The inputs are interlocked. Each input's request is the rate select qualified
+by the other input's synchronized enable being off, and this is formed ahead of
+the input's own synchronizer. A gate can therefore open only after the other
+gate has closed. Without the interlock, the two gates of the receive mux,
+whose inputs have no known phase, could be open together and give a phase as
+short as the offset between the two clocks.
+
+A switch from the half-rate input to the full-rate input takes up to three
+pll_half (or cdr_half) periods for the old gate to close and then up to three
+full-rate periods for the new gate to open, about 64 ns, during which the
+output is low. The reverse switch takes as long. Reset clears both enables of
+the mux whose domain it resets, so the output stops in reset and restarts on
+the selected input after release. Both enables of each mux are brought out as
+status, synchronized into the core clock, for the rate change sequence.
+
+Each gated path takes its pin directly, so the full-rate and half-rate paths
+through a mux have the same cells and the same insertion delay. The requirement
+of no high or low phase under 3.5 ns leaves 71 ps of duty-cycle distortion at
+full rate (half period 3.571 ns), so the gates are chosen for balanced rise and
+fall.
+
+Rate select
+~~~~~~~~~~~
+
+The rate select of both muxes is one held register, ``rate_half``, in link_ctrl.
+It changes only in link_ctrl's rate change sequence, with the link down, and
+returns to full rate on rst_core_n. It crosses to each mux input through that
+mux's own synchronizers. A bus write only requests a change. The sequence
+takes the link down, holds pkt_ready and rx_valid low, waits for the line word
+in progress to end, changes the select, waits for the mux status and then
+RATE_SETTLE (64) core cycles, and restarts the link. The three rate outputs to
+the neighbours change with the select (see *ocotillo-xcvr Interface*).
+
+Test muxes and modes
+~~~~~~~~~~~~~~~~~~~~
+
+A test mux at every clock root selects the pll_full pin while test_mode is 1.
+There are six: on the pll_half, cdr_full, cdr_half and hclk pin roots, and on
+the outputs of both glitch-free muxes. The pin-root test muxes clock only the
+mux synchronizers and the bus domain, never a gated path, so they add no
+insertion to one rate only. The muxes after the glitch-free muxes make scan
+shift independent of the mux flops, which shift with the rest.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Selection
+     - Clocks
+   * - func_full (main)
+     - pll_full and cdr_full gates open by case analysis
+     - all five at their periods
+   * - func_half
+     - pll_half and cdr_half gates open by case analysis
+     - all five at their periods
+   * - scan_shift
+     - test_mode = scan_en = 1
+     - every register from the pll_full pin at 40 ns
+
+The synchronizer flops of each mux are timed in their own source clock in
+every mode, because both sources keep running while the other is selected.
+Hold is repaired for all three modes on the same buffers.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - receive
+     - core
+     - line words and slot flags
+     - async_fifo, 8 entries, Gray-coded pointers
+   * - receive
+     - core
+     - word lock
+     - two-flop synchronizer
+   * - bus
+     - core, receive
+     - configuration bank
+     - held registers, toggle handshake per destination
+   * - core, receive
+     - bus
+     - counters, coefficients, wander estimate
+     - snapshot on request, held values with a toggle handshake
+   * - core, receive
+     - bus
+     - status bits and interrupt events
+     - two-flop synchronizers, toggles for events
+   * - core
+     - each mux input clock
+     - held rate select
+     - the mux's own synchronizers
+   * - each mux input
+     - the other input
+     - synchronized enable (interlock)
+     - the other input's synchronizer
+   * - mux inputs
+     - core
+     - mux enables (status)
+     - two-flop synchronizer
+   * - reset pins
+     - every domain
+     - rst_core_n, rst_rx_n, hresetn
+     - ``sync_reset`` per clock, asserted asynchronously
+
+Resets
+------
+
+There are three resets, one for each domain. rst_core_n and rst_rx_n are
+asserted asynchronously and released through a two-flop reset synchronizer in
+each clock that they reach. hresetn is released synchronously to hclk by the
+system and resets the bus slave's flops directly, so an access in the first
+hclk cycle after its release is taken. It reaches the core and receive ends of
+the bus handshakes through their own synchronizers. In test mode every
+synchronizer is bypassed and the pin resets the flops.
+
+Assertion reaches every flop at once, directly or through the synchronizer
+copies, which it clears without a clock edge. Release follows the pin by two to
+three cycles of each domain's own clock. A port never accepts a transfer while
+the logic behind it is in reset.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+
+   * - Item
+     - rst_core_n
+     - rst_rx_n
+     - hresetn
+   * - logic reset
+     - core domain: link control, both frame engines, replay buffer control,
+       transmit line, counters
+     - receive domain: FFE coefficients to start values, wander estimate 0,
+       aligner unlocked
+     - bus registers, interrupt state, bus ends of every handshake
+   * - receive FIFO
+     - read pointer directly, write pointer through a synchronizer in
+       rx_clk
+     - write pointer directly, read pointer through a synchronizer in
+       core_clk
+     - none
+   * - FIFO after release
+     - reads empty until both sides are out of reset
+     - reads empty until both sides are out of reset
+     - unchanged
+   * - bus handshakes
+     - both ends of the bus to core handshakes, the bus end through a
+       synchronizer in hclk
+     - both ends of the bus to receive handshakes, the bus end through a
+       synchronizer in hclk
+     - both ends of every bus handshake, the far ends through synchronizers
+       in their clocks
+   * - held configuration
+     - core copy to reset values, then reloaded from the bus registers after
+       release
+     - receive copy to reset values, then reloaded from the bus registers
+       after release
+     - unchanged in core and receive; bus registers read their reset values
+   * - rate select
+     - back to full rate
+     - unchanged
+     - unchanged
+   * - link
+     - down, restarts with INIT carrying RESTART
+     - down (word lock lost), restarts with INIT without RESTART
+     - keeps running
+   * - replay buffer and frame table
+     - emptied, unacknowledged frames are lost
+     - kept
+     - kept
+   * - sequence numbers at this end
+     - transmit and expected receive numbers to 0
+     - kept
+     - kept
+   * - sequence numbers at the far end
+     - expected receive number to 0, unacknowledged frames renumbered from
+       0, on receiving RESTART
+     - kept
+     - kept
+   * - packetizer port
+     - pkt_ready low in reset and for RATE_SETTLE core cycles after
+     - unchanged
+     - unchanged
+   * - receive stream
+     - rx_valid low; an open frame is not closed
+     - an open frame is closed with one error word
+     - unchanged
+
+A core reset at one end is a loss of that end's state. Frames still
+unacknowledged in its buffer are dropped. Frames that it delivered in the last
+acknowledgement interval before the reset, whose ACK had not reached the far
+end, are sent again after the restart and can be delivered a second time. A
+receive reset loses nothing, since the sequence state in both cores is intact
+and the far end resends what was not acknowledged.
+
+Because rst_core_n returns the rate select to full rate, a core reset at half
+rate also switches both muxes. The reload that follows release then applies
+the bus configuration, and if it still requests half rate, link_ctrl runs an
+ordinary rate change back to half rate before the link restarts.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Clearing needs no clock, so the length is set by the synchronizer copies. Each
+copy must be held low across at least two edges of its own clock, so that its
+release follows the pin by two to three of its own cycles whatever the phase of
+the pin, and a pulse cannot end inside the removal window of the only edge that
+saw it. Two edges fall within two periods of any start, and the minimum doubles
+that as margin for the spread of the reset tree and the removal window. The
+minimum length is therefore four periods of the slowest clock that the reset
+reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clocks reached
+     - Slowest
+     - Minimum length
+   * - rst_core_n
+     - core, receive (FIFO write side), bus (handshake ends)
+     - hclk, 20 ns
+     - 80 ns
+   * - rst_rx_n
+     - receive, core (FIFO read side), bus (handshake ends)
+     - hclk, 20 ns
+     - 80 ns
+   * - hresetn
+     - bus, core and receive handshake ends
+     - hclk, 20 ns
+     - 80 ns (4 hclk cycles)
+
+At half rate the core and receive clocks need 4 x 14.284 = 57 ns, so hclk sets
+the figure in both functional modes. Every clock that a reset reaches must run
+during it. A stopped clock delays only the release of its own copy, and the
+receive FIFO reads empty and bus transfers to that domain wait until the copy
+is released.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is a 1.6:1 rectangle with the long edge south, sized at 53% starting
+utilization:
+
+    core area = (standard-cell area + 395,904 um2) / 0.53,
+    H = sqrt(core area / 1.6), W = 1.6 H.
+
+The first estimate is 1,760 by 1,100 um (1,936,000 um2). At 53% it holds
+1,026,080 um2, of which 630,176 um2 are standard cells, about 20 um2 for each of
+31,000 cells. This cell area is the plan's estimate. Rounded to the rows
+(3.78 um) and sites (0.48 um) of the standard cells, H is 291 rows
+(1,099.98 um) and W is 3,667 sites (1,760.16 um).
+
+.. list-table:: Core size
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - First synthesis
+   * - standard-cell area
+     - 630,176 um2
+     - to be entered from the first synthesis
+   * - SRAM area
+     - 395,904 um2
+     - 395,904 um2
+   * - core, W by H
+     - 1,760 by 1,100 um
+     - to be entered from the first synthesis
+   * - utilization
+     - 53%
+     - 53%
+
+Regions
+~~~~~~~
+
+Coordinates count from the south-west corner of the core. The SRAM block is
+anchored to the north edge and the receive band takes the height that is left,
+so the SRAMs stay inside the core at any core height.
+
+The SRAM block holds two columns of four SRAMs, 40 um apart, with pins facing
+south and a channel of width c below each row. Its height is
+4 x 118.78 + 4c, which is 715 um at c = 60 um. A gap of width c separates it
+from the receive band, which ends at y = H - 475 - 5c. Its width is
+2 x 416.64 + 40 = 873.28 um inside an 880 um slot from x 300 to x 1,180.
+
+.. list-table:: Regions at H = 1,100 um, c = 60 um
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - receive band
+     - x 500 to W, y 0 to H - 775 (325 um)
+     - rx_ffe, rx_lms, rx_slicer, rx_aligner, FIFO write side, lanes 0 to 7
+       from west to east
+   * - clock roots
+     - x 300 to 500, y 0 to 120
+     - both glitch-free muxes and the test muxes, beside the clock pins
+   * - transmit line
+     - x 0 to 300, y 0 to H - 775
+     - tx_line beside the fe_tx_bits pins
+   * - SRAM block
+     - x 300 to 1,180, y H - 715 to H
+     - eight SRAMs, their channels, capture registers and input drivers
+   * - west strip
+     - x 0 to 300, y H - 775 to H
+     - packetizer registers at the edge, tx_frame_engine
+   * - east
+     - x 1,180 to W, y H - 775 to H
+     - rx_frame_engine and FIFO read side in the lower half; ahb_regs,
+       cfg_cdc and link_ctrl above
+
+At W = 1,760 um the band's eight lanes are 157.5 um wide each, and the wander
+registers between lanes 3 and 4 sit at x = 1,130 um.
+
+The band is held at 320 um or more while the channels can narrow. The channel
+width follows the core height as below, and the first synthesis fixes the
+row that applies. A stack of a 320 um band, a 60 um gap and the 715 um block
+needs H = 1,095 um, which 53% gives for 621,000 um2 of standard cells.
+
+.. list-table:: Channel width and band height against core height
+   :header-rows: 1
+
+   * - Core height H
+     - Channel and gap c
+     - Receive band
+     - Standard-cell area at 53%
+   * - 1,095 um or more
+     - 60 um
+     - H - 775, 320 um or more
+     - 621,000 um2 or more
+   * - 995 to 1,095 um
+     - (H - 795) / 5, 40 to 60 um
+     - 320 um
+     - 444,000 to 621,000 um2
+   * - 955 to 995 um
+     - 40 um
+     - H - 675, 280 to 320 um
+     - 377,000 to 444,000 um2
+   * - under 955 um
+     - 40 um
+     - 280 um, core held at H = 955 um
+     - under 377,000 um2 (utilization falls below 53%)
+
+Each channel carries the signal pins of its two SRAMs (76 each: 8 address, 32
+data in, 32 data out, clock and three enables), the 64 captured read bits and
+the shared write data and addresses along its length. Metal3 and Metal5 run
+horizontally at a 0.42 um pitch, which gives about 280 tracks in a 60 um
+channel and 190 in a 40 um channel, less the Metal5 power straps. A channel
+also has room for 15 (or 10) rows of cells, far more than its 64 capture
+registers need, so routing, not cell area, sets the 40 um floor.
+
+Pins
+~~~~
+
+The south edge holds, from the west, fe_tx_bits and fe_rate_half, the four
+clock pins at the clock roots, then fe_samples, fe_decisions and fe_errors
+grouped by lane from 0 to 7, each lane's nine pins inside its own lane. The
+packetizer pins (pkt_*) lie on the west edge between y 450 and 750 um, the
+receive stream pins (rx_*) on the east edge between y 400 and 650 um, and the
+bus, reset and test pins on the north edge east of x 1,180 um. No signal can
+cross an SRAM from north to south, since the SRAMs block Metal1 to Metal4 and
+TopMetal1 carries the grid, so the bus pins stay off the SRAM block.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length used
+   * - south
+     - 85 (8 transmit bits, rate, 4 clocks, 72 lane pins)
+     - whole edge
+   * - west
+     - 36
+     - 300 um
+   * - east
+     - 36
+     - 250 um
+   * - north
+     - 109 (89 bus, 20 reset and test)
+     - about 580 um
+
+Power grid
+----------
+
+The grid uses Metal1 rails along the standard-cell rows, horizontal Metal5
+straps and vertical TopMetal1 straps. The TopMetal1 straps carry the block's
+supply pins (VDD and VSS) for the chip to reach from TopMetal2, which the block
+leaves empty. The Metal5 straps cross the SRAMs' Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!) and connect to them by vias. Signals use Metal1 to Metal5.
+
+The static drop is held within 2.5% of the supply on each rail (30 mV at the
+1.2 V typical corner), measured from the block's TopMetal1 pins under the
+workload's power. The chip grid's drop down to those pins adds to this share
+and belongs to the chip's budget. The power and the drop will be entered from
+the first routed run with the workload's activity.
+
+Test
+----
+
+Every functional register is scanned except the SRAMs. Eight chains stay inside
+one clock domain each (four in the core, three in the receive domain and one in
+the bus domain) and are balanced by length. No chain ends on a synchronizer's
+first stage. The chains are stitched by location after the first global
+placement, and scan_out is forced to 0 while scan_en is 0, so it is constant in
+the functional modes. Chain lengths will be entered from the first stitched
+netlist.
+
+Shift runs at 25 MHz (40 ns) from the pll_full pin, with 16 ns input and output
+delays on the scan ports. test_mode and scan_en are static in every mode, and
+scan_en reaches the flops and the clock gates' test enables through a buffer
+tree.
+
+Sign-off
+--------
+
+The level is ``ocotillo_xcvr``, with the modes func_full (the main mode),
+func_half and scan_shift and the clocks pll_full, pll_half, cdr_full, cdr_half
+and hclk. Setup holds at the slow corner (1.08 V, 125 C) and hold at the slow
+and fast corners, with 200 ps setup and 50 ps hold uncertainty and 5% OCV.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - core insertion delay, PLL pins through the mux
+     - 2.0 to 2.7 ns
+   * - receive insertion delay
+     - at most 2.7 ns
+   * - skew in each domain
+     - at most 0.6 ns
+   * - receive latency, sample port to decision port
+     - at most 6 cycles
+   * - line cycles per line word, worse direction
+     - at most 4
+   * - shortest high or low phase on either mux output while switching
+     - at least 3.5 ns
+   * - static IR drop on each rail
+     - at most 2.5%
+
+The saturated workload prints ``FIGURE line_cycles_per_word``, the cycles per
+line word that carries a frame word, a control word or a marker, for the worse
+direction over whole words, so any stall of the window shows as idles. It
+also prints ``FIGURE rx_latency_cycles``, the worst symbol's latency from
+sample port to decision port. Utilization, insertion delay, skew, scan shift,
+the four-state reset check and the clock-switching result are measured by the
+project's own scripts. The design is flat, so flat timing across a hierarchy
+does not apply.
