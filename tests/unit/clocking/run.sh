@@ -35,7 +35,7 @@ run() {
   }
 }
 
-tests=${*:-sync_2ff xcvr_clocking}
+tests=${*:-sync_2ff xcvr_clocking cfg_cdc}
 for name in $tests; do
   case $name in
     sync_2ff)
@@ -53,6 +53,12 @@ for name in $tests; do
       run xcvr_clocking xcvr_clocking_lead_3p6 +half_lead=3.6 +pll_skew=3.4
       run xcvr_clocking xcvr_clocking_lead_6p9 +half_lead=6.9
       run xcvr_clocking xcvr_clocking_drift +half_lead=0.3 +cdr_half_period=14.391
+      ;;
+    cfg_cdc)
+      build cfg_cdc "$rtl/cfg_cdc.v" "$rtl/ahb_regs.v" "$rtl/xcvr_clocking.v" "$rtl/clk_mux.v" \
+        "$rtl/clk_gate.v" "$rtl/clk_test_mux.v" "$rtl/sync_reset.v" "$rtl/sync_2ff.v" \
+        "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
+      run cfg_cdc cfg_cdc
       ;;
     *)
       echo "FAIL unknown test $name"
