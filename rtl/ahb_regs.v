@@ -92,8 +92,8 @@ module ahb_regs #(
   wire write_irq_status = write_done & (write_address == IRQ_STATUS);
   wire write_irq_enable = write_done & (write_address == IRQ_ENABLE);
 
-  // A configuration write waits while the bank is being sent, because the
-  // bank registers are the data of that crossing. It never waits otherwise.
+  // a configuration write waits while the bank is being sent, because the
+  // bank registers are the data of that crossing. it never waits otherwise.
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       write_phase <= 1'b0;
@@ -151,7 +151,7 @@ module ahb_regs #(
   reg        rate_busy_last;
   wire       settled = settle == 2'd3;
 
-  // The status synchronizers restart from 0 after hresetn, so edges are
+  // the status synchronizers restart from 0 after hresetn, so edges are
   // ignored until they hold the real levels.
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -240,7 +240,7 @@ module ahb_regs #(
     endcase
   end
 
-  // Read data is registered in the address phase, so reads take no wait state.
+  // read data is registered in the address phase, so reads take no wait state.
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       hrdata <= 32'd0;

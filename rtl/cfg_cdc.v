@@ -61,7 +61,7 @@ module cfg_cdc #(
   input  wire [FFE_TAPS*COEFF_WIDTH-1:0] coeff
 );
 
-  // Both ends of a bus handshake are cleared by hresetn and by the reset of
+  // both ends of a bus handshake are cleared by hresetn and by the reset of
   // the other domain, each through a synchronizer in its own clock, so the
   // toggles always restart from 0 together.
   wire bus_core_end_n = hresetn & bus_core_rst_n;
@@ -120,7 +120,7 @@ module cfg_cdc #(
 
   assign config_busy = core_config_flight | core_config_start | rx_config_flight | rx_config_start;
 
-  // A destination reset marks its bank dirty, so the bank is sent again once
+  // a destination reset marks its bank dirty, so the bank is sent again once
   // both ends are out of reset. hresetn clears the marks and sends nothing.
   always @(posedge bus_clk or negedge hresetn) begin
     if (!hresetn) begin
@@ -176,7 +176,7 @@ module cfg_cdc #(
     end
   end
 
-  // The bank is held by the bus side until the acknowledge returns.
+  // the bank is held by the bus side until the acknowledge returns.
   wire core_config_capture = core_config_request_core ^ core_config_ack;
 
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -393,7 +393,7 @@ module cfg_cdc #(
     .q(rx_snapshot_ack_bus)
   );
 
-  // Captured values are copied on the acknowledge and read from here, so a
+  // captured values are copied on the acknowledge and read from here, so a
   // read during a capture returns the previous snapshot.
   always @(posedge bus_clk or negedge hresetn) begin
     if (!hresetn) begin
@@ -429,8 +429,8 @@ module cfg_cdc #(
     .q(bus_status)
   );
 
-  // CRC errors. An error that arrives while the previous one is still
-  // crossing is held and sent after it, so none is lost.
+  // a crc error that arrives while the previous one is still crossing is
+  // held and sent after it, so none is lost.
   reg  crc_toggle;
   reg  crc_held;
   wire crc_seen_core;

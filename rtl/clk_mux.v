@@ -16,8 +16,8 @@ module clk_mux (
   wire gated_full;
   wire gated_half;
 
-  // Each request waits until the other input's enable is seen off, so one gate
-  // has closed before the other can open. Both enables reset to 0, so the
+  // each request waits until the other input's enable is seen off, so one gate
+  // has closed before the other can open. both enables reset to 0, so the
   // output stays low in reset and restarts on the selected input.
   assign request_full = ~select_half & ~enable_half;
   assign request_half = select_half & ~enable_full;

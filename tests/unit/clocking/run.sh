@@ -1,5 +1,4 @@
 #!/bin/sh
-# Runs the clocking and bus unit tests in Verilator and stops at the first miss.
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
