@@ -1,0 +1,825 @@
+`timescale 1ns/1ps
+
+module ocotillo_tb;
+
+  import tb_protocol::*;
+
+  logic pll_full;
+  logic pll_half;
+  logic cdr_full;
+  logic cdr_half;
+  logic hclk;
+  logic rst_core_n;
+  logic rst_rx_n;
+  logic hresetn;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  wire [7:0] scan_out;
+
+  wire [31:0] pkt_data;
+  wire pkt_valid;
+  wire pkt_last;
+  wire pkt_ready;
+  wire pkt_rate_half;
+  wire [31:0] rx_data;
+  wire rx_valid;
+  wire rx_last;
+  wire rx_error;
+  wire rx_rate_half;
+  wire [7:0] fe_tx_bits;
+  wire fe_rate_half;
+  wire [47:0] fe_samples;
+  wire [15:0] fe_decisions;
+  wire [7:0] fe_errors;
+
+  wire hsel;
+  wire hwrite;
+  wire hready;
+  wire [11:0] haddr;
+  wire [1:0] htrans;
+  wire [2:0] hsize;
+  wire [31:0] hwdata;
+  wire [31:0] hrdata;
+  wire hreadyout;
+  wire hresp;
+  wire irq;
+
+  tb_clocks clocks (
+    .pll_full(pll_full),
+    .pll_half(pll_half),
+    .cdr_full(cdr_full),
+    .cdr_half(cdr_half),
+    .hclk(hclk),
+    .rst_core_n(rst_core_n),
+    .rst_rx_n(rst_rx_n),
+    .hresetn(hresetn)
+  );
+
+  ocotillo_xcvr dut (
+    .pll_full(pll_full),
+    .pll_half(pll_half),
+    .cdr_full(cdr_full),
+    .cdr_half(cdr_half),
+    .hclk(hclk),
+    .rst_core_n(rst_core_n),
+    .rst_rx_n(rst_rx_n),
+    .hresetn(hresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pkt_data(pkt_data),
+    .pkt_valid(pkt_valid),
+    .pkt_last(pkt_last),
+    .pkt_ready(pkt_ready),
+    .pkt_rate_half(pkt_rate_half),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .rx_last(rx_last),
+    .rx_error(rx_error),
+    .rx_rate_half(rx_rate_half),
+    .fe_tx_bits(fe_tx_bits),
+    .fe_rate_half(fe_rate_half),
+    .fe_samples(fe_samples),
+    .fe_decisions(fe_decisions),
+    .fe_errors(fe_errors),
+    .hsel(hsel),
+    .hwrite(hwrite),
+    .hready(hready),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq)
+  );
+
+  tb_ahb_master ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp)
+  );
+
+  tb_packetizer packetizer (
+    .pll_full(pll_full),
+    .pll_half(pll_half),
+    .rst_core_n(rst_core_n),
+    .pkt_ready(pkt_ready),
+    .pkt_rate_half(pkt_rate_half),
+    .pkt_data(pkt_data),
+    .pkt_valid(pkt_valid),
+    .pkt_last(pkt_last)
+  );
+
+  tb_stream_monitor stream (
+    .pll_full(pll_full),
+    .pll_half(pll_half),
+    .rst_core_n(rst_core_n),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .rx_last(rx_last),
+    .rx_error(rx_error),
+    .rx_rate_half(rx_rate_half)
+  );
+
+  tb_link_partner partner (
+    .pll_full(pll_full),
+    .pll_half(pll_half),
+    .cdr_full(cdr_full),
+    .cdr_half(cdr_half),
+    .fe_rate_half(fe_rate_half),
+    .fe_tx_bits(fe_tx_bits),
+    .fe_samples(fe_samples),
+    .fe_decisions(fe_decisions),
+    .fe_errors(fe_errors)
+  );
+
+  localparam logic [31:0] CTRL_DEFAULT = 32'h0000_000C;
+  localparam real RESET_NS = 80.0;
+
+  bit started;
+  logic [11:0] unmapped[6] = '{12'h03C, 12'h05C, 12'h060, 12'h100, 12'h400, 12'hFFC};
+  bit rate_expected;
+  bit rate_watch;
+
+  // outputs that hold whatever the traffic, and outputs in reset
+  always @(posedge pll_full) begin
+    #1;
+    if (started && rst_core_n && scan_out !== 8'h00) fail("scan_out is not 0 with scan_en low");
+    if (started && rst_core_n && (pkt_rate_half !== rx_rate_half || pkt_rate_half !== fe_rate_half))
+      fail("the three rate outputs disagree");
+    if (rate_watch && pkt_rate_half !== rate_expected) fail("rate select moved while it must hold");
+    if (started && !rst_core_n && {pkt_ready, pkt_rate_half, rx_valid, rx_last, rx_error, rx_rate_half, fe_rate_half} !== 7'h0)
+      fail("a core output is not 0 during rst_core_n");
+    if (started && !rst_core_n && {rx_data, fe_tx_bits} !== 40'h0) fail("rx_data or fe_tx_bits is not 0 during rst_core_n");
+  end
+
+  always @(posedge cdr_full) begin
+    #1;
+    if (started && !rst_rx_n && {fe_decisions, fe_errors} !== 24'h0) fail("fe_decisions or fe_errors is not 0 during rst_rx_n");
+  end
+
+  always @(posedge hclk) begin
+    #1;
+    if (started && !hresetn && {hrdata, hreadyout, hresp, irq} !== {32'h0, 1'b1, 1'b0, 1'b0})
+      fail("a bus output is not at its reset value during hresetn");
+  end
+
+  // helpers
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge pll_full);
+  endtask
+
+  task automatic microseconds(input real count);
+    #(count * 1000.0);
+  endtask
+
+  function automatic logic [31:0] ctrl_value(input bit link, input bit half);
+    return CTRL_DEFAULT | (32'(link) << CTRL_LINK_ENABLE) | (32'(half) << CTRL_RATE_HALF);
+  endfunction
+
+  task automatic read_status(output logic [31:0] status);
+    ahb.read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_link_up(input real limit_us, input string why);
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      read_status(status);
+      if (status[STATUS_LINK_UP] && partner.link_up) return;
+      if ($realtime > deadline)
+        fail($sformatf("link not up within %0.1f us %s (STATUS %08h, partner lock %0d up %0d)",
+                       limit_us, why, status, partner.lock, partner.link_up));
+      microseconds(0.5);
+    end
+  endtask
+
+  task automatic wait_link_down(input real limit_us);
+    logic [31:0] status;
+    realtime deadline;
+    deadline = $realtime + limit_us * 1000.0;
+    forever begin
+      read_status(status);
+      if (!status[STATUS_LINK_UP]) return;
+      if ($realtime > deadline) fail("link did not go down");
+      microseconds(0.2);
+    end
+  endtask
+
+  // every frame offered so far reaches its far end
+  task automatic drain(input real limit_us, input string why);
+    realtime deadline;
+    packetizer.enable = 1'b0;
+    partner.saturate = 1'b0;
+    deadline = $realtime + limit_us * 1000.0;
+    while (outbound.size() > 0 || packetizer.in_frame || inbound_next < inbound.size() || partner.outstanding.size() > 0
+           || partner.app_queue.size() > 0) begin
+      while (inbound_next < inbound.size() && inbound[inbound_next].epoch < 0) inbound_next++;
+      if ($realtime > deadline)
+        fail($sformatf("%s: frames not delivered within %0.1f us (%0d outbound waiting, %0d of %0d inbound delivered, partner holds %0d)",
+                       why, limit_us, outbound.size(), inbound_next, inbound.size(), partner.outstanding.size()));
+      microseconds(0.5);
+    end
+  endtask
+
+  task automatic start_decision_check;
+    partner.channel.restart_check();
+  endtask
+
+  task automatic power_up(input bit half);
+    started = 1'b0;
+    clocks.all_resets(RESET_NS);
+    started = 1'b1;
+    ahb.write(REG_CTRL, ctrl_value(1'b1, half));
+    if (half) begin
+      wait (pkt_rate_half === 1'b1);
+    end
+    wait_link_up(60.0, "after power-up");
+    start_decision_check();
+  endtask
+
+  task automatic snapshot;
+    logic [31:0] value;
+    ahb.write(REG_SNAPSHOT, 32'h1);
+    repeat (200) begin
+      ahb.read(REG_SNAPSHOT, value);
+      if (!value[0]) return;
+    end
+    fail("snapshot stays busy");
+  endtask
+
+  task automatic check_counter(input logic [11:0] address, input int expected, input string name);
+    logic [31:0] value;
+    ahb.read(address, value);
+    if (value != expected) fail($sformatf("%s reads %0d, the bench counted %0d", name, value, expected));
+  endtask
+
+  task automatic pass;
+    note($sformatf("outbound %0d delivered (%0d repeats), inbound %0d delivered (%0d repeats, %0d flagged), partner replays %0d, bus accesses %0d",
+                   outbound_delivered, outbound_repeats, inbound_delivered, inbound_repeats, inbound_flagged,
+                   partner.replays, ahb.accesses));
+    if (partner.bad_acks > 0) fail($sformatf("far end sent %0d acknowledgements outside the window", partner.bad_acks));
+    finished = 1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // traffic in both directions
+  task automatic traffic(input int local_min, input int local_max, input int far_min, input int far_max,
+                         input int gap_percent);
+    packetizer.min_length = local_min;
+    packetizer.max_length = local_max;
+    packetizer.gap_percent = gap_percent;
+    packetizer.frames_left = -1;
+    packetizer.enable = 1'b1;
+    partner.frame_min = far_min;
+    partner.frame_max = far_max;
+    partner.saturate = 1'b1;
+  endtask
+
+  // runs
+
+  task automatic run_workload;
+    real local_figure;
+    real far_figure;
+    int measured_words;
+    power_up(1'b0);
+    traffic(1, 1, MAX_FRAME_WORDS, MAX_FRAME_WORDS, 0);
+    microseconds(8.0);
+    @(posedge pll_full);
+    partner.measure = 1'b1;
+    microseconds(40.0);
+    partner.measure = 1'b0;
+    local_figure = partner.receive_cycles_per_word();
+    far_figure = partner.send_cycles_per_word();
+    note($sformatf("line words: sent by the block %0d (%0d carrying), by the far end %0d (%0d carrying)",
+                   partner.receive_words, partner.receive_useful, partner.send_words, partner.send_useful));
+    $display("FIGURE line_cycles_per_word %0.3f", (local_figure > far_figure) ? local_figure : far_figure);
+    $display("FIGURE rx_latency_cycles %0d", partner.channel.latency_cycles());
+    if (partner.channel.latency_cycles() < 0) fail("decision latency was not measured");
+    drain(100.0, "workload");
+    snapshot();
+    check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES");
+    check_counter(REG_RX_FRAMES, inbound_delivered, "RX_FRAMES");
+    check_counter(REG_RX_ERRORS, 0, "RX_ERRORS");
+    if (partner.channel.error_high_seen != 8'hFF || partner.channel.error_low_seen != 8'hFF)
+      fail("an fe_errors lane never changed");
+  endtask
+
+  task automatic run_half;
+    logic [31:0] value;
+    int downs;
+    int flagged;
+    power_up(1'b1);
+    ahb.expect_read(REG_STATUS, 32'h1 << STATUS_RATE_HALF, 32'h1 << STATUS_RATE_HALF);
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd700);
+    traffic(1, 40, 1, 120, 10);
+    microseconds(30.0);
+
+    // hresetn alone in mid-traffic
+    downs = partner.link_downs;
+    flagged = inbound_flagged;
+    rate_expected = 1'b1;
+    rate_watch = 1'b1;
+    clocks.bus_reset(4);
+    ahb.read_now(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after hresetn", value));
+    ahb.expect_read(REG_CTRL, 32'hF, CTRL_DEFAULT);
+    ahb.expect_read(REG_REPLAY_TIMEOUT, 32'hFFFF, REPLAY_TIMEOUT_DEFAULT);
+    ahb.expect_read(REG_STATUS, (32'h1 << STATUS_RATE_HALF) | (32'h1 << STATUS_LINK_UP),
+                    (32'h1 << STATUS_RATE_HALF) | (32'h1 << STATUS_LINK_UP));
+    microseconds(10.0);
+    ahb.write(REG_LMS_CFG, 32'h0000_0508);
+    ahb.write(REG_SLICER_CFG, {6'd0, 10'd88, 6'd0, 10'd176});
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd700);
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b1));
+    microseconds(20.0);
+    rate_watch = 1'b0;
+    if (partner.link_downs != downs) fail("link went down after hresetn alone");
+    if (inbound_flagged != flagged) fail("rx_error after hresetn alone");
+
+    // a core reset at half rate returns to full rate, then the reload asks for half rate again
+    partner.expect_restart = 1'b1;
+    inbound_flag_allowed++;
+    clocks.core_reset(RESET_NS);
+    wait (pkt_rate_half === 1'b1);
+    wait_link_up(100.0, "after rst_core_n at half rate");
+    partner.expect_restart = 1'b0;
+    ahb.expect_read(REG_STATUS, 32'h1 << STATUS_RATE_HALF, 32'h1 << STATUS_RATE_HALF);
+    start_decision_check();
+    microseconds(10.0);
+    drain(150.0, "half rate");
+  endtask
+
+  task automatic switch_rate(input bit half);
+    logic [31:0] status;
+    int downs;
+    downs = partner.link_downs;
+    ahb.write(REG_IRQ_STATUS, 32'hF);
+    ahb.write(REG_CTRL, ctrl_value(1'b1, half));
+    wait (pkt_rate_half === half);
+    wait_link_up(80.0, "after a rate change");
+    read_status(status);
+    if (status[STATUS_RATE_HALF] !== half || status[STATUS_RATE_BUSY]) fail($sformatf("STATUS %08h after the rate change", status));
+    ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_RATE_DONE, 32'h1 << IRQ_RATE_DONE);
+    if (partner.link_downs == downs) fail("the link stayed up through a rate change");
+    start_decision_check();
+  endtask
+
+  task automatic run_rate_switch;
+    power_up(1'b0);
+    traffic(1, 30, 1, 30, 20);
+    microseconds(10.0);
+    drain(60.0, "before switching to half rate");
+    switch_rate(1'b1);
+    traffic(1, 30, 1, 30, 20);
+    microseconds(20.0);
+    drain(100.0, "at half rate");
+    switch_rate(1'b0);
+    traffic(1, 30, 1, 30, 20);
+    microseconds(10.0);
+    drain(60.0, "back at full rate");
+  endtask
+
+  // a far-end frame carrying words that pass for control words, sent with a broken header
+  task automatic lookalike_frame;
+    int unsigned id;
+    logic [7:0] ahead;
+    partner.saturate = 1'b0;
+    packetizer.enable = 1'b0;
+    drain(60.0, "before the look-alike frame");
+    partner.ignore_frames = 1'b1;
+    packetizer.frames_left = 10;
+    packetizer.min_length = 2;
+    packetizer.max_length = 2;
+    packetizer.enable = 1'b1;
+    wait (packetizer.frames_left == 0);
+    microseconds(2.0);
+    ahead = partner.expected_seq + 8'd5;
+    partner.queue_frames(1, MAX_FRAME_WORDS);
+    id = inbound[inbound.size() - 1].id;
+    for (int k = 4; k < MAX_FRAME_WORDS; k += 24) begin
+      payload_override[{id, 32'(k)}] = control_word(TYPE_ACK, ahead, 8'd0);
+      payload_override[{id, 32'(k + 1)}] = control_word(TYPE_NACK, ahead, 8'd0);
+      payload_override[{id, 32'(k + 2)}] = control_word(TYPE_INIT, ahead, 8'd0);
+      payload_override[{id, 32'(k + 3)}] = control_word(TYPE_HDR, ahead, 8'd0);
+      payload_override[{id, 32'(k + 4)}] = control_word(TYPE_IDLE, ahead, 8'd0);
+      payload_override[{id, 32'(k + 5)}] = MARKER;
+    end
+    partner.send_faults.push_back(partner.FAULT_HEADER);
+    microseconds(12.0);
+    partner.ignore_frames = 1'b0;
+    drain(120.0, "after the look-alike frame");
+  endtask
+
+  task automatic run_line_errors;
+    int replays_before;
+    power_up(1'b0);
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd256);
+    traffic(1, 12, 1, 40, 20);
+    microseconds(5.0);
+
+    // far end to block
+    partner.send_faults.push_back(partner.FAULT_HEADER);
+    microseconds(6.0);
+    partner.send_faults.push_back(partner.FAULT_LENGTH);
+    microseconds(6.0);
+    partner.send_faults.push_back(partner.FAULT_CRC);
+    microseconds(6.0);
+    partner.send_faults.push_back(partner.FAULT_PAYLOAD);
+    microseconds(6.0);
+    partner.send_faults.push_back(partner.FAULT_ACK);
+    microseconds(6.0);
+    partner.send_faults.push_back(partner.FAULT_MARKER);
+    microseconds(6.0);
+
+    // block to far end, a NACK and the timer
+    replays_before = partner.nacks_taken;
+    partner.receive_faults.push_back(partner.FAULT_HEADER);
+    microseconds(6.0);
+    partner.receive_faults.push_back(partner.FAULT_CRC);
+    microseconds(6.0);
+    partner.receive_faults.push_back(partner.FAULT_ACK);
+    microseconds(6.0);
+    partner.receive_faults.push_back(partner.FAULT_MARKER);
+    microseconds(6.0);
+    partner.receive_faults.push_back(partner.FAULT_CRC);
+    partner.send_faults.push_back(partner.FAULT_NACK);
+    microseconds(12.0);
+    partner.send_faults.push_back(partner.FAULT_CRC);
+    partner.receive_faults.push_back(partner.FAULT_NACK);
+    microseconds(12.0);
+    drain(120.0, "after line errors");
+    if (partner.send_faults.size() > 0 || partner.receive_faults.size() > 0)
+      fail($sformatf("%0d line faults found no word to corrupt", partner.send_faults.size() + partner.receive_faults.size()));
+
+    lookalike_frame();
+    snapshot();
+    check_counter(REG_RX_FRAMES, inbound_delivered, "RX_FRAMES");
+    begin
+      logic [31:0] value;
+      ahb.read(REG_REPLAYS, value);
+      if (value < 2) fail($sformatf("REPLAYS reads %0d after a NACK and a lost NACK", value));
+      ahb.read(REG_RX_ERRORS, value);
+      if (value < 2) fail($sformatf("RX_ERRORS reads %0d after header and CRC errors", value));
+    end
+  endtask
+
+  task automatic hold_until_ready_stays_low(input int cycles);
+    int low;
+    low = 0;
+    while (low < cycles) begin
+      @(posedge pll_full);
+      #1;
+      low = pkt_ready ? 0 : low + 1;
+    end
+  endtask
+
+  task automatic run_window;
+    int frames;
+    int words;
+    power_up(1'b0);
+
+    // frame table full with short frames
+    partner.ignore_frames = 1'b1;
+    frames = packetizer.frames_accepted;
+    traffic(1, 1, 1, 1, 0);
+    partner.saturate = 1'b0;
+    hold_until_ready_stays_low(3000);
+    frames = packetizer.frames_accepted - frames;
+    note($sformatf("frame table took %0d frames", frames));
+    if (frames < WINDOW || frames > WINDOW + 4) fail($sformatf("the block took %0d one-word frames with no acknowledgement", frames));
+    partner.ignore_frames = 1'b0;
+    drain(80.0, "after a full frame table");
+
+    // buffer full with long frames
+    partner.ignore_frames = 1'b1;
+    words = packetizer.words_accepted;
+    traffic(MAX_FRAME_WORDS, MAX_FRAME_WORDS, 1, 1, 0);
+    partner.saturate = 1'b0;
+    hold_until_ready_stays_low(3000);
+    words = packetizer.words_accepted - words;
+    note($sformatf("buffer took %0d words", words));
+    if (words < BUFFER_WORDS - MAX_FRAME_WORDS || words > BUFFER_WORDS + 8)
+      fail($sformatf("the block took %0d words of long frames with no acknowledgement", words));
+    partner.ignore_frames = 1'b0;
+    drain(150.0, "after a full buffer");
+
+    // an overlong frame is cut at 256 words
+    packetizer.frames_left = 1;
+    packetizer.min_length = 300;
+    packetizer.max_length = 300;
+    packetizer.enable = 1'b1;
+    wait (packetizer.frames_left == 0);
+    drain(40.0, "after an overlong frame");
+    snapshot();
+    check_counter(REG_TX_TRUNCATED, 1, "TX_TRUNCATED");
+    check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES");
+  endtask
+
+  // a reset alone while both directions run, then an access in the first cycle after it
+  task automatic core_reset_alone(input real length_ns);
+    logic [31:0] value;
+    partner.expect_restart = 1'b1;
+    inbound_flag_allowed++;
+    clocks.core_reset(length_ns);
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd300);
+    ahb.expect_read(REG_REPLAY_TIMEOUT, 32'hFFFF, 32'd300);
+    wait_link_up(80.0, "after rst_core_n");
+    partner.expect_restart = 1'b0;
+    start_decision_check();
+  endtask
+
+  task automatic rx_reset_alone(input real length_ns);
+    inbound_flag_allowed++;
+    partner.channel.check_enable = 1'b0;
+    clocks.rx_reset(length_ns);
+    ahb.write(REG_LMS_CFG, 32'h0000_0508);
+    ahb.expect_read(REG_LMS_CFG, 32'h0F0F, 32'h0508);
+    wait_link_up(80.0, "after rst_rx_n");
+    start_decision_check();
+  endtask
+
+  task automatic bus_reset_alone;
+    logic [31:0] value;
+    clocks.bus_reset(4);
+    ahb.read_now(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after hresetn", value));
+    ahb.write(REG_CTRL, ctrl_value(1'b1, rate_expected));
+  endtask
+
+  task automatic run_reset_core;
+    power_up(1'b0);
+    traffic(1, 24, 1, 64, 10);
+    microseconds(15.0);
+    core_reset_alone(RESET_NS);
+    microseconds(15.0);
+    fork
+      core_reset_alone(3000.0);
+      begin
+        microseconds(1.0);
+        snapshot();
+        check_counter(REG_TX_FRAMES, 0, "TX_FRAMES during rst_core_n");
+        check_counter(REG_RX_FRAMES, 0, "RX_FRAMES during rst_core_n");
+      end
+    join
+    microseconds(10.0);
+    drain(120.0, "after core resets");
+  endtask
+
+  // the reset is swept over the cycles that carry one line word through the receive path
+  task automatic run_reset_rx;
+    power_up(1'b0);
+    traffic(1, 24, 1, 200, 10);
+    microseconds(10.0);
+    for (int step = 0; step < 8; step++) begin
+      wait (partner.bit_in_word == 0);
+      #(step * 7.142 / 2.0 + 1.3);
+      rx_reset_alone(RESET_NS);
+      microseconds(4.0);
+    end
+    drain(120.0, "after receive resets");
+  endtask
+
+  task automatic config_write_with_reset(input int delay_cycles, input bit link);
+    fork
+      ahb.write(REG_CTRL, ctrl_value(link, 1'b0));
+      begin
+        @(posedge hclk);
+        repeat (delay_cycles) @(posedge hclk);
+        #(real'($urandom % 20000) / 1000.0);
+        partner.expect_restart = 1'b1;
+        inbound_flag_allowed++;
+        clocks.core_reset(RESET_NS);
+      end
+    join
+  endtask
+
+  task automatic run_reset_min;
+    logic [31:0] status;
+    int choice;
+    power_up(1'b0);
+    traffic(1, 16, 1, 80, 10);
+    microseconds(8.0);
+    for (int round = 0; round < 5; round++) begin
+      choice = $urandom % 4;
+      #(real'($urandom % 7000) / 1000.0);
+      note($sformatf("minimum-length reset, choice %0d", choice));
+      case (choice)
+        0: core_reset_alone(RESET_NS);
+        1: rx_reset_alone(RESET_NS);
+        2: bus_reset_alone();
+        default: begin
+          partner.expect_restart = 1'b1;
+          inbound_flag_allowed++;
+          partner.channel.check_enable = 1'b0;
+          clocks.all_resets(RESET_NS);
+          ahb.read_now(REG_ID, status);
+          if (status !== ID_VALUE) fail("ID lost in the first cycle after all resets");
+          ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
+          wait_link_up(80.0, "after all resets");
+          start_decision_check();
+        end
+      endcase
+      microseconds(5.0);
+    end
+    drain(120.0, "after minimum-length resets");
+
+    // core reset in each cycle of a configuration transfer
+    for (int delay = 0; delay <= 8; delay++) begin
+      config_write_with_reset(delay, 1'b0);
+      microseconds(12.0);
+      read_status(status);
+      if (status[STATUS_LINK_UP]) fail($sformatf("link up after link_enable was cleared across a core reset (%0d cycles in)", delay));
+      config_write_with_reset(delay, 1'b1);
+      wait_link_up(80.0, "after link_enable was set across a core reset");
+      partner.expect_restart = 1'b0;
+    end
+    traffic(1, 16, 1, 80, 10);
+    microseconds(5.0);
+    drain(100.0, "after resets in configuration transfers");
+  endtask
+
+  task automatic run_restart;
+    int downs;
+    power_up(1'b0);
+    traffic(1, 8, 1, 16, 10);
+    microseconds(10.0);
+
+    // the block restarts and fills its table while the far end stays away
+    partner.enable_link(1'b0);
+    partner.expect_restart = 1'b1;
+    inbound_flag_allowed++;
+    clocks.core_reset(RESET_NS);
+    packetizer.frames_left = WINDOW;
+    packetizer.min_length = 1;
+    packetizer.max_length = 3;
+    packetizer.gap_percent = 0;
+    wait (packetizer.frames_left == 0);
+    microseconds(3.0);
+    partner.enable_link(1'b1);
+    wait_link_up(80.0, "after the block restarted");
+    partner.expect_restart = 1'b0;
+    drain(80.0, "after the block restarted");
+
+    // the far end restarts with new frames while the block still expects old numbers
+    traffic(1, 8, 1, 16, 10);
+    microseconds(10.0);
+    partner.saturate = 1'b0;
+    inbound_flag_allowed++;
+    partner.restart();
+    partner.queue_frames(WINDOW, 2);
+    wait_link_up(80.0, "after the far end restarted");
+    drain(80.0, "after the far end restarted");
+  endtask
+
+  task automatic run_registers;
+    logic [31:0] value;
+    logic [31:0] status;
+    started = 1'b0;
+    clocks.all_resets(RESET_NS);
+    started = 1'b1;
+
+    // reset values
+    ahb.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    ahb.expect_read(REG_CTRL, 32'hFFFF_FFFF, CTRL_DEFAULT);
+    ahb.expect_read(REG_STATUS, (32'h1 << STATUS_LINK_UP) | (32'h1 << STATUS_RATE_HALF) | (32'h1 << STATUS_TX_EMPTY),
+                    32'h1 << STATUS_TX_EMPTY);
+    ahb.expect_read(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);
+    ahb.expect_read(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0);
+    ahb.expect_read(REG_LMS_CFG, 32'h0F0F, 32'h0508);
+    ahb.expect_read(REG_SLICER_CFG, 32'h03FF_03FF, {6'd0, 10'd88, 6'd0, 10'd176});
+    ahb.expect_read(REG_REPLAY_TIMEOUT, 32'hFFFF, REPLAY_TIMEOUT_DEFAULT);
+    ahb.expect_read(REG_SNAPSHOT, 32'hFFFF_FFFF, 32'h0);
+    if (irq !== 1'b0) fail("irq is set after reset");
+
+    // read-write registers, unlisted bits read 0
+    ahb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    ahb.expect_read(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF);
+    ahb.write(REG_IRQ_ENABLE, 32'h5);
+    ahb.expect_read(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h5);
+    ahb.write(REG_LMS_CFG, 32'hFFFF_FFFF);
+    ahb.expect_read(REG_LMS_CFG, 32'hFFFF_FFFF, 32'h0F0F);
+    ahb.write(REG_LMS_CFG, 32'h0000_0407);
+    ahb.expect_read(REG_LMS_CFG, 32'hFFFF_FFFF, 32'h0407);
+    ahb.write(REG_SLICER_CFG, 32'hFFFF_FFFF);
+    ahb.expect_read(REG_SLICER_CFG, 32'hFFFF_FFFF, 32'h03FF_03FF);
+    ahb.write(REG_SLICER_CFG, {6'd0, 10'd90, 6'd0, 10'd170});
+    ahb.expect_read(REG_SLICER_CFG, 32'hFFFF_FFFF, {6'd0, 10'd90, 6'd0, 10'd170});
+    ahb.write(REG_REPLAY_TIMEOUT, 32'hFFFF_1234);
+    ahb.expect_read(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF, 32'h1234);
+    ahb.write(REG_CTRL, 32'hFFFF_FFF0);
+    ahb.expect_read(REG_CTRL, 32'hFFFF_FFFF, 32'h0);
+    ahb.write(REG_CTRL, CTRL_DEFAULT);
+    ahb.write(REG_IRQ_ENABLE, 32'hF);
+    ahb.write_then_read(REG_REPLAY_TIMEOUT, 32'd640, value);
+    if (value[15:0] !== 16'd640) fail($sformatf("a read right behind a write returns %08h", value));
+    ahb.unselected_write(REG_REPLAY_TIMEOUT, 32'd99);
+    ahb.expect_read(REG_REPLAY_TIMEOUT, 32'hFFFF, 32'd640);
+    ahb.write(REG_LMS_CFG, 32'h0000_0508);
+    ahb.write(REG_SLICER_CFG, {6'd0, 10'd88, 6'd0, 10'd176});
+
+    // read-only and unmapped addresses
+    ahb.write(REG_ID, 32'h0);
+    ahb.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    foreach (unmapped[i]) begin
+      ahb.write(unmapped[i], 32'hFFFF_FFFF);
+      ahb.expect_read(unmapped[i], 32'hFFFF_FFFF, 32'h0);
+    end
+
+    // link and interrupts
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
+    ahb.expect_read(REG_CTRL, 32'hF, ctrl_value(1'b1, 1'b0));
+    wait_link_up(60.0, "after power-up");
+    start_decision_check();
+    ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_ROSE, 32'h1 << IRQ_LINK_ROSE);
+    if (irq !== 1'b1) fail("irq is low with link_up rose pending and enabled");
+    ahb.write(REG_IRQ_ENABLE, 32'h0);
+    #100;
+    if (irq !== 1'b0) fail("irq is high with every source disabled");
+    ahb.write(REG_IRQ_STATUS, 32'hF);
+    ahb.expect_read(REG_IRQ_STATUS, 32'hF, 32'h0);
+    ahb.write(REG_IRQ_ENABLE, 32'h1 << IRQ_CRC_ERROR);
+
+    traffic(1, 20, 1, 20, 10);
+    microseconds(10.0);
+    partner.send_faults.push_back(partner.FAULT_CRC);
+    microseconds(10.0);
+    ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR, 32'h1 << IRQ_CRC_ERROR);
+    #100;
+    if (irq !== 1'b1) fail("irq is low with a CRC error pending and enabled");
+    drain(60.0, "register run");
+
+    // counters and snapshot
+    snapshot();
+    check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES");
+    check_counter(REG_RX_FRAMES, inbound_delivered, "RX_FRAMES");
+    ahb.read(REG_RX_ERRORS, value);
+    if (value < 1) fail("RX_ERRORS stays 0 after a CRC error");
+    ahb.read(REG_REPLAYS, value);
+    if (value < 1) fail("REPLAYS stays 0 after a NACK");
+    ahb.read(REG_WANDER, value);
+    for (int tap = 0; tap < 7; tap++) ahb.read(REG_COEFF0 + 12'(4 * tap), value);
+    ahb.read(REG_COEFF0 + 12'd4, value);
+    if ($signed(value) < 32 || $signed(value) > 96) fail($sformatf("cursor coefficient reads %0d", $signed(value)));
+    read_status(status);
+    if (!status[STATUS_TX_EMPTY] || status[STATUS_HUNTING]) fail($sformatf("STATUS %08h with no frame outstanding", status));
+    ahb.write(REG_TX_FRAMES, 32'h0);
+    check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES after a write");
+
+    // link down by software
+    ahb.write(REG_IRQ_ENABLE, 32'hF);
+    ahb.write(REG_CTRL, ctrl_value(1'b0, 1'b0));
+    wait_link_down(20.0);
+    ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_FELL, 32'h1 << IRQ_LINK_FELL);
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
+    wait_link_up(60.0, "after link_enable was set again");
+  endtask
+
+  // runs
+
+  initial begin
+    real limit_us;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    void'($urandom(seed));
+    limit_us = 2000.0;
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    fork
+      begin
+        microseconds(limit_us);
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
+      end
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "half": run_half();
+      "rate_switch": run_rate_switch();
+      "line_errors": run_line_errors();
+      "window": run_window();
+      "reset_core": run_reset_core();
+      "reset_rx": run_reset_rx();
+      "reset_min": run_reset_min();
+      "restart": run_restart();
+      "registers": run_registers();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    pass();
+  end
+
+endmodule

@@ -1,0 +1,708 @@
+`timescale 1ns/1ps
+
+module tb_link_partner (
+  input  logic        pll_full,
+  input  logic        pll_half,
+  input  logic        cdr_full,
+  input  logic        cdr_half,
+  input  logic        fe_rate_half,
+  input  logic [7:0]  fe_tx_bits,
+  output logic [47:0] fe_samples,
+  input  logic [15:0] fe_decisions,
+  input  logic [7:0]  fe_errors
+);
+
+  import tb_protocol::*;
+
+  tb_channel channel ();
+
+  // settings, changed by the test
+  bit link_enable = 1'b1;
+  bit saturate;
+  int frame_min = 1;
+  int frame_max = 1;
+  bit ignore_frames;
+  bit expect_restart;
+  bit check_boundary = 1'b1;
+  int replay_timeout = REPLAY_TIMEOUT_DEFAULT;
+  int unsigned next_app_id = 32'h4000_0000;
+
+  // injected line faults, applied to the next word of the named kind
+  typedef enum int {
+    FAULT_HEADER, FAULT_LENGTH, FAULT_PAYLOAD, FAULT_CRC, FAULT_ACK, FAULT_NACK, FAULT_MARKER,
+    FAULT_SLOT
+  } fault_t;
+  fault_t send_faults[$];
+  fault_t receive_faults[$];
+
+  // link state
+  bit link_up;
+  bit got_init;
+  bit restart_pending;
+  bit restart_seen_reply;
+  int link_ups;
+  int link_downs;
+  int restarts_seen;
+  realtime last_up_time;
+
+  // transmit state
+  int outstanding[$];
+  int app_queue[$];
+  logic [7:0] send_base;
+  int send_index;
+  int sent_high;
+  bit replay_request;
+  int timer_words;
+  int replays;
+  int nacks_taken;
+  int acks_taken;
+  int bad_acks;
+
+  bit in_frame;
+  int frame_app;
+  logic [7:0] frame_seq;
+  int frame_length;
+  int frame_word;
+  logic [31:0] frame_crc_value;
+  bit frame_header_sent;
+
+  int block_position;
+  logic [31:0] word_now;
+  bit word_is_marker;
+  int bit_in_word;
+  logic [57:0] scramble_state;
+  logic [1:0] precode_state;
+  logic [7:0] sent_bits;
+
+  // transmit line counts
+  bit measure;
+  longint send_words;
+  longint send_useful;
+  longint receive_words;
+  longint receive_useful;
+
+  // receive state
+  logic [7:0] expected_seq;
+  bit ack_pending;
+  bit nack_pending;
+  bit nack_sent;
+
+  typedef enum int {SEARCH, CONFIRM, LOCKED} align_t;
+  align_t align_state;
+  logic [31:0] shift;
+  logic [127:0] line_history;
+  logic [57:0] descramble_state;
+  logic [1:0] unprecode_state;
+  int confirm_bits;
+  int word_bits;
+  int word_position;
+  int missed_markers;
+  logic [31:0] word_in;
+  bit lock;
+  int locks;
+
+  typedef enum int {BOUNDARY, PAYLOAD, CHECK, SKIP, HUNT} deframe_t;
+  deframe_t deframe_state;
+  logic [7:0] rx_seq;
+  int rx_length;
+  int rx_count;
+  logic [31:0] rx_crc;
+  int rx_skip;
+  typedef enum int {DELIVER, DUPLICATE, AHEAD} rx_mode_t;
+  rx_mode_t rx_mode;
+  logic [31:0] rx_words[MAX_FRAME_WORDS];
+
+  int frames_received;
+  int duplicates_received;
+  int errors_seen;
+  int hunts;
+  int boundary_mismatches;
+  int restart_inits;
+
+  // frames for the far end
+
+  task automatic queue_frames(input int count, input int length);
+    for (int n = 0; n < count; n++) begin
+      inbound.push_back('{id: next_app_id, length: length, epoch: 0});
+      app_queue.push_back(inbound.size() - 1);
+      next_app_id++;
+    end
+  endtask
+
+  function automatic int random_length();
+    if (frame_max > frame_min) return frame_min + int'($urandom % (frame_max - frame_min + 1));
+    return frame_min;
+  endfunction
+
+  // acknowledgements
+
+  task automatic take_ack(input logic [7:0] seq);
+    int count;
+    if (restart_pending) return;
+    count = seq_distance(send_base, seq);
+    if (count == 0) return;
+    if (count > sent_high) begin
+      if (count < 256 - WINDOW) begin
+        bad_acks++;
+        note($sformatf("partner ignores acknowledgement %0d beyond the frames sent (base %0d, %0d sent)",
+                       seq, send_base, sent_high));
+      end
+      return;
+    end
+    repeat (count) void'(outstanding.pop_front());
+    send_base = seq;
+    send_index = (send_index > count) ? send_index - count : 0;
+    sent_high = sent_high - count;
+    timer_words = 0;
+    acks_taken++;
+  endtask
+
+  task automatic go_down(input string why, input bit got);
+    if (link_up) begin
+      link_downs++;
+      note($sformatf("partner link down: %s", why));
+    end
+    link_up = 1'b0;
+    got_init = got && link_enable;
+    nack_pending = 1'b0;
+    replay_request = 1'b0;
+  endtask
+
+  task automatic go_up;
+    link_up = 1'b1;
+    link_ups++;
+    last_up_time = $realtime;
+    replay_request = 1'b1;
+    restart_seen_reply = 1'b0;
+    nack_sent = 1'b0;
+    nack_pending = 1'b0;
+    timer_words = 0;
+    note($sformatf("partner link up, expecting %0d, base %0d", expected_seq, send_base));
+  endtask
+
+  // a word that only an end whose link is up sends
+  task automatic up_on_word;
+    if (!link_up && got_init && !restart_pending && link_enable) go_up();
+  endtask
+
+  task automatic take_init(input logic [7:0] seq, input logic [7:0] flags);
+    if ((flags & INIT_RESTART_SEEN) && restart_pending) begin
+      restart_pending = 1'b0;
+      note("partner restart answered");
+    end
+    if (flags & INIT_RESTART) begin
+      restart_inits++;
+      if (!expect_restart) fail("far end sent RESTART without a core reset");
+      if (!restart_seen_reply) begin
+        int floor;
+        note("partner takes RESTART: expects 0 and renumbers from 0");
+        restarts_seen++;
+        floor = (outstanding.size() > 0) ? outstanding[0] : inbound.size();
+        foreach (app_queue[i]) if (app_queue[i] < floor) floor = app_queue[i];
+        if (floor < inbound_next) begin
+          inbound_repeat_floor = floor;
+          inbound_next = floor;
+        end
+        ocotillo_tb.packetizer.drop_before_epoch();
+      end
+      if (link_up) go_down("RESTART", 1'b1);
+      if (link_enable) got_init = 1'b1;
+      expected_seq = 8'd0;
+      send_base = 8'd0;
+      send_index = 0;
+      sent_high = 0;
+      nack_sent = 1'b0;
+      restart_seen_reply = 1'b1;
+    end else if (link_up) begin
+      if (!(flags & INIT_SEEN)) go_down("INIT from a far end that has not seen ours", 1'b1);
+      take_ack(seq);
+    end else begin
+      if (link_enable) got_init = 1'b1;
+      take_ack(seq);
+      if ((flags & INIT_SEEN) && !restart_pending && link_enable) go_up();
+    end
+  endtask
+
+  function automatic logic [7:0] init_flags();
+    return (restart_pending ? INIT_RESTART : 8'h00) | (restart_seen_reply ? INIT_RESTART_SEEN : 8'h00)
+           | (got_init ? INIT_SEEN : 8'h00);
+  endfunction
+
+  task automatic enable_link(input bit on);
+    link_enable = on;
+    if (!on) go_down("link disabled", 1'b0);
+  endtask
+
+  // a core reset of the partner: its buffer and numbers are lost
+  task automatic restart;
+    foreach (outstanding[i]) inbound[outstanding[i]].epoch = -1;
+    outstanding.delete();
+    send_base = 8'd0;
+    send_index = 0;
+    sent_high = 0;
+    expected_seq = 8'd0;
+    in_frame = 1'b0;
+    restart_pending = 1'b1;
+    restart_seen_reply = 1'b0;
+    nack_sent = 1'b0;
+    deframe_state = HUNT;
+    outbound_repeat_ok = 1;
+    go_down("partner restart", 1'b0);
+  endtask
+
+  // transmit words
+
+  function automatic logic [7:0] boundary_distance();
+    int remaining;
+    if (!in_frame) return 8'd0;
+    remaining = frame_length - frame_word + 1;
+    if (!frame_header_sent) remaining = remaining + 1;
+    return (remaining <= BLOCK_WORDS - 3) ? 8'(remaining) : 8'hFF;
+  endfunction
+
+  function automatic logic [31:0] fault_mask(input fault_t kind);
+    case (kind)
+      FAULT_HEADER: return 32'h0100_0000 << ($urandom % 8);
+      FAULT_LENGTH: return 32'h0000_0100 << ($urandom % 8);
+      FAULT_MARKER: return 32'h0001_0000;
+      default: return 32'h1 << ($urandom % 32);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] apply_send_fault(input fault_t kind, input logic [31:0] word);
+    if (send_faults.size() > 0 && send_faults[0] == kind) begin
+      void'(send_faults.pop_front());
+      note($sformatf("partner corrupts its next %s word", kind.name()));
+      inbound_flag_allowed++;
+      return word ^ fault_mask(kind);
+    end
+    return word;
+  endfunction
+
+  task automatic start_frame;
+    if (replay_request) begin
+      send_index = 0;
+      replay_request = 1'b0;
+      if (outstanding.size() > 0) replays++;
+    end
+    if (send_index >= outstanding.size()) begin
+      if (outstanding.size() >= WINDOW || app_queue.size() == 0) return;
+      outstanding.push_back(app_queue.pop_front());
+    end
+    frame_app = outstanding[send_index];
+    frame_seq = send_base + 8'(send_index);
+    frame_length = inbound[frame_app].length;
+    frame_word = 0;
+    frame_header_sent = 1'b0;
+    in_frame = 1'b1;
+    send_index++;
+    if (send_index > sent_high) sent_high = send_index;
+  endtask
+
+  function automatic bit frame_ready();
+    if (replay_request && outstanding.size() > 0) return 1'b1;
+    if (send_index < outstanding.size()) return 1'b1;
+    return outstanding.size() < WINDOW && app_queue.size() > 0;
+  endfunction
+
+  task automatic next_frame_word(output logic [31:0] word);
+    if (!frame_header_sent) begin
+      word = control_word(TYPE_HDR, frame_seq, 8'(frame_length - 1));
+      frame_crc_value = crc32_step(32'hFFFF_FFFF, word);
+      frame_header_sent = 1'b1;
+      word = apply_send_fault(FAULT_HEADER, word);
+      word = apply_send_fault(FAULT_LENGTH, word);
+    end else if (frame_word < frame_length) begin
+      word = payload_word(inbound[frame_app].id, frame_word);
+      frame_crc_value = crc32_step(frame_crc_value, word);
+      frame_word++;
+      word = apply_send_fault(FAULT_PAYLOAD, word);
+    end else begin
+      word = apply_send_fault(FAULT_CRC, frame_crc_value);
+      in_frame = 1'b0;
+    end
+  endtask
+
+  task automatic control_for_slot(output logic [31:0] word, output bit useful);
+    logic [7:0] aux;
+    aux = boundary_distance();
+    useful = 1'b1;
+    if (!link_up && link_enable && lock && !in_frame) begin
+      word = control_word(TYPE_INIT, expected_seq, init_flags());
+    end else if (link_up && nack_pending) begin
+      word = apply_send_fault(FAULT_NACK, control_word(TYPE_NACK, expected_seq, aux));
+      nack_pending = 1'b0;
+      ack_pending = 1'b0;
+    end else if (link_up && ack_pending) begin
+      word = apply_send_fault(FAULT_ACK, control_word(TYPE_ACK, expected_seq, aux));
+      ack_pending = 1'b0;
+    end else begin
+      word = control_word(TYPE_IDLE, expected_seq, aux);
+    end
+    word = apply_send_fault(FAULT_SLOT, word);
+  endtask
+
+  task automatic next_word(output logic [31:0] word, output bit marker);
+    bit useful;
+    marker = 1'b0;
+    useful = 1'b1;
+    if (saturate && app_queue.size() < 4) queue_frames(4, random_length());
+    if (block_position == 0) begin
+      word = MARKER;
+      marker = 1'b1;
+      if (send_faults.size() > 0 && send_faults[0] == FAULT_MARKER) word = apply_send_fault(FAULT_MARKER, word);
+    end else if (block_position == 1) begin
+      control_for_slot(word, useful);
+    end else if (in_frame) begin
+      next_frame_word(word);
+    end else if (!link_up) begin
+      word = (link_enable && lock) ? control_word(TYPE_INIT, expected_seq, init_flags())
+                                   : control_word(TYPE_IDLE, expected_seq, 8'd0);
+      useful = link_enable && lock;
+    end else if (nack_pending) begin
+      word = apply_send_fault(FAULT_NACK, control_word(TYPE_NACK, expected_seq, 8'd0));
+      nack_pending = 1'b0;
+      ack_pending = 1'b0;
+    end else if (ack_pending) begin
+      word = apply_send_fault(FAULT_ACK, control_word(TYPE_ACK, expected_seq, 8'd0));
+      ack_pending = 1'b0;
+    end else if (frame_ready()) begin
+      start_frame();
+      next_frame_word(word);
+    end else begin
+      word = control_word(TYPE_IDLE, expected_seq, 8'd0);
+      useful = 1'b0;
+    end
+    block_position = (block_position + 1) % BLOCK_WORDS;
+
+    // replay timer, in line words
+    if (outstanding.size() > 0 && link_up) begin
+      timer_words++;
+      if (timer_words >= replay_timeout) begin
+        timer_words = 0;
+        replay_request = 1'b1;
+        note("partner replay timer ran out");
+      end
+    end else begin
+      timer_words = 0;
+    end
+
+    if (measure) begin
+      send_words++;
+      send_useful += useful;
+    end
+  endtask
+
+  // one receive cycle: eight line bits out to the channel
+  task automatic send_cycle(output logic [7:0] bits);
+    logic s;
+    for (int i = 0; i < 8; i++) begin
+      if (bit_in_word == 0) next_word(word_now, word_is_marker);
+      if (word_is_marker) begin
+        s = word_now[bit_in_word];
+      end else begin
+        s = word_now[bit_in_word] ^ scramble_state[38] ^ scramble_state[57];
+        scramble_state = {scramble_state[56:0], s};
+      end
+      bits[i] = s ^ precode_state[1];
+      precode_state = {precode_state[0], bits[i]};
+      bit_in_word = (bit_in_word + 1) % 32;
+    end
+  endtask
+
+  task automatic transmit_tick;
+    if (fe_rate_half) @(posedge cdr_half);
+    else @(posedge cdr_full);
+    #1;
+  endtask
+
+  initial begin
+    logic [47:0] samples;
+    logic [7:0] bits;
+    fe_samples = 48'h0;
+    block_position = 0;
+    bit_in_word = 0;
+    scramble_state = '0;
+    precode_state = 2'b00;
+    forever begin
+      transmit_tick();
+      channel.observe(fe_decisions, fe_errors);
+      send_cycle(bits);
+      sent_bits = bits;
+      channel.send(bits, samples);
+      fe_samples = samples;
+    end
+  end
+
+  // receive side: line words from fe_tx_bits
+
+  function automatic bit take_receive_fault(input fault_t kind);
+    if (receive_faults.size() > 0 && receive_faults[0] == kind) begin
+      void'(receive_faults.pop_front());
+      note($sformatf("partner receives a corrupted %s word", kind.name()));
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic receive_error(input string why);
+    errors_seen++;
+    note($sformatf("partner receive error: %s", why));
+    if (link_up && !nack_sent) begin
+      nack_pending = 1'b1;
+      nack_sent = 1'b1;
+    end
+    deframe_state = HUNT;
+    hunts++;
+  endtask
+
+  task automatic take_control(input logic [31:0] word);
+    logic [7:0] kind;
+    logic [7:0] seq;
+    kind = word[31:24];
+    seq = word[23:16];
+    if (kind == TYPE_INIT) begin
+      if (lock) take_init(seq, word[15:8]);
+      return;
+    end
+    if (kind == TYPE_ACK || kind == TYPE_NACK) begin
+      up_on_word();
+      take_ack(seq);
+    end
+    if (kind == TYPE_NACK && link_up && !restart_pending) begin
+      replay_request = 1'b1;
+      nacks_taken++;
+    end
+  endtask
+
+  task automatic check_slot_distance(input logic [31:0] word);
+    int remaining;
+    logic [7:0] expected;
+    if (!check_boundary || !link_up || word[31:24] == TYPE_INIT) return;
+    case (deframe_state)
+      BOUNDARY: expected = 8'd0;
+      PAYLOAD, CHECK: begin
+        remaining = rx_length - rx_count + 1;
+        expected = (remaining <= BLOCK_WORDS - 3) ? 8'(remaining) : 8'hFF;
+      end
+      default: return;
+    endcase
+    if (word[15:8] != expected) begin
+      boundary_mismatches++;
+      fail($sformatf("control slot gives boundary distance %0d where %0d words of the frame remain",
+                     word[15:8], expected));
+    end
+  endtask
+
+  task automatic take_slot(input logic [31:0] word);
+    if (take_receive_fault(FAULT_SLOT)) word = word ^ 32'h0000_0400;
+    if (word[31:24] == TYPE_ACK && take_receive_fault(FAULT_ACK)) word = word ^ 32'h0001_0000;
+    if (word[31:24] == TYPE_NACK && take_receive_fault(FAULT_NACK)) word = word ^ 32'h0001_0000;
+    if (!word_checks(word) || !is_control_type(word[31:24])) return;
+    check_slot_distance(word);
+    take_control(word);
+    if (deframe_state == HUNT) begin
+      if (word[31:24] == TYPE_INIT) begin
+        deframe_state = BOUNDARY;
+      end else if (word[15:8] != 8'hFF) begin
+        rx_skip = word[15:8];
+        deframe_state = (rx_skip == 0) ? BOUNDARY : SKIP;
+      end
+    end
+  endtask
+
+  task automatic frame_checked(input bit good);
+    if (!good) begin
+      receive_error("frame CRC");
+      return;
+    end
+    if (!link_up || ignore_frames) return;
+    case (rx_mode)
+      DELIVER: begin
+        frames_received++;
+        ocotillo_tb.packetizer.check_delivery(rx_length, rx_words);
+        expected_seq++;
+        ack_pending = 1'b1;
+        nack_sent = 1'b0;
+      end
+      DUPLICATE: begin
+        duplicates_received++;
+        ack_pending = 1'b1;
+      end
+      AHEAD: begin
+        if (!nack_sent) begin
+          nack_pending = 1'b1;
+          nack_sent = 1'b1;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic take_word(input logic [31:0] word, input bit slot);
+    bit useful;
+    useful = 1'b1;
+    if (slot) begin
+      take_slot(word);
+    end else begin
+      if (deframe_state == SKIP) begin
+        if (rx_skip > 0) begin
+          rx_skip--;
+          if (rx_skip == 0) deframe_state = BOUNDARY;
+          word = 32'h0;
+          useful = 1'b1;
+        end
+      end else begin
+        case (deframe_state)
+          BOUNDARY: begin
+            if (word[31:24] == TYPE_HDR && take_receive_fault(FAULT_HEADER)) word = word ^ 32'h0000_0200;
+            if (word[31:24] == TYPE_ACK && take_receive_fault(FAULT_ACK)) word = word ^ 32'h0001_0000;
+            if (word[31:24] == TYPE_NACK && take_receive_fault(FAULT_NACK)) word = word ^ 32'h0001_0000;
+            if (!word_checks(word)) begin
+              receive_error($sformatf("header check on %08h", word));
+            end else if (word[31:24] == TYPE_HDR) begin
+              up_on_word();
+              rx_seq = word[23:16];
+              rx_length = int'(word[15:8]) + 1;
+              rx_count = 0;
+              rx_crc = crc32_step(32'hFFFF_FFFF, word);
+              if (rx_seq == expected_seq) rx_mode = DELIVER;
+              else if (seq_distance(rx_seq, expected_seq) <= 128) rx_mode = DUPLICATE;
+              else rx_mode = AHEAD;
+              deframe_state = PAYLOAD;
+            end else if (is_control_type(word[31:24])) begin
+              useful = word[31:24] != TYPE_IDLE;
+              take_control(word);
+            end else begin
+              receive_error($sformatf("unknown type %02h", word[31:24]));
+            end
+          end
+          PAYLOAD: begin
+            rx_words[rx_count] = word;
+            rx_crc = crc32_step(rx_crc, word);
+            rx_count++;
+            if (rx_count == rx_length) deframe_state = CHECK;
+          end
+          CHECK: begin
+            if (take_receive_fault(FAULT_CRC)) word = word ^ 32'h0000_8000;
+            deframe_state = BOUNDARY;
+            frame_checked(word == rx_crc);
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (measure) begin
+      receive_words++;
+      receive_useful += useful;
+    end
+  endtask
+
+  task automatic lose_lock;
+    lock = 1'b0;
+    align_state = SEARCH;
+    if (deframe_state == PAYLOAD || deframe_state == CHECK) receive_error("lock lost in a frame");
+    deframe_state = HUNT;
+    go_down("lock lost", 1'b0);
+  endtask
+
+  task automatic receive_bit(input logic line_bit);
+    logic a;
+    logic d;
+    a = line_bit ^ unprecode_state[1];
+    unprecode_state = {unprecode_state[0], line_bit};
+    shift = {a, shift[31:1]};
+    line_history = {line_history[126:0], a};
+    case (align_state)
+      SEARCH: begin
+        if (shift == MARKER) begin
+          align_state = CONFIRM;
+          confirm_bits = 0;
+        end
+      end
+      CONFIRM: begin
+        confirm_bits++;
+        if (confirm_bits == 32 * BLOCK_WORDS) begin
+          if (shift == MARKER) begin
+            align_state = LOCKED;
+            lock = 1'b1;
+            locks++;
+            word_position = 1;
+            word_bits = 0;
+            missed_markers = 0;
+            descramble_state = line_history[89:32];
+            deframe_state = HUNT;
+            note("partner word lock");
+          end else begin
+            align_state = SEARCH;
+          end
+        end
+      end
+      LOCKED: begin
+        if (word_position == 0) begin
+          word_bits++;
+          if (word_bits == 32) begin
+            logic [31:0] marker_word;
+            marker_word = shift;
+            if (take_receive_fault(FAULT_MARKER)) marker_word = marker_word ^ 32'h1;
+            word_bits = 0;
+            word_position = 1;
+            if (marker_word == MARKER) begin
+              missed_markers = 0;
+            end else begin
+              missed_markers++;
+              if (missed_markers >= 4) lose_lock();
+            end
+            if (measure && lock) begin
+              receive_words++;
+              receive_useful++;
+            end
+          end
+        end else begin
+          d = a ^ descramble_state[38] ^ descramble_state[57];
+          descramble_state = {descramble_state[56:0], a};
+          word_in[word_bits] = d;
+          word_bits++;
+          if (word_bits == 32) begin
+            word_bits = 0;
+            take_word(word_in, word_position == 1);
+            word_position = (word_position + 1) % BLOCK_WORDS;
+          end
+        end
+      end
+    endcase
+  endtask
+
+  task automatic receive_tick;
+    if (fe_rate_half) @(posedge pll_half);
+    else @(posedge pll_full);
+    #1;
+  endtask
+
+  initial begin
+    align_state = SEARCH;
+    deframe_state = HUNT;
+    unprecode_state = 2'b00;
+    shift = '0;
+    line_history = '0;
+    expected_seq = 8'd0;
+    send_base = 8'd0;
+    forever begin
+      receive_tick();
+      if ($isunknown(fe_tx_bits)) begin
+        if (lock) lose_lock();
+        continue;
+      end
+      for (int i = 0; i < 8; i++) receive_bit(fe_tx_bits[i]);
+    end
+  end
+
+  // line use over whole words, four cycles to a word
+  function automatic real send_cycles_per_word();
+    return (send_useful == 0) ? 1.0e9 : 4.0 * real'(send_words) / real'(send_useful);
+  endfunction
+
+  function automatic real receive_cycles_per_word();
+    return (receive_useful == 0) ? 1.0e9 : 4.0 * real'(receive_words) / real'(receive_useful);
+  endfunction
+
+endmodule

@@ -1,0 +1,114 @@
+`timescale 1ns/1ps
+
+module tb_stream_monitor (
+  input logic        pll_full,
+  input logic        pll_half,
+  input logic        rst_core_n,
+  input logic [31:0] rx_data,
+  input logic        rx_valid,
+  input logic        rx_last,
+  input logic        rx_error,
+  input logic        rx_rate_half
+);
+
+  import tb_protocol::*;
+
+  logic [31:0] words[MAX_FRAME_WORDS];
+  int length;
+  bit rate_half;
+  bit reset_seen;
+  int settle_ticks;
+  longint ticks;
+  longint valid_ticks;
+  int partial_frames;
+
+  always @(negedge rst_core_n) reset_seen = 1'b1;
+
+  always @(posedge rst_core_n) settle_ticks = RATE_SETTLE;
+
+  task automatic tick;
+    if (rate_half) @(posedge pll_half);
+    else @(posedge pll_full);
+    #1;
+  endtask
+
+  function automatic bit same_as(input int index);
+    if (inbound[index].length != length) return 0;
+    for (int k = 0; k < length; k++)
+      if (words[k] !== payload_word(inbound[index].id, k)) return 0;
+    return 1;
+  endfunction
+
+  task automatic frame_end(input bit flagged);
+    if (flagged) begin
+      inbound_flagged++;
+      if (inbound_flagged > inbound_flag_allowed)
+        fail($sformatf("rx_error on a frame of %0d words that the line did not corrupt (%0d flagged, %0d allowed)",
+                       length, inbound_flagged, inbound_flag_allowed));
+      return;
+    end
+    if (inbound_next < inbound.size() && same_as(inbound_next)) begin
+      inbound_next++;
+      inbound_delivered++;
+      return;
+    end
+    for (int index = inbound_repeat_floor; index < inbound_next; index++) begin
+      if (same_as(index)) begin
+        note($sformatf("stream repeats frame %0d after a core reset", index));
+        inbound_next = index + 1;
+        inbound_repeats++;
+        return;
+      end
+    end
+    if (inbound_next >= inbound.size())
+      fail($sformatf("rx stream delivered a frame of %0d words with nothing outstanding", length));
+    else
+      fail($sformatf("rx stream frame of %0d words without rx_error does not match frame %0d (%0d words, word0 %08h against %08h)",
+                     length, inbound_next, inbound[inbound_next].length, words[0],
+                     payload_word(inbound[inbound_next].id, 0)));
+  endtask
+
+  initial begin
+    rate_half = 1'b0;
+    length = 0;
+    forever begin
+      tick();
+      ticks++;
+
+      if (reset_seen || !rst_core_n) begin
+        if (rx_valid !== 1'b0 && !rst_core_n) fail("rx_valid is high during core reset");
+        if (length > 0) partial_frames++;
+        length = 0;
+        reset_seen = 1'b0;
+        rate_half = rx_rate_half;
+        continue;
+      end
+
+      if (settle_ticks > 0) begin
+        if (rx_valid) fail("rx_valid rose during the settling time after core reset or rate change");
+        settle_ticks--;
+      end
+      if (rx_rate_half !== rate_half) begin
+        if (rx_valid) fail("rx_valid is high where the rate select changes");
+        settle_ticks = RATE_SETTLE;
+        rate_half = rx_rate_half;
+      end
+
+      if (rx_valid === 1'b1) begin
+        valid_ticks++;
+        if ($isunknown({rx_data, rx_last, rx_error})) fail("rx stream carries an unknown value");
+        if (length >= MAX_FRAME_WORDS) fail("rx stream frame runs past 256 words");
+        words[length] = rx_data;
+        length++;
+        if (rx_error && !rx_last) fail("rx_error without rx_last");
+        if (rx_last) begin
+          frame_end(rx_error);
+          length = 0;
+        end
+      end else if (rx_valid !== 1'b0) begin
+        fail("rx_valid is unknown");
+      end
+    end
+  end
+
+endmodule
