@@ -255,6 +255,19 @@ module xcvr_clocking_tb;
     wait_status(4'b0101);
     check_rates(1'b0);
 
+    // core reset in the middle of a switch drops the select at once
+    for (round = 0; round < 4; round = round + 1) begin
+      rate_request = 1'b1;
+      wait (rate_half === 1'b1);
+      #(4.9 * round + 1.3);
+      rst_core_n = 1'b0;
+      rate_request = 1'b0;
+      #80.0;
+      rst_core_n = 1'b1;
+      wait_status(4'b0101);
+      check_rates(1'b0);
+    end
+
     // bus reset leaves the muxes alone
     hresetn = 1'b0;
     #80.0;
