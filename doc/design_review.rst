@@ -27,8 +27,8 @@ Plan review
      - The rate select is a held register in link_ctrl that changes only in the
        rate change sequence with the link down. hresetn resets the bus ends of
        the handshakes and no held configuration.
-     - bench run (planned): hresetn alone in mid-traffic at half rate, with a
-       bus access in the first cycle after it
+     - bench run half: hresetn alone in mid-traffic at half rate, with a bus
+       access in the first cycle after it
    * - R2
      - rst_rx_n alone with write pointer 5 and read pointer 3 left the read
        side seeing 13 words in 8 entries, and 11 stale words reached the
@@ -37,8 +37,9 @@ Plan review
      - Either reset clears both FIFO pointers, the far side through a
        synchronizer in its own clock. The FIFO reads empty until both sides
        are out of reset.
-     - bench run (planned): rst_rx_n and rst_core_n alone while the FIFO holds
-       words, at 80 ns and in each cycle of a word's transfer
+     - bench runs reset_rx, reset_core and reset_min: each reset alone while
+       the FIFO holds words, at 80 ns and in each half cycle of a word's
+       transfer
    * - R3
      - After a link drop with a lost ACK and frames 40 to 47 outstanding, INIT
        restarted numbering at 0 and frames 40 to 44 were delivered twice.
@@ -46,8 +47,8 @@ Plan review
      - Numbers restart only after a core reset. INIT carries the next
        expected number, taken as a cumulative ACK, and the rest is resent
        under its old numbers.
-     - protocol model counterexample and bench run (planned): link drop with
-       a lost ACK and a full window
+     - protocol message model counterexample, and bench run reset_rx: link
+       drop and restart with every frame delivered once
    * - R4
      - A bit error turned a header length of 3 into 131, the receiver streamed
        across the following frames, and a payload word could pass as an ACK.
@@ -55,7 +56,7 @@ Plan review
      - Header and control words carry a type code and a CRC-8. A bad header
        is dropped and answered with a NACK, and the receiver then hunts for a
        boundary (see the second review, case 2).
-     - bench run (planned): bit errors in header, length, CRC, ACK and NACK
+     - bench run line_errors: bit errors in header, length, CRC, ACK and NACK
        words and a lost marker
    * - R5
      - The clock-mux enable changed 0.27 to 0.37 ns into a high phase, and
@@ -65,8 +66,8 @@ Plan review
      - Latch clock gates whose enable changes only in the low phase. The
        gated paths take the pins directly, and the gates are chosen for
        balanced rise and fall.
-     - switching simulation (planned): netlist with slow-corner delays, every
-       phase against 3.5 ns, then relock and frames
+     - bench run rate_switch on the RTL, and switching simulation (planned)
+       on the netlist with slow-corner delays, every phase against 3.5 ns
    * - R6
      - 256-word frames one way and 1-word frames the other: ACKs came every
        1,052 cycles, an 8-frame window filled in 96, and the line carried a
@@ -74,23 +75,23 @@ Plan review
      - serious
      - A control slot after every marker, so an ACK waits at most 64 line
        words, and a 32-entry frame table over a 2,048-word buffer.
-     - bench run (planned): saturated workload, FIGURE line_cycles_per_word
-       against 4
+     - bench run workload: FIGURE line_cycles_per_word against 4
    * - R7
      - With registered pkt_ready, one word was taken after the buffer filled
        and was sent with a valid CRC over wrong data.
      - serious
      - pkt_ready falls while SKID words are still free, and a skid buffer
        holds the words in flight.
-     - bench run (planned): pkt_valid held through a full buffer and a full
-       frame table
+     - bench run window: pkt_valid held through a full frame table and a full
+       buffer
    * - R8
      - A replay read a slot every fourth cycle while an ACK freed it, and the
        intake wrote the same slot.
      - serious
      - The read wins each SRAM port conflict, and space freed by an ACK stays
        reserved until the frame being sent from it ends.
-     - pipeline model case and bench run (planned): ACK arriving mid-replay
+     - frame engine pipeline model (planned), and bench run line_errors:
+       NACK and timer replays while ACKs flow
    * - R9
      - The serial compare, select and compare of the wander loop took 6.8 ns
        of 7.142 with derate, setup and uncertainty, and failed with a 10-bit
@@ -115,8 +116,7 @@ Plan review
      - minor
      - Stated as five cycles for the cursor and six at most, with the cursor
        at tap 1. No stage can be added.
-     - bench run (planned): saturated workload, FIGURE rx_latency_cycles
-       against 6
+     - bench run workload: FIGURE rx_latency_cycles against 6
    * - R12
      - A test mux on the pll_half root alone made the core tree 0.18 to
        0.29 ns later in func_half.
@@ -153,8 +153,8 @@ Second review
        RESTART_SEEN. The far end then expects 0, renumbers its unacknowledged
        frames from 0 and answers. The restarted end ignores acknowledgement
        numbers until the answer arrives.
-     - protocol model counterexample and bench run (planned): rst_core_n at
-       one end with frames queued at both ends
+     - protocol message model counterexample, and bench run restart: a core
+       reset at either end with frames queued at both
    * - S2
      - After a header error the receiver checked every payload word, a
        payload word equal to ACK 45 freed frames that the far end never got,
@@ -163,8 +163,8 @@ Second review
      - While hunting, the receiver takes control words only from the control
        slot after a marker. The slot's aux byte gives the distance to the next
        boundary, where reception resumes.
-     - protocol model counterexample and bench run (planned): header error
-       with payload words equal to valid control words
+     - protocol message model counterexample, and bench run line_errors: a
+       broken header before payload words equal to valid control words
    * - S3
      - Switching the receive mux from half to full rate could open the
        cdr_full gate before the cdr_half gate closed, and a 0.3 ns offset
@@ -173,8 +173,8 @@ Second review
      - Each input's request is qualified by the other input's synchronized
        enable being off, ahead of its own synchronizer, so one gate closes
        before the other opens.
-     - switching simulation (planned) over a sweep of clock phases, and the
-       clocking unit test
+     - clocking unit test and bench run rate_switch, and switching simulation
+       (planned) over a sweep of clock phases
    * - S4
      - After rst_core_n alone at half rate, the block ran at full rate while
        the packetizer stayed at half, and one word was stored twice.
@@ -182,8 +182,9 @@ Second review
      - The held rate select is brought out as pkt_rate_half, rx_rate_half and
        fe_rate_half. pkt_ready and rx_valid stay low from before any change,
        reset included, until RATE_SETTLE core cycles after it.
-     - bench run (planned): rate change with traffic running, and rst_core_n
-       at half rate with the packetizer following its rate output
+     - bench runs rate_switch and half: pkt_ready and rx_valid low around each
+       change, and rst_core_n at half rate with the packetizer following its
+       rate output
    * - S5
      - rst_core_n alone cleared only the core end of a toggle handshake, so
        the old rate request was repeated or a write during the reset was lost,
@@ -192,13 +193,12 @@ Second review
      - Either domain's reset clears both ends, the far end through a
        synchronizer. A write during the reset completes, and the domain
        reloads the whole bank after release.
-     - bench run (planned): resets at 80 ns in each cycle of a configuration
-       transfer, after an even and an odd number of writes
+     - bench run reset_min: rst_core_n in each hclk cycle of a configuration
+       transfer, which the reload must apply
    * - S6
      - A bus write in the first hclk cycle after hresetn was dropped while the
        slave was still in a synchronized reset.
      - serious
      - The slave is reset directly by hresetn, whose release is synchronous to
        hclk and timed with the 9 ns input budget.
-     - bench run (planned): a write and a read in the first hclk cycle after
-       hresetn
+     - bench run half: an access in the first hclk cycle after hresetn

@@ -410,7 +410,7 @@ The latency from sample port to decision port is thus five cycles, and six for
 the last symbol of each cycle. Samples are taken at every receive clock edge
 without a valid. While rst_rx_n is asserted fe_decisions and fe_errors are 0,
 and in the first six receive cycles after release they carry no meaning. The
-decision arithmetic is given in *Receive DSP Arithmetic*.
+decision arithmetic is given in *Receive DSP*.
 
 While rst_core_n is asserted fe_tx_bits is 0. After release the transmit line
 starts with an alignment marker.
@@ -590,7 +590,9 @@ Register map
      - no frame is held in the replay buffer
 
 Each STATUS bit passes its own synchronizer into hclk, so bits read together can
-come from core or receive cycles up to two hclk cycles apart.
+come from core or receive cycles up to two hclk cycles apart. The synchronizers
+are reset by hresetn, and STATUS reads 0 for the first two hclk cycles after
+its release.
 
 .. list-table:: IRQ_STATUS (0x00C) and IRQ_ENABLE (0x010)
    :header-rows: 1
@@ -650,20 +652,21 @@ come from core or receive cycles up to two hclk cycles apart.
        oldest unacknowledged frame, reset 512
    * - SNAPSHOT
      - 0
-     - reads 1 while a capture is in flight; a write of any value starts one
+     - reads 1 while a capture is requested or in flight; a write of any
+       value requests one
    * - TX_FRAMES, RX_FRAMES, RX_ERRORS, REPLAYS, TX_TRUNCATED
      - 31:0
      - counters that wrap, cleared by rst_core_n only
    * - WANDER
      - 31:0
-     - wander estimate, signed and sign-extended
+     - wander estimate (26 bits), signed and sign-extended
    * - COEFF0 to COEFF6
      - 31:0
-     - coefficient of tap k, signed and sign-extended; taps at or beyond
-       FFE_TAPS read 0
+     - coefficient of tap k at the multiplier (8 bits), signed and
+       sign-extended; taps at or beyond FFE_TAPS read 0
 
 The meaning of the step shifts, the units of A, T and the wander estimate, and
-the coefficient format are given in *Receive DSP Arithmetic*. The counters
+the coefficient format are given in *Receive DSP*. The counters
 count in the core domain, the coefficients and the wander estimate live in the
 receive domain.
 
@@ -675,25 +678,28 @@ bus registers hold it in hclk, and the core and receive domains each hold their
 own copy, loaded by a toggle handshake.
 
 1. A configuration write updates the bus copy at the end of its data phase and
-   starts a transfer of the whole bank to both domains.
-2. Each domain loads the whole bank in one of its own cycles and uses it from
-   the next cycle. A running domain never sees a mix of old and new registers.
+   starts a transfer of the bank to each domain that is out of reset.
+2. Each domain loads its part of the bank in one of its own cycles and uses it
+   from the next cycle. The core takes link_enable, rate_half_request and
+   REPLAY_TIMEOUT, and the receive domain takes lms_enable, wander_enable,
+   LMS_CFG and SLICER_CFG. A running domain never sees a mix of old and new
+   values.
 3. The write that starts a transfer completes with zero wait states. A
    configuration write that comes while a transfer is in flight is held with
    hreadyout low until the transfer completes, then completes and starts the
-   next transfer. A transfer takes at most 8 hclk cycles: three receive or core
-   cycles at half rate for the request (43 ns), one to load (14 ns), three
-   hclk cycles for the answer (60 ns) and one to end the wait (20 ns), 137 ns
-   in all.
-4. While a destination is in reset (rst_core_n or rst_rx_n, or its end of the
-   handshake still held after hresetn), a configuration write completes without
-   waiting. A domain leaving rst_core_n or rst_rx_n reloads the whole bank, so
-   it gets the write then. A transfer held by the handshake reset starts once
-   both ends are out of reset.
+   next transfer. A transfer takes at most 8 hclk cycles: one to start, up to
+   three core or receive cycles at half rate for the request (43 ns), one to
+   load (14 ns), up to three hclk cycles for the answer (60 ns) and one to end
+   the wait (20 ns), 157 ns in all.
+4. No transfer is started to a domain in reset (rst_core_n or rst_rx_n, or its
+   end of the handshake still held after hresetn), so a write never waits for
+   one. A domain leaving rst_core_n or rst_rx_n is sent the whole bank once
+   both ends of its handshake are out of reset, so a write made during the
+   reset is applied then.
 5. After hresetn alone the bus copy reads its reset values, while the core and
-   receive copies keep the values that they hold. The next configuration write
-   sends the whole bank, so software must rewrite every configuration register
-   after hresetn, CTRL last.
+   receive copies keep the values that they hold, and nothing is sent. The next
+   configuration write sends the whole bank, so software must rewrite every
+   configuration register after hresetn, CTRL last.
 6. Reads of the configuration registers return the bus copy and never wait.
 
 link_ctrl compares the rate_half_request of the core copy with the held rate
@@ -709,25 +715,32 @@ be changed with link_enable at 0.
 Snapshots
 ~~~~~~~~~
 
-1. A write to SNAPSHOT starts a capture in the core and receive domains, and
-   SNAPSHOT reads 1 until both have answered, at most 8 hclk cycles.
+1. A write to SNAPSHOT requests a capture in the core and receive domains.
+   SNAPSHOT reads 1 from that write until both domains have answered, which
+   takes at most 8 hclk cycles while both are out of reset.
 2. Each domain captures all its values in one of its own cycles. The core and
    receive values come from different instants.
-3. The bus copies of all snapshot registers change together, in the hclk cycle
-   in which SNAPSHOT returns to 0. A read during a capture returns the previous
-   capture.
-4. A write to SNAPSHOT while it reads 1 is ignored.
-5. A domain in reset answers at once, and its snapshot registers read 0.
-6. hresetn clears the bus copies to 0 and ends a capture in flight.
+3. Each domain's group of snapshot registers changes in the one hclk cycle in
+   which its answer arrives: TX_FRAMES, RX_FRAMES, RX_ERRORS, REPLAYS and
+   TX_TRUNCATED for the core, WANDER and COEFF0 to COEFF6 for the receive
+   domain. A read before that cycle returns the previous capture.
+4. A write to SNAPSHOT while a capture is in flight requests one more capture,
+   which starts when the first has ended. Further writes in that time add
+   nothing.
+5. A request to a domain in reset waits until the domain is out of reset, and
+   SNAPSHOT reads 1 meanwhile.
+6. hresetn clears the bus copies to 0 and drops a capture in flight.
 
 Interrupt
 ~~~~~~~~~
 
 Each IRQ_STATUS bit is set by its event and cleared by writing 1 to it. irq is
-the OR of IRQ_STATUS AND IRQ_ENABLE, driven from a flop, and follows a change
-of either register in the next hclk cycle. Events cross into hclk as toggles,
-so events of one kind that come closer together than about three hclk cycles
-set the bit once.
+the OR of IRQ_STATUS AND IRQ_ENABLE, driven from a flop that changes at the
+same hclk edge as the bits that set it. Bits 0, 1 and 3 are set on edges of the
+synchronized link_up and rate_change_busy. Those synchronizers restart from 0
+at hresetn, so edges in the first three hclk cycles after hresetn is released
+set no bit. Every header or CRC-32 error reaches bit 2, also when errors come
+faster than they can cross into hclk.
 
 Requests that meet
 ------------------
@@ -761,15 +774,16 @@ Requests that meet
      - The write waits with hreadyout low until the transfer completes, then
        starts the next transfer.
    * - configuration write during a destination reset
-     - The write completes without waiting, and the reload after the reset
-       applies it.
+     - No transfer goes to the domain in reset. The write waits only for a
+       transfer in flight to the other domain, and the domain gets the whole
+       bank when it leaves reset.
    * - hresetn during a configuration transfer
      - The transfer is dropped. Each domain holds either its old or the new
        bank, never a mix, and the order is free.
    * - snapshot register read during a capture
      - The read returns the previous capture.
    * - SNAPSHOT write during a capture
-     - Ignored. The capture in flight completes.
+     - One more capture follows the one in flight.
    * - interrupt event and a write of 1 to its bit in one hclk cycle
      - The event wins and the bit stays set.
    * - STATUS read while a status bit changes

@@ -20,7 +20,7 @@ for about 31,000 cells and eight SRAM macros. Registers are reached over a
 The ports, registers and the rules that a testbench checks at the boundary are
 given in *ocotillo-xcvr Interface*. The line format, framing and replay rules
 are given in *Line Protocol*, and the equalizer, adaptation and slicer
-arithmetic in *Receive DSP Arithmetic*. This document does not repeat them.
+arithmetic in *Receive DSP*. This document does not repeat them.
 
 Clocks and domains
 ------------------
