@@ -3,10 +3,12 @@ ocotillo-xcvr Integration Notes
 
 ocotillo-xcvr is delivered as a hard block, ``ocotillo_xcvr``, for IHP SG13G2.
 It is a 1.6:1 rectangle with the long edge south, estimated at 1,760 by
-1,100 um of core until the first synthesis fixes it. The front end and the four
+1,100 um of core and 1,775.52 by 1,115.10 um of die until the first synthesis
+fixes it. The front end and the four
 PLL and CDR clock pins are on the south edge, the packetizer on the west, the
 receive stream on the east, and the bus, reset and test pins on the north edge
-east of the SRAMs. The ports and registers are specified in *ocotillo-xcvr
+east of the SRAMs. Pins on the south and north edges are on Metal2, those on
+the west and east edges on Metal3. The ports and registers are specified in *ocotillo-xcvr
 Interface*, and the design in *ocotillo-xcvr Specification*.
 
 Clocks

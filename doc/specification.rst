@@ -539,7 +539,9 @@ The first estimate is 1,760 by 1,100 um (1,936,000 um2). At 53% it holds
 1,026,080 um2, of which 630,176 um2 are standard cells, about 20 um2 for each of
 31,000 cells. This cell area is the plan's estimate. Rounded to the rows
 (3.78 um) and sites (0.48 um) of the standard cells, H is 291 rows
-(1,099.98 um) and W is 3,667 sites (1,760.16 um).
+(1,099.98 um) and W is 3,667 sites (1,760.16 um). The die adds 7.68 um (16
+sites) on the west and east and 7.56 um (two rows) on the south and north for
+the pins, which gives 1,775.52 by 1,115.10 um at the estimate.
 
 .. list-table:: Core size
    :header-rows: 1
@@ -556,6 +558,9 @@ The first estimate is 1,760 by 1,100 um (1,936,000 um2). At 53% it holds
    * - core, W by H
      - 1,760 by 1,100 um
      - to be entered from the first synthesis
+   * - die, W by H
+     - 1,775.52 by 1,115.10 um
+     - to be entered from the first synthesis
    * - utilization
      - 53%
      - 53%
@@ -569,9 +574,10 @@ so the SRAMs stay inside the core at any core height.
 
 The SRAM block holds two columns of four SRAMs, 40 um apart, with pins facing
 south and a channel of width c below each row. Its height is
-4 x 118.78 + 4c, which is 715 um at c = 60 um. A gap of width c separates it
-from the receive band, which ends at y = H - 475 - 5c. Its width is
-2 x 416.64 + 40 = 873.28 um inside an 880 um slot from x 300 to x 1,180.
+4 x 118.78 + 4c, which is 715 um at c = 60 um. A 60 um gap separates it from
+the receive band, which ends at y = H - 60 - 4 x (118.78 + c). Its width is
+2 x 416.64 + 40 = 873.28 um inside an 880 um slot from x 300 to x 1,180. Every
+SRAM has a 5 um keep-out on each side.
 
 .. list-table:: Regions at H = 1,100 um, c = 60 um
    :header-rows: 1
@@ -603,34 +609,36 @@ from the receive band, which ends at y = H - 475 - 5c. Its width is
 At W = 1,760 um the band's eight lanes are 157.5 um wide each, and the wander
 registers between lanes 3 and 4 sit at x = 1,130 um.
 
-The band is held at 320 um or more while the channels can narrow. The channel
-width follows the core height as below, and the first synthesis fixes the
-row that applies. A stack of a 320 um band, a 60 um gap and the 715 um block
-needs H = 1,095 um, which 53% gives for 621,000 um2 of standard cells.
+The channels stay at 60 um while the band is 280 um or more, and narrow
+toward 40 um to keep it there in a smaller core. The first synthesis fixes
+the row of the table below that applies. At the first estimate
+(H = 1,100 um) the band is 325 um.
 
 .. list-table:: Channel width and band height against core height
    :header-rows: 1
 
    * - Core height H
-     - Channel and gap c
+     - Channel c
      - Receive band
      - Standard-cell area at 53%
-   * - 1,095 um or more
+   * - 1,055 um or more
      - 60 um
-     - H - 775, 320 um or more
-     - 621,000 um2 or more
-   * - 995 to 1,095 um
-     - (H - 795) / 5, 40 to 60 um
-     - 320 um
-     - 444,000 to 621,000 um2
-   * - 955 to 995 um
+     - H - 775, 280 um or more
+     - 548,000 um2 or more
+   * - 975 to 1,055 um
+     - (H - 815) / 4, 40 to 60 um
+     - 280 um
+     - 410,000 to 548,000 um2
+   * - under 975 um
      - 40 um
-     - H - 675, 280 to 320 um
-     - 377,000 to 444,000 um2
-   * - under 955 um
-     - 40 um
-     - 280 um, core held at H = 955 um
-     - under 377,000 um2 (utilization falls below 53%)
+     - H - 695, under 280 um
+     - under 410,000 um2
+
+A core under 975 um tall leaves the band under 280 um, too little for the
+eight lanes, and the utilization would then have to be lowered instead. Before
+the block was anchored to the north edge, a fixed stack of a 320 um band, the
+gap and the block needed H = 1,095 um, so any synthesis under 621,000 um2 put
+the top row of SRAMs outside the core.
 
 Each channel carries the signal pins of its two SRAMs (76 each: 8 address, 32
 data in, 32 data out, clock and three enables), the 64 captured read bits and
@@ -650,7 +658,9 @@ packetizer pins (pkt_*) lie on the west edge between y 450 and 750 um, the
 receive stream pins (rx_*) on the east edge between y 400 and 650 um, and the
 bus, reset and test pins on the north edge east of x 1,180 um. No signal can
 cross an SRAM from north to south, since the SRAMs block Metal1 to Metal4 and
-TopMetal1 carries the grid, so the bus pins stay off the SRAM block.
+TopMetal1 carries the grid, so the bus pins stay off the SRAM block. Pins on
+the south and north edges are on Metal2, those on the west and east edges on
+Metal3.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -675,10 +685,37 @@ Power grid
 ----------
 
 The grid uses Metal1 rails along the standard-cell rows, horizontal Metal5
-straps and vertical TopMetal1 straps. The TopMetal1 straps carry the block's
-supply pins (VDD and VSS) for the chip to reach from TopMetal2, which the block
-leaves empty. The Metal5 straps cross the SRAMs' Metal4 supply pins (VDD!,
-VDDARRAY! and VSS!) and connect to them by vias. Signals use Metal1 to Metal5.
+straps and vertical TopMetal1 straps. Signals use Metal1 to Metal5, and
+TopMetal2 is left empty for the chip.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Connected to
+   * - Metal1 rails
+     - 0.44 um
+     - every row (3.78 um)
+     - TopMetal1 by via stacks
+   * - Metal5 straps over the cells
+     - 2.2 um
+     - 75.6 um
+     - TopMetal1
+   * - Metal5 straps over the SRAMs
+     - 2.2 um
+     - 24.0 um
+     - the SRAMs' Metal4 supply pins and TopMetal1
+   * - TopMetal1 straps
+     - 3.28 um
+     - 75.6 um (20 rows)
+     - the block's VDD and VSS pins
+
+The Metal1 rails run parallel to the Metal5 straps and never cross them, so
+they climb straight to TopMetal1, and every point of a rail lies within
+37.8 um of a feed. The SRAM straps land VDD on both VDD! and VDDARRAY! and VSS
+on VSS!, which run upright on Metal4 in each SRAM.
 
 The static drop is held within 2.5% of the supply on each rail (30 mV at the
 1.2 V typical corner), measured from the block's TopMetal1 pins under the
