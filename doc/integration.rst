@@ -46,8 +46,8 @@ The block makes its core clock from pll_full and pll_half and its receive clock
 from cdr_full and cdr_half, each through a glitch-free mux, and selects by its
 own held rate register. All four mux inputs keep running while the other input
 of their mux is selected, because the synchronizers of the unselected input are
-clocked by it. The clock pins must be driven by a cell no stronger than
-sg13g2_buf_8.
+clocked by it. The block is timed with an sg13g2_buf_8 driving each clock
+pin, an sg13g2_buf_4 driving every other input, and 10 fF on every output.
 
 The core tree has 2.0 to 2.7 ns of insertion delay from the PLL pins through
 the mux, and the receive tree at most 2.7 ns from the CDR pins. Skew is at most
