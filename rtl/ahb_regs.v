@@ -1,6 +1,6 @@
 module ahb_regs #(
   parameter FFE_TAPS = 5,
-  parameter COEFF_WIDTH = 8,
+  parameter COEFF_WIDTH = 22,
   parameter WANDER_WIDTH = 26,
   parameter [3:0] LMS_SHIFT_RESET = 4'd8,
   parameter [3:0] WANDER_SHIFT_RESET = 4'd5,
@@ -40,6 +40,7 @@ module ahb_regs #(
   input  wire [31:0]                     snapshot_rx_frames,
   input  wire [31:0]                     snapshot_rx_errors,
   input  wire [31:0]                     snapshot_replays,
+  input  wire [31:0]                     snapshot_tx_truncated,
   input  wire [WANDER_WIDTH-1:0]         snapshot_wander,
   input  wire [FFE_TAPS*COEFF_WIDTH-1:0] snapshot_coeff,
   input  wire [5:0]                      bus_status,
@@ -61,6 +62,7 @@ module ahb_regs #(
   localparam [9:0] RX_ERRORS = 10'h00B;
   localparam [9:0] REPLAYS = 10'h00C;
   localparam [9:0] WANDER = 10'h00D;
+  localparam [9:0] TX_TRUNCATED = 10'h00E;
   localparam [9:0] COEFF0 = 10'h010;
   localparam [9:0] COEFF1 = 10'h011;
   localparam [9:0] COEFF2 = 10'h012;
@@ -229,6 +231,7 @@ module ahb_regs #(
       RX_ERRORS: read_value = snapshot_rx_errors;
       REPLAYS: read_value = snapshot_replays;
       WANDER: read_value = wander_word;
+      TX_TRUNCATED: read_value = snapshot_tx_truncated;
       COEFF0: read_value = coeff_word[0];
       COEFF1: read_value = coeff_word[1];
       COEFF2: read_value = coeff_word[2];

@@ -1,6 +1,6 @@
 module cfg_cdc #(
   parameter FFE_TAPS = 5,
-  parameter COEFF_WIDTH = 8,
+  parameter COEFF_WIDTH = 22,
   parameter WANDER_WIDTH = 26,
   parameter [3:0] LMS_SHIFT_RESET = 4'd8,
   parameter [3:0] WANDER_SHIFT_RESET = 4'd5,
@@ -30,6 +30,7 @@ module cfg_cdc #(
   output reg  [31:0]                     snapshot_rx_frames,
   output reg  [31:0]                     snapshot_rx_errors,
   output reg  [31:0]                     snapshot_replays,
+  output reg  [31:0]                     snapshot_tx_truncated,
   output reg  [WANDER_WIDTH-1:0]         snapshot_wander,
   output reg  [FFE_TAPS*COEFF_WIDTH-1:0] snapshot_coeff,
   input  wire [5:0]                      status,
@@ -46,6 +47,7 @@ module cfg_cdc #(
   input  wire [31:0]                     rx_frames,
   input  wire [31:0]                     rx_errors,
   input  wire [31:0]                     replays,
+  input  wire [31:0]                     tx_truncated,
   input  wire                            crc_error,
 
   input  wire                            rx_clk,
@@ -245,40 +247,44 @@ module cfg_cdc #(
   );
 
   // snapshot requests
-  reg  core_snapshot_pending;
+  reg  core_snapshot_wanted;
   reg  core_snapshot_request;
   reg  core_snapshot_seen;
   wire core_snapshot_ack_bus;
-  reg  rx_snapshot_pending;
+  reg  rx_snapshot_wanted;
   reg  rx_snapshot_request;
   reg  rx_snapshot_seen;
   wire rx_snapshot_ack_bus;
 
+  assign snapshot_busy = core_snapshot_wanted | rx_snapshot_wanted;
+
+  wire snapshot_accept = snapshot_write & ~snapshot_busy;
   wire core_snapshot_flight = core_snapshot_request ^ core_snapshot_seen;
   wire rx_snapshot_flight = rx_snapshot_request ^ rx_snapshot_seen;
-  wire core_snapshot_start = core_snapshot_pending & ~core_snapshot_flight & core_alive_bus;
-  wire rx_snapshot_start = rx_snapshot_pending & ~rx_snapshot_flight & rx_alive_bus;
+  wire core_snapshot_start = core_snapshot_wanted & ~core_snapshot_flight & core_alive_bus;
+  wire rx_snapshot_start = rx_snapshot_wanted & ~rx_snapshot_flight & rx_alive_bus;
   wire core_snapshot_done = core_snapshot_ack_bus ^ core_snapshot_seen;
   wire rx_snapshot_done = rx_snapshot_ack_bus ^ rx_snapshot_seen;
 
-  assign snapshot_busy = core_snapshot_pending | core_snapshot_flight | rx_snapshot_pending | rx_snapshot_flight;
+  // a domain in reset answers at once with zeros
+  wire core_snapshot_zero = core_snapshot_wanted & ~bus_core_rst_n;
+  wire rx_snapshot_zero = rx_snapshot_wanted & ~bus_rx_rst_n;
 
-  // a request made while a domain is in reset waits for it
   always @(posedge bus_clk or negedge hresetn) begin
     if (!hresetn) begin
-      core_snapshot_pending <= 1'b0;
-      rx_snapshot_pending <= 1'b0;
+      core_snapshot_wanted <= 1'b0;
+      rx_snapshot_wanted <= 1'b0;
     end else begin
-      if (snapshot_write) begin
-        core_snapshot_pending <= 1'b1;
-      end else if (core_snapshot_start) begin
-        core_snapshot_pending <= 1'b0;
+      if (snapshot_accept) begin
+        core_snapshot_wanted <= 1'b1;
+      end else if (core_snapshot_done || core_snapshot_zero) begin
+        core_snapshot_wanted <= 1'b0;
       end
 
-      if (snapshot_write) begin
-        rx_snapshot_pending <= 1'b1;
-      end else if (rx_snapshot_start) begin
-        rx_snapshot_pending <= 1'b0;
+      if (snapshot_accept) begin
+        rx_snapshot_wanted <= 1'b1;
+      end else if (rx_snapshot_done || rx_snapshot_zero) begin
+        rx_snapshot_wanted <= 1'b0;
       end
     end
   end
@@ -314,6 +320,7 @@ module cfg_cdc #(
   reg  [31:0] core_rx_frames;
   reg  [31:0] core_rx_errors;
   reg  [31:0] core_replays;
+  reg  [31:0] core_tx_truncated;
 
   sync_2ff u_core_snapshot_request_sync (
     .clk(core_clk),
@@ -338,11 +345,13 @@ module cfg_cdc #(
       core_rx_frames <= 32'd0;
       core_rx_errors <= 32'd0;
       core_replays <= 32'd0;
+      core_tx_truncated <= 32'd0;
     end else if (core_snapshot_capture) begin
       core_tx_frames <= tx_frames;
       core_rx_frames <= rx_frames;
       core_rx_errors <= rx_errors;
       core_replays <= replays;
+      core_tx_truncated <= tx_truncated;
     end
   end
 
@@ -401,16 +410,27 @@ module cfg_cdc #(
       snapshot_rx_frames <= 32'd0;
       snapshot_rx_errors <= 32'd0;
       snapshot_replays <= 32'd0;
+      snapshot_tx_truncated <= 32'd0;
+    end else if (core_snapshot_zero) begin
+      snapshot_tx_frames <= 32'd0;
+      snapshot_rx_frames <= 32'd0;
+      snapshot_rx_errors <= 32'd0;
+      snapshot_replays <= 32'd0;
+      snapshot_tx_truncated <= 32'd0;
     end else if (core_snapshot_done) begin
       snapshot_tx_frames <= core_tx_frames;
       snapshot_rx_frames <= core_rx_frames;
       snapshot_rx_errors <= core_rx_errors;
       snapshot_replays <= core_replays;
+      snapshot_tx_truncated <= core_tx_truncated;
     end
   end
 
   always @(posedge bus_clk or negedge hresetn) begin
     if (!hresetn) begin
+      snapshot_wander <= {WANDER_WIDTH{1'b0}};
+      snapshot_coeff <= {(FFE_TAPS*COEFF_WIDTH){1'b0}};
+    end else if (rx_snapshot_zero) begin
       snapshot_wander <= {WANDER_WIDTH{1'b0}};
       snapshot_coeff <= {(FFE_TAPS*COEFF_WIDTH){1'b0}};
     end else if (rx_snapshot_done) begin

@@ -13,6 +13,7 @@ module cfg_cdc_tb;
   localparam [11:0] TX_FRAMES = 12'h024;
   localparam [11:0] REPLAYS = 12'h030;
   localparam [11:0] WANDER = 12'h034;
+  localparam [11:0] TX_TRUNCATED = 12'h038;
   localparam [11:0] COEFF0 = 12'h040;
 
   reg pll_full = 1'b0;
@@ -40,8 +41,9 @@ module cfg_cdc_tb;
   reg  [31:0] rx_frames = 32'd0;
   reg  [31:0] rx_errors = 32'd0;
   reg  [31:0] replays = 32'd0;
+  reg  [31:0] tx_truncated = 32'd0;
   reg  [25:0] wander = 26'd0;
-  reg  [39:0] coeff = 40'd0;
+  reg  [109:0] coeff = 110'd0;
 
   integer errors = 0;
 
@@ -109,8 +111,9 @@ module cfg_cdc_tb;
   wire [31:0] snapshot_rx_frames;
   wire [31:0] snapshot_rx_errors;
   wire [31:0] snapshot_replays;
+  wire [31:0] snapshot_tx_truncated;
   wire [25:0] snapshot_wander;
-  wire [39:0] snapshot_coeff;
+  wire [109:0] snapshot_coeff;
   wire [5:0]  bus_status;
   wire        crc_error_event;
   wire        core_link_enable;
@@ -155,6 +158,7 @@ module cfg_cdc_tb;
     .snapshot_rx_frames(snapshot_rx_frames),
     .snapshot_rx_errors(snapshot_rx_errors),
     .snapshot_replays(snapshot_replays),
+    .snapshot_tx_truncated(snapshot_tx_truncated),
     .snapshot_wander(snapshot_wander),
     .snapshot_coeff(snapshot_coeff),
     .bus_status(bus_status),
@@ -184,6 +188,7 @@ module cfg_cdc_tb;
     .snapshot_rx_frames(snapshot_rx_frames),
     .snapshot_rx_errors(snapshot_rx_errors),
     .snapshot_replays(snapshot_replays),
+    .snapshot_tx_truncated(snapshot_tx_truncated),
     .snapshot_wander(snapshot_wander),
     .snapshot_coeff(snapshot_coeff),
     .status(status),
@@ -199,6 +204,7 @@ module cfg_cdc_tb;
     .rx_frames(rx_frames),
     .rx_errors(rx_errors),
     .replays(replays),
+    .tx_truncated(tx_truncated),
     .crc_error(crc_error),
     .rx_clk(rx_clk),
     .rx_rst_n(rx_rst_n),
@@ -227,6 +233,35 @@ module cfg_cdc_tb;
   always @(posedge rx_clk) begin
     if (u_cdc.rx_config_capture === 1'b1) begin
       rx_captures = rx_captures + 1;
+    end
+  end
+
+  integer snapshot_captures = 0;
+  integer snapshot_taken = 0;
+  integer snapshot_ignored = 0;
+  integer busy_cycles = 0;
+  integer busy_longest = 0;
+
+  always @(posedge core_clk) begin
+    if (u_cdc.core_snapshot_capture === 1'b1) begin
+      snapshot_captures = snapshot_captures + 1;
+    end
+  end
+
+  always @(posedge bus_clk) begin
+    if (snapshot_write === 1'b1 && snapshot_busy === 1'b1) begin
+      snapshot_ignored = snapshot_ignored + 1;
+    end
+    if (snapshot_write === 1'b1 && snapshot_busy === 1'b0) begin
+      snapshot_taken = snapshot_taken + 1;
+    end
+    if (snapshot_busy === 1'b1) begin
+      busy_cycles = busy_cycles + 1;
+      if (busy_cycles > busy_longest) begin
+        busy_longest = busy_cycles;
+      end
+    end else begin
+      busy_cycles = 0;
     end
   end
 
@@ -372,6 +407,14 @@ module cfg_cdc_tb;
 
     // normal transfer, and a read straight after a write
     bus_write(CTRL, 32'h0000_0007);
+    @(negedge hclk);
+    count = 1;
+    while (config_busy || u_cdc.core_config_dirty || u_cdc.rx_config_dirty) begin
+      @(negedge hclk);
+      count = count + 1;
+    end
+    $display("transfer %0d hclk cycles", count);
+    check(count <= 8, "transfer within 8 hclk cycles");
     expect_read(CTRL, 32'h0000_0007);
     settle;
     check(core_link_enable === 1'b1 && core_rate_half_request === 1'b1 && rx_lms_enable === 1'b1 && rx_wander_enable === 1'b0, "CTRL transfer");
@@ -508,35 +551,52 @@ module cfg_cdc_tb;
       check(core_replay_timeout === 16'd2003 + offset * 4, "writes across a core reset release");
     end
 
-    // snapshot
+    // snapshot, with a second request during the capture ignored
     tx_frames = 32'd1234;
     replays = 32'd17;
+    tx_truncated = 32'd3;
     wander = -26'sd5000;
-    coeff = {8'd0, 8'd250, 8'd3, 8'd64, 8'd253};
+    coeff = {22'd0, -22'sd6, 22'd3, 22'd64, -22'sd3};
+    count = snapshot_captures - snapshot_taken;
     bus_write(SNAPSHOT, 32'd1);
     expect_read(SNAPSHOT, 32'd1);
     expect_read(TX_FRAMES, 32'd0);
     settle;
+    check(busy_longest <= 8, "capture within 8 hclk cycles");
+    $display("longest capture %0d hclk cycles", busy_longest);
     expect_read(SNAPSHOT, 32'd0);
     expect_read(TX_FRAMES, 32'd1234);
     expect_read(REPLAYS, 32'd17);
+    expect_read(TX_TRUNCATED, 32'd3);
     expect_read(WANDER, -32'sd5000);
     expect_read(COEFF0, 32'hFFFF_FFFD);
     expect_read(COEFF0 + 12'h004, 32'd64);
     expect_read(COEFF0 + 12'h00C, 32'hFFFF_FFFA);
     expect_read(COEFF0 + 12'h014, 32'd0);
+    count = snapshot_captures - snapshot_taken;
+    bus_write(SNAPSHOT, 32'd1);
+    @(negedge hclk);
+    while (snapshot_busy) begin
+      bus_write(SNAPSHOT, 32'd1);
+    end
+    settle;
+    $display("snapshot captures %0d taken %0d ignored %0d base %0d", snapshot_captures, snapshot_taken, snapshot_ignored, count);
+    check(snapshot_ignored > 0 && snapshot_captures - snapshot_taken == count, "SNAPSHOT write during a capture ignored");
 
-    // a snapshot asked for during a core reset waits for it
+    // a domain in reset answers at once with zeros
     tx_frames = 32'd42;
     @(negedge hclk);
     rst_core_n = 1'b0;
-    #40;
+    #60;
     bus_write(SNAPSHOT, 32'd1);
-    #500;
-    expect_read(SNAPSHOT, 32'd1);
+    #200;
+    expect_read(SNAPSHOT, 32'd0);
+    expect_read(TX_FRAMES, 32'd0);
+    expect_read(WANDER, -32'sd5000);
     rst_core_n = 1'b1;
     settle;
-    expect_read(SNAPSHOT, 32'd0);
+    bus_write(SNAPSHOT, 32'd1);
+    settle;
     expect_read(TX_FRAMES, 32'd42);
 
     // interrupts
