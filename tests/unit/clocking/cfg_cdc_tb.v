@@ -24,6 +24,7 @@ module cfg_cdc_tb;
   reg rst_core_n = 1'b0;
   reg rst_rx_n = 1'b0;
   reg hresetn = 1'b0;
+  reg rate_half = 1'b0;
 
   reg         hsel = 1'b0;
   reg  [11:0] haddr = 12'd0;
@@ -78,7 +79,7 @@ module cfg_cdc_tb;
     .hresetn(hresetn),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .rate_half(1'b0),
+    .rate_half(rate_half),
     .core_clk(core_clk),
     .rx_clk(rx_clk),
     .bus_clk(bus_clk),
@@ -387,6 +388,10 @@ module cfg_cdc_tb;
   reg [31:0] data;
 
   initial begin
+    if ($test$plusargs("half")) begin
+      rate_half = 1'b1;
+    end
+
     // power-up reset at the minimum length
     #80;
     @(negedge hclk);

@@ -57,7 +57,8 @@ for name in $tests; do
       build cfg_cdc "$rtl/cfg_cdc.v" "$rtl/ahb_regs.v" "$rtl/xcvr_clocking.v" "$rtl/clk_mux.v" \
         "$rtl/clk_gate.v" "$rtl/clk_test_mux.v" "$rtl/sync_reset.v" "$rtl/sync_2ff.v" \
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v"
-      run cfg_cdc cfg_cdc
+      run cfg_cdc cfg_cdc_full
+      run cfg_cdc cfg_cdc_half +half
       ;;
     *)
       echo "FAIL unknown test $name"
