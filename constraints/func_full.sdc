@@ -1,0 +1,6 @@
+set mode func_full
+set rate full
+set here [file dirname [info script]]
+source [file join $here clocks.sdc]
+source [file join $here ports.sdc]
+source [file join $here crossings.sdc]
