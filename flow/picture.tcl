@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $pdk/sg13g2_sram/lef/$sram.lef
+read_def $::env(FLOW_DEF)
+
+# rails and the lower metals hide the placement, so only the straps are drawn.
+set options {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 Via4} {
+    lappend options -display_option [list "Layers/$layer" false]
+}
+save_image -width 1600 {*}$options $::env(FLOW_IMAGE)

@@ -1,0 +1,93 @@
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set top $::env(FLOW_TOP)
+set build $::env(FLOW_BUILD)
+set sdc $::env(FLOW_SDC)
+
+# floorplan
+set utilization 0.53
+set aspect 1.6
+set core_margin 7.68
+set transmit_width 300.0
+set column_gap 40.0
+set channel_widest 60.0
+set channel_narrowest 40.0
+set band_held 320.0
+set band_least 280.0
+set macro_halo 5.0
+
+# scan
+# Chains per domain, and the clocks that make up each domain in func_full. The pin clocks clock only the
+# mux synchronizers, which go last in a chain of their domain.
+set scan_chains {core 4 rx 3 bus 1}
+set scan_clocks {core {core_clk pll_full pll_half} rx {rx_clk cdr_full cdr_half} bus {hclk}}
+set tree_clocks {core_clk rx_clk hclk}
+set first_stage {\.stage1(\[[0-9]+\])?\$}
+
+# reports
+set wander_registers {u_rx_slicer.wander*}
+
+# routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal1-Metal5
+
+# placement
+set place_density 0.62
+set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+proc read_views {} {
+    global pdk sram
+    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $pdk/sg13g2_sram/lef/$sram.lef
+    read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+}
+
+proc open_stage {checkpoint} {
+    global build sdc platform signal_layers clock_layers
+    read_views
+    read_db $build/$checkpoint.odb
+    read_constraints
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# a constraint that names nothing is an error, not a warning.
+proc read_constraints {} {
+    utl::redirectStringBegin
+    read_sdc $::sdc
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    if {[regexp {WARNING STA-[0-9]+[^\n]*} $messages found]} {
+        error "constraints: $found"
+    }
+}
+
+proc require_constrained {} {
+    set text [with_output_to_variable report {check_setup -verbose}]
+    if {[string trim $report] ne ""} {
+        puts $report
+        error "constraints: check_setup is not clean"
+    }
+}
+
+proc require_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { incr open }
+        }
+    }
+    if {$open} {
+        error "grid: $open supply pins are not connected"
+    }
+}
+
+proc save_stage {checkpoint} {
+    global build
+    write_db $build/$checkpoint.odb
+    write_def $build/$checkpoint.def
+}
