@@ -1,0 +1,23 @@
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# slow corner
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+
+# routed database with its parasitics, else the synthesized netlist
+if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $pdk/sg13g2_sram/lef/$sram.lef
+    read_def $::env(CHECK_DEF)
+} else {
+    read_verilog $::env(CHECK_NETLIST)
+    link_design $::env(CHECK_TOP)
+}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+}
+
+read_sdc $::env(CHECK_SDC)
+write_sdf -digits 4 $::env(CHECK_SDF)
