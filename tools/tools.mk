@@ -21,5 +21,5 @@ equivalence = set -e; dir=$$(realpath -m $(3)); rm -rf $$dir; mkdir -p $$dir/in;
 	tools/eqcheck_job.sh $(1) > $$dir/job.yaml; \
 	cd $$dir && eqcheck --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
 
-# simulation: $(call simulate,file list,top,seed)
-simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+# simulation: $(call simulate,top,files)
+simulate = tools/simulate.sh --top $(1) $(2)
