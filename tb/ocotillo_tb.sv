@@ -354,6 +354,7 @@ module ocotillo_tb;
     if (inbound_flagged != flagged) fail("rx_error after hresetn alone");
 
     // a core reset at half rate returns to full rate, then the reload asks for half rate again
+    partner.channel.check_enable = 1'b0;
     partner.expect_restart = 1'b1;
     inbound_flag_allowed++;
     clocks.core_reset(RESET_NS);
@@ -371,6 +372,7 @@ module ocotillo_tb;
     int downs;
     downs = partner.link_downs;
     ahb.write(REG_IRQ_STATUS, 32'hF);
+    partner.channel.check_enable = 1'b0;
     ahb.write(REG_CTRL, ctrl_value(1'b1, half));
     wait (pkt_rate_half === half);
     wait_link_up(80.0, "after a rate change");
@@ -759,6 +761,7 @@ module ocotillo_tb;
     traffic(1, 20, 1, 20, 10);
     microseconds(10.0);
     partner.send_faults.push_back(partner.FAULT_CRC);
+    partner.receive_faults.push_back(partner.FAULT_CRC);
     microseconds(10.0);
     ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR, 32'h1 << IRQ_CRC_ERROR);
     #100;

@@ -327,7 +327,7 @@ module tb_link_partner (
     logic [7:0] aux;
     aux = boundary_distance();
     useful = 1'b1;
-    if (!link_up && link_enable && lock && !in_frame) begin
+    if (!link_up) begin
       word = control_word(TYPE_INIT, expected_seq, init_flags());
     end else if (link_up && nack_pending) begin
       word = apply_send_fault(FAULT_NACK, control_word(TYPE_NACK, expected_seq, aux));
@@ -356,9 +356,7 @@ module tb_link_partner (
     end else if (in_frame) begin
       next_frame_word(word);
     end else if (!link_up) begin
-      word = (link_enable && lock) ? control_word(TYPE_INIT, expected_seq, init_flags())
-                                   : control_word(TYPE_IDLE, expected_seq, 8'd0);
-      useful = link_enable && lock;
+      word = control_word(TYPE_INIT, expected_seq, init_flags());
     end else if (nack_pending) begin
       word = apply_send_fault(FAULT_NACK, control_word(TYPE_NACK, expected_seq, 8'd0));
       nack_pending = 1'b0;
@@ -465,7 +463,7 @@ module tb_link_partner (
       if (lock) take_init(seq, word[15:8]);
       return;
     end
-    if (kind == TYPE_ACK || kind == TYPE_NACK) begin
+    if (kind == TYPE_ACK || kind == TYPE_NACK || kind == TYPE_IDLE) begin
       up_on_word();
       take_ack(seq);
     end

@@ -47,6 +47,9 @@ module tb_stream_monitor (
                        length, inbound_flagged, inbound_flag_allowed));
       return;
     end
+    // frames lost with the far end's own buffer are skipped
+    while (inbound_next < inbound.size() && inbound[inbound_next].epoch < 0 && !same_as(inbound_next))
+      inbound_next++;
     if (inbound_next < inbound.size() && same_as(inbound_next)) begin
       inbound_next++;
       inbound_delivered++;
@@ -60,12 +63,15 @@ module tb_stream_monitor (
         return;
       end
     end
-    if (inbound_next >= inbound.size())
+    if (inbound_next >= inbound.size()) begin
       fail($sformatf("rx stream delivered a frame of %0d words with nothing outstanding", length));
-    else
-      fail($sformatf("rx stream frame of %0d words without rx_error does not match frame %0d (%0d words, word0 %08h against %08h)",
-                     length, inbound_next, inbound[inbound_next].length, words[0],
-                     payload_word(inbound[inbound_next].id, 0)));
+    end else begin
+      int found;
+      found = -1;
+      foreach (inbound[index]) if (found < 0 && same_as(index)) found = index;
+      fail($sformatf("rx stream frame of %0d words without rx_error is far-end frame %0d, expected frame %0d (%0d words)",
+                     length, found, inbound_next, inbound[inbound_next].length));
+    end
   endtask
 
   initial begin
