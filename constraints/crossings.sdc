@@ -49,6 +49,13 @@ set_max_delay $crossing_ns -ignore_clock_latency -from $receive_idle -to $receiv
 # hold does not apply to a synchronized crossing.
 set_false_path -hold -from $receive_idle -to $receive_selected
 
+# bus reset into the core and receive reset synchronizers
+set bus_reset [get_ports hresetn]
+# hresetn is timed as a bus input 9 ns after hclk, so its bound into the other clocks adds those 9 ns.
+set_max_delay [expr {9.0 + $crossing_ns}] -ignore_clock_latency -from $bus_reset -to [concat $core_family $receive_family]
+# hold does not apply to a synchronized crossing.
+set_false_path -hold -from $bus_reset -to [concat $core_family $receive_family]
+
 # asynchronous resets
 set resets [get_ports {rst_core_n rst_rx_n}]
 # core and receive resets assert at any time and release through a synchronizer in each clock they reach.

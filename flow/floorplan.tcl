@@ -78,7 +78,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set x [expr {$block_west + $column * ($sram_width + $column_gap)}]
     set y [expr {$y0 + $core_height - ($row + 1) * $sram_height - $row * $channel}]
     set x [expr {round($x / $site_width) * $site_width}]
-    set y [expr {floor($y * 200) / 200.0}]
+    set y [expr {round($y * 200) / 200.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     incr index
