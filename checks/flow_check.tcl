@@ -1,0 +1,276 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $pdk/sg13g2_sram/lef/$sram.lef
+read_def $::env(FLOW_DEF)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set faults 0
+proc fault {text} {
+    if {[incr ::faults] <= 25} { puts "FAIL $text" }
+}
+proc um {value} { expr {$value / double($::units)} }
+
+# settings
+if {$utilization != 0.53} { fault "starting utilization is $utilization, not 0.53" }
+if {$aspect != 1.6} { fault "aspect ratio is $aspect, not 1.6" }
+if {$signal_layers ne "Metal1-Metal5" || $clock_layers ne "Metal1-Metal5"} {
+    fault "routing layers are $signal_layers and $clock_layers, not Metal1-Metal5"
+}
+if {[dict get $scan_chains core] != 4 || [dict get $scan_chains rx] != 3 || [dict get $scan_chains bus] != 1} {
+    fault "scan chains per domain are $scan_chains"
+}
+
+# core and utilization
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+if {abs($core_width / $core_height - 1.6) > 0.01} {
+    fault [format "core is %.1f by %.1f um, not 1.6:1" $core_width $core_height]
+}
+set cell_area 0.0
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        lappend cells $inst
+    }
+}
+set macro_area [expr {[llength $macros] * [um [[[lindex $macros 0] getMaster] getWidth]] \
+    * [um [[[lindex $macros 0] getMaster] getHeight]]}]
+set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "utilization %.1f%%" [expr {100 * $used}]]
+if {$used < 0.50 || $used > 0.70} { fault [format "utilization %.1f%% is outside 50 to 70%%" [expr {100 * $used}]] }
+
+# macros
+if {[llength $macros] != 8} { fault "[llength $macros] SRAMs, not 8" }
+set tops {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ne "R0"} { fault "$name is turned [$inst getOrient], so its pins do not face south" }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { fault "$name is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fault "$name lies outside the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} { fault "$name is off the manufacturing grid" }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set second [$other getBBox]
+        if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+            fault "$name overlaps [$other getName]"
+        }
+    }
+    dict incr tops [$box yMax]
+    set halo [expr {round($macro_halo * $units)}]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell $cells {
+        set area [$cell getBBox]
+        if {[$area xMin] < $x1 && $x0 < [$area xMax] && [$area yMin] < $y1 && $y0 < [$area yMax]} {
+            fault "[$cell getName] lies in the keep-out of $name"
+        }
+    }
+}
+if {[dict size $tops] != 4 || abs([lindex [lsort -integer [dict keys $tops]] end] - [$core yMax]) > 10} {
+    fault "the SRAMs do not form four rows hanging from the north edge"
+}
+set block_east [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] xMax }]]
+
+# pins
+set die [$block getDieArea]
+proc side {term} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y <= [$die yMin] + 1000} { return [list south $x $y] }
+    if {$y >= [$die yMax] - 1000} { return [list north $x $y] }
+    if {$x <= [$die xMin] + 1000} { return [list west $x $y] }
+    return [list east $x $y]
+}
+set lanes {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    lassign [side $term] edge x y
+    switch -regexp -matchvar match $name {
+        {^pkt_} { set want west }
+        {^rx_} { set want east }
+        {^(fe_|pll_|cdr_)} { set want south }
+        default { set want north }
+    }
+    if {$edge ne $want} {
+        fault "$name is on the $edge edge, not $want"
+        continue
+    }
+    if {$want eq "north" && $x < $block_east} { fault "$name lies west of the SRAM block's east edge" }
+    foreach box [[lindex [$term getBPins] 0] getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > 5} { fault "$name is above Metal5" }
+    }
+    if {[regexp {^fe_samples\[([0-9]+)\]} $name -> bit]} { dict lappend lanes [expr {$bit / 6}] $x }
+    if {[regexp {^fe_decisions\[([0-9]+)\]} $name -> bit]} { dict lappend lanes [expr {$bit / 2}] $x }
+    if {[regexp {^fe_errors\[([0-9]+)\]} $name -> bit]} { dict lappend lanes $bit $x }
+}
+for {set lane 1} {$lane < 8} {incr lane} {
+    set previous [tcl::mathfunc::max {*}[dict get $lanes [expr {$lane - 1}]]]
+    if {[tcl::mathfunc::min {*}[dict get $lanes $lane]] <= $previous} { fault "lane $lane pins are not east of lane [expr {$lane - 1}]" }
+}
+
+# supply wires
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "TopMetal2"} { fault "[$net getName] has a wire on TopMetal2" }
+        }
+    }
+}
+
+# scan chains
+# Each chain is followed from its scan_in buffer through the scan data pins. A flop's domain is the clock
+# root found by walking back from its clock pin through buffers, inverters and clock gates.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return none }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} { return [$cell getName] }
+        set input [expr {[regexp {gcp} $master] ? "CLK" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+    }
+    return none
+}
+set roots {
+    u_clocking.u_core_test_mux.u_mux core u_clocking.u_pll_half_test_mux.u_mux core pll_full core
+    u_clocking.u_rx_test_mux.u_mux rx u_clocking.u_cdr_full_test_mux.u_mux rx u_clocking.u_cdr_half_test_mux.u_mux rx
+    u_clocking.u_hclk_test_mux.u_mux bus
+}
+# the loads of a net, seen through buffers
+proc loads_of {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+proc ports_of {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getBTerms] { lappend found [$term getName] }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+proc source_of {net} {
+    set inverted 0
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+set chain_count 0
+set scanned 0
+set lengths {}
+foreach term [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]} [$term getName] -> index]} continue
+    incr chain_count
+    set net [$term getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set gate ""
+    while {$length < 100000} {
+        set next [lmap iterm [loads_of $net] {
+            if {[[$iterm getMTerm] getName] ne "SCD"} continue
+            $iterm getInst
+        }]
+        if {[llength $next] != 1} {
+            foreach iterm [loads_of $net] {
+                if {[string match sg13g2_and2_* [[[$iterm getInst] getMaster] getName]]} { set gate [$iterm getInst] }
+            }
+            if {[llength $next] > 1} { fault "chain $index forks after [expr {$last eq {} ? {scan_in} : [$last getName]}]" }
+            break
+        }
+        set next [lindex $next 0]
+        incr length
+        set root [clock_root $next]
+        if {![dict exists $roots $root]} {
+            fault "chain $index: [$next getName] is clocked from $root"
+        } else {
+            dict set domains [dict get $roots $root] 1
+        }
+        set last $next
+        set net [[$next findITerm Q] getNet]
+    }
+    incr scanned $length
+    if {[dict size $domains] != 1} { fault "chain $index spans the domains [dict keys $domains]" }
+    dict lappend lengths [lindex [dict keys $domains] 0] $length
+    if {$last eq ""} {
+        fault "chain $index holds no flop"
+        continue
+    }
+    if {[regexp $first_stage [$last getName]]} { fault "chain $index ends on the synchronizer stage [$last getName]" }
+    if {$gate eq "" || [source_of [[$gate findITerm A] getNet]] ne "scan_en"
+        || [lindex [ports_of [[$gate findITerm X] getNet]] 0] ne "scan_out\[$index\]"} {
+        fault "scan_out\[$index\] is not scan_en AND the chain's last flop"
+    }
+    puts "chain $index: [lindex [dict keys $domains] 0], $length flops"
+}
+if {$chain_count != 8} { fault "$chain_count scan chains, not 8" }
+set flops 0
+foreach inst $cells {
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] eq "NULL"} { incr flops }
+}
+if {$scanned != $flops} { fault "$scanned of $flops flops are on a chain" }
+dict for {domain list} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
+    if {$spread > 1} { fault "$domain chains are unbalanced: $list" }
+}
+
+if {$faults} {
+    puts "flow check: $faults faults"
+    exit 1
+}
+puts "flow check: pass"
