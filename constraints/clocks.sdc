@@ -5,6 +5,12 @@ set rx_mux u_clocking.u_rx_mux
 # pin clocks
 if {$mode eq "scan_shift"} {
     create_clock -name pll_full -period 40.0 [get_ports pll_full]
+    # the other pins are idle in shift, since every test mux selects pll_full. They are clocked all the
+    # same, so that the clock-mux gates behind them are timed.
+    create_clock -name pll_half -period 40.0 [get_ports pll_half]
+    create_clock -name cdr_full -period 40.0 [get_ports cdr_full]
+    create_clock -name cdr_half -period 40.0 [get_ports cdr_half]
+    create_clock -name hclk -period 40.0 [get_ports hclk]
 } else {
     create_clock -name pll_full -period 7.142 [get_ports pll_full]
     create_clock -name pll_half -period 14.284 -waveform {0 7.142} [get_ports pll_half]
