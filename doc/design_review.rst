@@ -66,8 +66,9 @@ Plan review
      - Latch clock gates whose enable changes only in the low phase. The
        gated paths take the pins directly, and the gates are chosen for
        balanced rise and fall.
-     - bench run rate_switch on the RTL, and switching simulation (planned)
-       on the netlist with slow-corner delays, every phase against 3.5 ns
+     - bench run rate_switch on the RTL, and the clock switch check on the
+       netlist with slow-corner delays, every phase against 3.5 ns (planned
+       on the first routed netlist)
    * - R6
      - 256-word frames one way and 1-word frames the other: ACKs came every
        1,052 cycles, an 8-frame window filled in 96, and the line carried a
@@ -108,8 +109,8 @@ Plan review
      - serious
      - The SRAM block is anchored to the north edge, the band takes the
        rest, and the channels narrow toward 40 um for smaller cores.
-     - floorplan check in CI (planned): macros inside the core with their
-       keep-outs
+     - flow check in CI on the placed design: macros inside the core with
+       their keep-outs
    * - R11
      - A sample takes five cycles to the decision port, and a symbol decided
        with a precursor tap takes six.
@@ -173,8 +174,9 @@ Second review
      - Each input's request is qualified by the other input's synchronized
        enable being off, ahead of its own synchronizer, so one gate closes
        before the other opens.
-     - clocking unit test and bench run rate_switch, and switching simulation
-       (planned) over a sweep of clock phases
+     - clocking unit test and bench run rate_switch, and the clock switch
+       check over a sweep of input phases (planned on the first routed
+       netlist)
    * - S4
      - After rst_core_n alone at half rate, the block ran at full rate while
        the packetizer stayed at half, and one word was stored twice.
