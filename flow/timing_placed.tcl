@@ -4,7 +4,6 @@ estimate_parasitics -placement
 require_constrained
 
 set report $build/timing_placed.rpt
-set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram" *] -filter "name =~ A_DOUT*"]
 
 # worst slack by unit
 # Each failing endpoint counts for the unit that its name starts with, so long paths go to their owners.
@@ -37,9 +36,13 @@ set out [open $report a]
 puts $out "\nworst paths"
 with_output_to_variable paths {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}}
 puts $out $paths
-puts $out "\nSRAM read path"
-with_output_to_variable paths {report_checks -path_delay max -from $sram_pins -format full_clock_expanded}
-puts $out $paths
+set srams [get_cells -quiet -filter "ref_name == $sram" *]
+if {[llength $srams]} {
+    puts $out "\nSRAM read path"
+    set sram_pins [get_pins -of_objects $srams -filter "name =~ A_DOUT*"]
+    with_output_to_variable paths {report_checks -path_delay max -from $sram_pins -format full_clock_expanded}
+    puts $out $paths
+}
 set wander [get_cells -quiet $wander_registers]
 if {[llength $wander]} {
     puts $out "\nwander loop"
