@@ -1,0 +1,197 @@
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set out $::env(CHECK_OUT)
+
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $pdk/sg13g2_sram/lef/$sram.lef
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+
+set expected {core 4 rx 3 bus 1}
+set buffer {^sg13g2_(buf|dlygate|dlyb)}
+set inverter {^sg13g2_inv}
+set first_stage {\.stage1(\[[0-9]+\])?\$}
+set faults {}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc input_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+# loads of a net, seen through buffers
+proc loads {net} {
+    global buffer
+    set result {}
+    if {$net eq "NULL"} { return $result }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp $buffer [[$inst getMaster] getName]]} {
+            lappend result {*}[loads [output_net $inst]]
+        } else {
+            lappend result [list pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend result [list port $bterm] }
+    }
+    return $result
+}
+
+# the clock root that drives a pin, through the tree, inverters and clock gates
+proc clock_root {iterm} {
+    global buffer inverter
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 200 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver NULL
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "NULL"} { return "undriven" }
+        set master [[$driver getMaster] getName]
+        if {[regexp $buffer $master] || [regexp $inverter $master]} {
+            set net [input_net $driver A]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+            set net [input_net $driver CLK]
+        } else {
+            return [$driver getName]
+        }
+    }
+    return "unknown"
+}
+
+proc domain_of {root} {
+    switch -regexp -- $root {
+        {u_core_test_mux} { return core }
+        {u_pll_half_test_mux} { return core }
+        {^pll_full$} { return core }
+        {u_rx_test_mux} { return rx }
+        {u_cdr_(full|half)_test_mux} { return rx }
+        {u_hclk_test_mux} { return bus }
+        default { return "?$root" }
+    }
+}
+
+proc plain_name {inst} {
+    return [string map {\\ {}} [$inst getName]]
+}
+
+# registers
+set registers {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
+    lappend registers $inst
+    if {[$master findMTerm SCD] ne "NULL"} { lappend scan_flops $inst }
+}
+
+# walk each chain from its scan_in to its scan_out
+set on_chain {}
+set chains {}
+set domain_count {}
+for {set index 0} {$index < 8} {incr index} {
+    set input [$block findBTerm "scan_in\[$index\]"]
+    if {$input eq "NULL"} {
+        lappend faults "no port scan_in\[$index\]"
+        continue
+    }
+    set net [$input getNet]
+    set members {}
+    set ended 0
+    while {1} {
+        set next {}
+        foreach load [loads $net] {
+            lassign $load kind object
+            if {$kind ne "pin"} continue
+            if {[[$object getMTerm] getName] eq "SCD"} {
+                lappend next [$object getInst]
+            } elseif {[string match sg13g2_and2_* [[[$object getInst] getMaster] getName]]} {
+                foreach sink [loads [output_net [$object getInst]]] {
+                    lassign $sink sink_kind sink_object
+                    if {$sink_kind eq "port" && [$sink_object getName] eq "scan_out\[$index\]"} { set ended 1 }
+                }
+            }
+        }
+        if {[llength $next] == 1 && ![dict exists $on_chain [lindex $next 0]]} {
+            set inst [lindex $next 0]
+            dict set on_chain $inst $index
+            lappend members $inst
+            set net [[$inst findITerm Q] getNet]
+        } elseif {[llength $next] == 0 && $ended} {
+            break
+        } else {
+            lappend faults "chain $index breaks after [llength $members] flops ([llength $next] scan inputs follow)"
+            break
+        }
+    }
+    if {!$ended} continue
+
+    set domains {}
+    foreach inst $members {
+        dict incr domains [domain_of [clock_root [$inst findITerm CLK]]]
+    }
+    set domain [lindex [dict keys $domains] 0]
+    if {[dict size $domains] != 1} {
+        lappend faults "chain $index mixes domains: $domains"
+        set domain mixed
+    }
+    dict incr domain_count $domain
+    set first [plain_name [lindex $members 0]]
+    set last [plain_name [lindex $members end]]
+    if {[regexp $first_stage $last]} {
+        lappend faults "chain $index ends on a synchronizer first stage, $last"
+    }
+    lappend chains [list $index $domain [llength $members] $first $last]
+}
+
+# every register on a chain
+set unscanned 0
+foreach inst $registers {
+    if {![dict exists $on_chain $inst]} {
+        if {$unscanned < 5} { puts "not on a chain: [plain_name $inst]" }
+        incr unscanned
+    }
+}
+if {$unscanned} { lappend faults "$unscanned registers on no chain" }
+dict for {domain count} $expected {
+    set found [expr {[dict exists $domain_count $domain] ? [dict get $domain_count $domain] : 0}]
+    if {$found != $count} { lappend faults "$found chains in the $domain domain, $count expected" }
+}
+
+# chain table and lengths for the shift simulation
+set table [open $out/chains.txt w]
+set lengths [open $out/lengths.f w]
+foreach chain $chains {
+    lassign $chain index domain length first last
+    puts $table [format "%d %s %d %s %s" $index $domain $length $first $last]
+    puts $lengths "+length$index=$length"
+}
+close $table
+close $lengths
+
+# Every register gets a clock-to-output delay and every other cell none, so that the shift does
+# not depend on the order in which the simulator updates flops on one edge.
+set sdf [open $out/shift.sdf w]
+puts $sdf "(DELAYFILE\n (SDFVERSION \"3.0\")\n (DESIGN \"[$block getName]\")\n (DIVIDER /)\n (TIMESCALE 1ns)"
+foreach inst $registers {
+    set name [regsub -all {[^A-Za-z0-9_]} [plain_name $inst] {\\&}]
+    puts $sdf " (CELL\n  (CELLTYPE \"[[$inst getMaster] getName]\")\n  (INSTANCE $name)"
+    puts $sdf "  (DELAY\n   (ABSOLUTE\n    (IOPATH CLK Q (0.100::0.100) (0.100::0.100))\n   )\n  )\n )"
+}
+puts $sdf ")"
+close $sdf
+
+puts "registers [llength $registers], scan flops [llength $scan_flops], chains [llength $chains]"
+foreach fault $faults { puts "CHECK FAIL $fault" }
+if {[llength $faults] == 0} { puts "CHAINS PASS" }
