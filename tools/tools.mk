@@ -15,8 +15,8 @@ layout = laypnr -threads 8 -no_splash -exit -log $(2) $(1) > /dev/null \
 equivalence = set -e; dir=$$(realpath -m $(3)); rm -rf $$dir; mkdir -p $$dir/in; \
 	gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $$dir/in/ref.v $(5) \
 		> $$dir/ref.log 2>&1; \
-	sed -e 's/^\( *output \[7:0\] scan_out;\)/ wire [7:0] scan_out;/' -e 's/^\( *\)scan_out,$$/\1/' \
-		-e 's/^\( *\)scan_out);$$/\1);/' $(2) > $$dir/in/net.v; \
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,//; s/output \[7:0\] scan_out;/wire [7:0] scan_out;/' \
+		$(2) > $$dir/in/net.v; \
 	cp -r $(4) $$dir/in/stages; \
 	tools/eqcheck_job.sh $(1) > $$dir/job.yaml; \
 	cd $$dir && eqcheck --config job.yaml > check.log 2>&1 || { tail -30 check.log; exit 1; }
