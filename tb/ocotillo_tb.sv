@@ -149,10 +149,10 @@ module ocotillo_tb;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_000C;
   localparam real RESET_NS = 80.0;
 
-  bit started;
+  bit started = 0;
   logic [11:0] unmapped[6] = '{12'h03C, 12'h05C, 12'h060, 12'h100, 12'h400, 12'hFFC};
-  bit rate_expected;
-  bit rate_watch;
+  bit rate_expected = 0;
+  bit rate_watch = 0;
 
   // outputs that hold whatever the traffic, and outputs in reset
   always @(posedge pll_full) begin
@@ -241,8 +241,10 @@ module ocotillo_tb;
     partner.channel.restart_check();
   endtask
 
+  // both ends start as after a core reset, so each link start carries RESTART
   task automatic power_up(input bit half);
     started = 1'b0;
+    partner.expect_restart = 1'b1;
     clocks.all_resets(RESET_NS);
     started = 1'b1;
     ahb.write(REG_CTRL, ctrl_value(1'b1, half));
@@ -250,6 +252,7 @@ module ocotillo_tb;
       wait (pkt_rate_half === 1'b1);
     end
     wait_link_up(60.0, "after power-up");
+    partner.expect_restart = 1'b0;
     start_decision_check();
   endtask
 
@@ -305,6 +308,7 @@ module ocotillo_tb;
     partner.measure = 1'b1;
     microseconds(40.0);
     partner.measure = 1'b0;
+    if (partner.receive_useful == 0 || partner.send_useful == 0) fail("no line words were counted in the workload");
     local_figure = partner.receive_cycles_per_word();
     far_figure = partner.send_cycles_per_word();
     note($sformatf("line words: sent by the block %0d (%0d carrying), by the far end %0d (%0d carrying)",
@@ -690,10 +694,28 @@ module ocotillo_tb;
     drain(80.0, "after the far end restarted");
   endtask
 
+  // accumulators with 1.0 at 2^20; taps at or beyond FFE_TAPS (4 to 7) read 0
+  task automatic check_coefficients;
+    logic [31:0] value;
+    int taps;
+    taps = 0;
+    for (int tap = 0; tap < 7; tap++) begin
+      ahb.read(REG_COEFF0 + 12'(4 * tap), value);
+      if (value != 0 && taps != tap) fail($sformatf("COEFF%0d is not 0 although a lower tap reads 0", tap));
+      if (value != 0) taps = tap + 1;
+      if ($signed(value) >= 32'sh0020_0000 || $signed(value) < -32'sh0020_0000)
+        fail($sformatf("COEFF%0d reads %08h, outside a 22-bit accumulator", tap, value));
+      if (tap == 1 && ($signed(value) < 32'sh000C_0000 || $signed(value) > 32'sh0014_0000))
+        fail($sformatf("cursor coefficient reads %08h, far from 1.0", value));
+    end
+    if (taps < 4) fail($sformatf("only %0d coefficients read other than 0", taps));
+  endtask
+
   task automatic run_registers;
     logic [31:0] value;
     logic [31:0] status;
     started = 1'b0;
+    partner.expect_restart = 1'b1;
     clocks.all_resets(RESET_NS);
     started = 1'b1;
 
@@ -748,6 +770,7 @@ module ocotillo_tb;
     ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
     ahb.expect_read(REG_CTRL, 32'hF, ctrl_value(1'b1, 1'b0));
     wait_link_up(60.0, "after power-up");
+    partner.expect_restart = 1'b0;
     start_decision_check();
     ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_ROSE, 32'h1 << IRQ_LINK_ROSE);
     if (irq !== 1'b1) fail("irq is low with link_up rose pending and enabled");
@@ -777,9 +800,8 @@ module ocotillo_tb;
     ahb.read(REG_REPLAYS, value);
     if (value < 1) fail("REPLAYS stays 0 after a NACK");
     ahb.read(REG_WANDER, value);
-    for (int tap = 0; tap < 7; tap++) ahb.read(REG_COEFF0 + 12'(4 * tap), value);
-    ahb.read(REG_COEFF0 + 12'd4, value);
-    if ($signed(value) < 32 || $signed(value) > 96) fail($sformatf("cursor coefficient reads %0d", $signed(value)));
+    if ($signed(value) > 264 * 16384 || $signed(value) < -264 * 16384) fail($sformatf("WANDER reads %08h", value));
+    check_coefficients();
     read_status(status);
     if (!status[STATUS_TX_EMPTY] || status[STATUS_HUNTING]) fail($sformatf("STATUS %08h with no frame outstanding", status));
     ahb.write(REG_TX_FRAMES, 32'h0);

@@ -21,9 +21,9 @@ module tb_ahb_master (
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam int WAIT_LIMIT = 2000;
 
-  int accesses;
-  int wait_states;
-  int max_wait_states;
+  int accesses = 0;
+  int wait_states = 0;
+  int max_wait_states = 0;
   semaphore bus = new(1);
 
   assign hready = hreadyout;

@@ -16,24 +16,24 @@ module tb_channel;
   localparam int LATENCY_MAX = 80;
   localparam int TRAIN_CYCLES = 200;
 
-  real noise_sigma = 0.35;
-  real coupling_state;
+  real noise_sigma = 0.6;
+  real coupling_state = 0.0;
   real drift_phase = 0.7;
   real symbols[TAPS];
-  longint cycle;
-  longint symbol_count;
+  longint cycle = 0;
+  longint symbol_count = 0;
   logic signed [1:0] ideal[HISTORY];
 
   // decision checking
-  bit check_enable;
-  longint check_start_cycle;
+  bit check_enable = 0;
+  longint check_start_cycle = 0;
   int mismatch[LATENCY_MAX + 1];
   int latency_symbols = -1;
-  longint checked;
-  longint decision_errors;
+  longint checked = 0;
+  longint decision_errors = 0;
   int allowed_errors = 0;
-  bit [7:0] error_high_seen;
-  bit [7:0] error_low_seen;
+  bit [7:0] error_high_seen = '0;
+  bit [7:0] error_low_seen = '0;
 
   initial begin
     for (int k = 0; k < TAPS; k++) symbols[k] = -1.0;

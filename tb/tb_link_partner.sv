@@ -18,11 +18,11 @@ module tb_link_partner (
 
   // settings, changed by the test
   bit link_enable = 1'b1;
-  bit saturate;
+  bit saturate = 0;
   int frame_min = 1;
   int frame_max = 1;
-  bit ignore_frames;
-  bit expect_restart;
+  bit ignore_frames = 0;
+  bit expect_restart = 0;
   bit check_boundary = 1'b1;
   int replay_timeout = REPLAY_TIMEOUT_DEFAULT;
   int unsigned next_app_id = 32'h4000_0000;
@@ -36,88 +36,88 @@ module tb_link_partner (
   fault_t receive_faults[$];
 
   // link state
-  bit link_up;
-  bit got_init;
-  bit restart_pending;
-  bit restart_seen_reply;
-  int link_ups;
-  int link_downs;
-  int restarts_seen;
-  realtime last_up_time;
+  bit link_up = 0;
+  bit got_init = 0;
+  bit restart_pending = 1'b1;
+  bit restart_seen_reply = 0;
+  int link_ups = 0;
+  int link_downs = 0;
+  int restarts_seen = 0;
+  realtime last_up_time = 0.0;
 
   // transmit state
   int outstanding[$];
   int app_queue[$];
-  logic [7:0] send_base;
-  int send_index;
-  int sent_high;
-  bit replay_request;
-  int timer_words;
-  int replays;
-  int nacks_taken;
-  int acks_taken;
-  int bad_acks;
+  logic [7:0] send_base = '0;
+  int send_index = 0;
+  int sent_high = 0;
+  bit replay_request = 0;
+  int timer_words = 0;
+  int replays = 0;
+  int nacks_taken = 0;
+  int acks_taken = 0;
+  int bad_acks = 0;
 
-  bit in_frame;
-  int frame_app;
-  logic [7:0] frame_seq;
-  int frame_length;
-  int frame_word;
-  logic [31:0] frame_crc_value;
-  bit frame_header_sent;
+  bit in_frame = 0;
+  int frame_app = 0;
+  logic [7:0] frame_seq = '0;
+  int frame_length = 0;
+  int frame_word = 0;
+  logic [31:0] frame_crc_value = '0;
+  bit frame_header_sent = 0;
 
-  int block_position;
-  logic [31:0] word_now;
-  bit word_is_marker;
-  int bit_in_word;
-  logic [57:0] scramble_state;
-  logic [1:0] precode_state;
-  logic [7:0] sent_bits;
+  int block_position = 0;
+  logic [31:0] word_now = '0;
+  bit word_is_marker = 0;
+  int bit_in_word = 0;
+  logic [57:0] scramble_state = '0;
+  logic [1:0] precode_state = '0;
+  logic [7:0] sent_bits = '0;
 
   // transmit line counts
-  bit measure;
-  longint send_words;
-  longint send_useful;
-  longint receive_words;
-  longint receive_useful;
+  bit measure = 0;
+  longint send_words = 0;
+  longint send_useful = 0;
+  longint receive_words = 0;
+  longint receive_useful = 0;
 
   // receive state
-  logic [7:0] expected_seq;
-  bit ack_pending;
-  bit nack_pending;
-  bit nack_sent;
+  logic [7:0] expected_seq = '0;
+  bit ack_pending = 0;
+  bit nack_pending = 0;
+  bit nack_sent = 0;
 
   typedef enum int {SEARCH, CONFIRM, LOCKED} align_t;
   align_t align_state;
-  logic [31:0] shift;
-  logic [127:0] line_history;
-  logic [57:0] descramble_state;
-  logic [1:0] unprecode_state;
-  int confirm_bits;
-  int word_bits;
-  int word_position;
-  int missed_markers;
-  logic [31:0] word_in;
-  bit lock;
-  int locks;
+  logic [31:0] shift = '0;
+  logic [127:0] line_history = '0;
+  logic [57:0] descramble_state = '0;
+  logic [1:0] unprecode_state = '0;
+  int confirm_bits = 0;
+  int word_bits = 0;
+  int word_position = 0;
+  int missed_markers = 0;
+  logic [31:0] word_in = '0;
+  bit lock = 0;
+  int locks = 0;
 
   typedef enum int {BOUNDARY, PAYLOAD, CHECK, SKIP, HUNT} deframe_t;
   deframe_t deframe_state;
-  logic [7:0] rx_seq;
-  int rx_length;
-  int rx_count;
-  logic [31:0] rx_crc;
-  int rx_skip;
+  logic [7:0] rx_seq = '0;
+  int rx_length = 0;
+  int rx_count = 0;
+  logic [31:0] rx_crc = '0;
+  int rx_skip = 0;
   typedef enum int {DELIVER, DUPLICATE, AHEAD} rx_mode_t;
   rx_mode_t rx_mode;
   logic [31:0] rx_words[MAX_FRAME_WORDS];
 
-  int frames_received;
-  int duplicates_received;
-  int errors_seen;
-  int hunts;
-  int boundary_mismatches;
-  int restart_inits;
+  int frames_received = 0;
+  int duplicates_received = 0;
+  int errors_seen = 0;
+  int hunts = 0;
+  int boundary_mismatches = 0;
+  int restart_inits = 0;
 
   // frames for the far end
 

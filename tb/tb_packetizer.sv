@@ -14,29 +14,29 @@ module tb_packetizer (
   import tb_protocol::*;
 
   // traffic settings, changed by the test
-  bit enable;
+  bit enable = 0;
   int frames_left = -1;
   int min_length = 1;
   int max_length = 1;
-  int gap_percent;
+  int gap_percent = 0;
 
   // state of the frame being offered
   int unsigned next_id = 32'h8000_0000;
-  int unsigned frame_id;
-  int frame_length;
-  int word_index;
-  bit in_frame;
+  int unsigned frame_id = 0;
+  int frame_length = 0;
+  int word_index = 0;
+  bit in_frame = 0;
 
   // counts and observations
-  longint ticks;
-  int frames_accepted;
-  int words_accepted;
-  int ready_low_ticks;
-  bit rate_half;
-  bit reset_seen;
-  realtime reset_release;
-  int settle_ticks;
-  int rate_changes;
+  longint ticks = 0;
+  int frames_accepted = 0;
+  int words_accepted = 0;
+  int ready_low_ticks = 0;
+  bit rate_half = 0;
+  bit reset_seen = 0;
+  realtime reset_release = 0.0;
+  int settle_ticks = 0;
+  int rate_changes = 0;
 
   initial begin
     pkt_data = 32'h0;
@@ -87,8 +87,8 @@ module tb_packetizer (
   endtask
 
   // the word offered before this edge was taken if pkt_ready stood high in the same cycle
-  logic ready_before;
-  bit taken;
+  logic ready_before = '0;
+  bit taken = 0;
 
   initial begin
     ready_before = 1'b0;
@@ -148,7 +148,7 @@ module tb_packetizer (
 
   // checks for frames that the far end delivers
 
-  int unsigned delivered_last_id;
+  int unsigned delivered_last_id = 0;
 
   function automatic bit same_frame(input int unsigned id, input int length, input int received_length,
                                     input logic [31:0] words[MAX_FRAME_WORDS]);

@@ -62,27 +62,27 @@ package tb_protocol;
 
   // frames taken by pkt_* in order, waiting for the far end
   frame_t outbound[$];
-  int outbound_delivered;
-  int outbound_repeats;
-  int outbound_repeat_ok;
+  int outbound_delivered = 0;
+  int outbound_repeats = 0;
+  int outbound_repeat_ok = 0;
   int unsigned outbound_history[$];
 
   // frames queued at the far end, in order, never removed
   frame_t inbound[$];
-  int inbound_next;
-  int inbound_repeat_floor;
-  int inbound_delivered;
-  int inbound_repeats;
-  int inbound_flagged;
-  int inbound_flag_allowed;
+  int inbound_next = 0;
+  int inbound_repeat_floor = 0;
+  int inbound_delivered = 0;
+  int inbound_repeats = 0;
+  int inbound_flagged = 0;
+  int inbound_flag_allowed = 0;
 
   // payload words that stand for control words, by frame id and word
   logic [31:0] payload_override[longint];
 
-  int core_epoch;
+  int core_epoch = 0;
   string test_name = "workload";
   int unsigned seed = 1;
-  bit finished;
+  bit finished = 0;
 
   function automatic void fail(input string reason);
     if (!finished) begin

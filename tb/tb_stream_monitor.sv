@@ -14,13 +14,13 @@ module tb_stream_monitor (
   import tb_protocol::*;
 
   logic [31:0] words[MAX_FRAME_WORDS];
-  int length;
-  bit rate_half;
-  bit reset_seen;
-  int settle_ticks;
-  longint ticks;
-  longint valid_ticks;
-  int partial_frames;
+  int length = 0;
+  bit rate_half = 0;
+  bit reset_seen = 0;
+  int settle_ticks = 0;
+  longint ticks = 0;
+  longint valid_ticks = 0;
+  int partial_frames = 0;
 
   always @(negedge rst_core_n) reset_seen = 1'b1;
 
