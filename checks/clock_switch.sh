@@ -6,7 +6,7 @@ level=${1:-unit}
 : "${SYNTHESIZE:?}" "${LAYOUT:?}" "${SIMULATE:?}"
 cases=tests/cases/clock_switch
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 out=build/checks/clock_switch/$level
 rm -rf "$out"
 mkdir -p "$out"
@@ -28,7 +28,7 @@ fi
 case $level in
   unit)
     top=xcvr_clocking
-    bench=clocking_switch_tb
+    harness=clocking_switch_tb
     sdc=$cases/clocking.sdc
     netlist=$out/synth/synth.v
     mkdir -p "$out/synth"
@@ -38,8 +38,8 @@ case $level in
     ;;
   top)
     top=ocotillo_xcvr
-    bench=xcvr_switch_tb
-    sdc=constraints/func_full.sdc
+    harness=xcvr_switch_tb
+    sdc=$cases/xcvr.sdc
     netlist=${CHECK_NETLIST:-build/flow/1_synth.v}
     [ -f "$netlist" ] || fail "no netlist $netlist"
     ;;
@@ -54,14 +54,15 @@ CHECK_NETLIST=$netlist CHECK_TOP=$top CHECK_SDC=$sdc CHECK_SDF=$out/slow.sdf \
 [ -s "$out/slow.sdf" ] || fail "no delay file"
 
 # switching simulation
-timeout 1800 $SIMULATE --top $bench --sdf $bench.dut=$out/slow.sdf --violations "$out/violations.txt" \
-  $cases/$bench.v $cases/clock_phase_monitor.v "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
-  "$sram" > "$out/sim.log" 2>&1 || fail "simulation ended with an error, see $out/sim.log"
+timeout 1800 $SIMULATE --top $harness --sdf $harness.dut=$out/slow.sdf --violations "$out/violations.txt" \
+  $cases/$harness.v $cases/clock_phase_monitor.v "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
+  "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  > "$out/sim.log" 2>&1 || fail "simulation ended with an error, see $out/sim.log"
 
 grep -E '^(FIGURE|CHECK)' "$out/sim.log" || true
 grep -q '^CHECK FAIL' "$out/sim.log" && fail "see $out/sim.log"
 tail -n 5 "$out/sim.log" | grep -q '^CHECK PASS' || fail "no pass line, see $out/sim.log"
-grep -q 'cells [0-9]*/[0-9]* matched' "$out/sim.log" || fail "delays not annotated, see $out/sim.log"
+grep -E -q 'cells ([0-9]+)/\1 matched' "$out/sim.log" || fail "delays not annotated to every cell, see $out/sim.log"
 
 # Only a synchronizer's first stage may see its data change inside the setup and hold window.
 [ -f "$out/violations.txt" ] || fail "no timing check report"
@@ -69,6 +70,32 @@ awk -F '\t' 'NR > 1 && $2 !~ /stage1/' "$out/violations.txt" > "$out/violations_
 if [ -s "$out/violations_outside.txt" ]; then
   head -n 5 "$out/violations_outside.txt"
   fail "timing check violations outside synchronizer first stages"
+fi
+
+# relock and frames after a switch each way, with the testbench's far end
+if [ $level = top ]; then
+  if [ -f design.json ]; then
+    bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+  else
+    bench="tb/tb_protocol.sv tb/tb_clocks.sv tb/tb_ahb_master.sv tb/tb_packetizer.sv tb/tb_stream_monitor.sv
+      tb/tb_channel.sv tb/tb_link_partner.sv tb/ocotillo_tb.sv"
+  fi
+  timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --sdf ocotillo_tb.dut=$out/slow.sdf \
+    --violations "$out/relock_violations.txt" $cases/clock_phase_monitor.v $cases/relock_probe.sv "$netlist" \
+    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench +test=rate_switch +period_ns=7.142 \
+    > "$out/relock.log" 2>&1 || { tail -n 20 "$out/relock.log"; fail "relock run ended with an error, see $out/relock.log"; }
+
+  grep -E '^(BENCH|FIGURE|CHECK)' "$out/relock.log" || true
+  grep -q '^BENCH FAIL' "$out/relock.log" && fail "relock run, see $out/relock.log"
+  grep '^BENCH' "$out/relock.log" | tail -n 1 | grep -q '^BENCH PASS' || fail "relock run has no pass line"
+  grep -q '^CHECK FAIL' "$out/relock.log" && fail "phases in the relock run, see $out/relock.log"
+  tail -n 3 "$out/relock.log" | grep -q '^CHECK PASS' || fail "relock run has no phase result"
+  awk -F '\t' 'NR > 1 && $2 !~ /stage1/' "$out/relock_violations.txt" > "$out/relock_outside.txt"
+  if [ -s "$out/relock_outside.txt" ]; then
+    head -n 5 "$out/relock_outside.txt"
+    fail "timing check violations outside synchronizer first stages in the relock run"
+  fi
 fi
 
 echo "CHECK PASS clock_switch $level"

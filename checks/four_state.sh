@@ -6,7 +6,7 @@ level=${1:-rtl}
 : "${SIMULATE:?}"
 cases=tests/cases/four_state
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 out=build/checks/four_state/$level
 rm -rf "$out"
 mkdir -p "$out"
@@ -44,7 +44,8 @@ for file in $design; do
 done
 
 timeout 900 $SIMULATE --top reset_x_tb --untimed $cases/reset_x_tb.v $design \
-  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$sram" > "$out/sim.log" 2>&1 \
+  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/sim.log" 2>&1 \
   || { tail -n 20 "$out/sim.log"; fail "simulation ended with an error, see $out/sim.log"; }
 
 grep -E '^(FIGURE|CHECK|  )' "$out/sim.log" | head -n 40 || true

@@ -20,4 +20,22 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 read_sdc $::env(CHECK_SDC)
+
+# ideal clock nets before the tree
+# A clock net that still drives more than 32 clock pins has no tree yet. Its pins are taken out of
+# the delay calculation and the net gets the load of a tree's root buffer, so that the clocks
+# arrive with the cells' own delays and not with the slew of an unbuffered net.
+set ideal 0
+foreach net [[ord::get_db_block] getNets] {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK}} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] > 32} {
+        foreach iterm $sinks { $iterm disconnect }
+        set_load 0.005 [get_nets [$net getName]]
+        incr ideal
+    }
+}
+puts "ideal clock nets: $ideal"
 write_sdf -digits 4 $::env(CHECK_SDF)

@@ -1,0 +1,15 @@
+create_clock -name pll_full -period 7.142 [get_ports pll_full]
+create_clock -name pll_half -period 14.284 [get_ports pll_half]
+create_clock -name cdr_full -period 7.142 [get_ports cdr_full]
+create_clock -name cdr_half -period 14.284 [get_ports cdr_half]
+create_clock -name hclk -period 20.0 [get_ports hclk]
+
+# drivers and loads as the block sees them
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {pll_full pll_half cdr_full cdr_half hclk}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# Both inputs of each mux stay timed, because the simulation switches between them. The
+# functional modes hold the mux gates by case analysis, which would leave the unselected
+# path without delays.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
