@@ -74,8 +74,10 @@ fi
 
 # relock and frames after a switch each way, with the testbench's far end
 if [ $level = top ]; then
+  run="+test=rate_switch"
   if [ -f design.json ]; then
     bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+    run=$(python3 -c 'import json; print(next((r for r in json.load(open("design.json"))["bench"]["plusargs"] if "test=rate_switch" in r), "+test=rate_switch"))')
   else
     bench="tb/tb_protocol.sv tb/tb_clocks.sv tb/tb_ahb_master.sv tb/tb_packetizer.sv tb/tb_stream_monitor.sv
       tb/tb_channel.sv tb/tb_link_partner.sv tb/ocotillo_tb.sv"
@@ -83,7 +85,7 @@ if [ $level = top ]; then
   timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --sdf ocotillo_tb.dut=$out/slow.sdf \
     --violations "$out/relock_violations.txt" $cases/clock_phase_monitor.v $cases/relock_probe.sv "$netlist" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench +test=rate_switch +period_ns=7.142 \
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench $run +period_ns=7.142 \
     > "$out/relock.log" 2>&1 || { tail -n 20 "$out/relock.log"; fail "relock run ended with an error, see $out/relock.log"; }
 
   grep -E '^(BENCH|FIGURE|CHECK)' "$out/relock.log" || true
