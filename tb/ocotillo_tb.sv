@@ -536,6 +536,18 @@ module ocotillo_tb;
     snapshot();
     check_counter(REG_TX_TRUNCATED, 1, "TX_TRUNCATED");
     check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES");
+
+    // the far end takes every frame but its acknowledgements are lost until the link drops with
+    // the window full, then its INIT acknowledges them all
+    frames = packetizer.frames_accepted;
+    partner.mute_acknowledgements(1'b1);
+    traffic(1, 2, 1, 1, 0);
+    partner.saturate = 1'b0;
+    hold_until_ready_stays_low(3000);
+    note($sformatf("window full after %0d frames with acknowledgements lost", packetizer.frames_accepted - frames));
+    rx_reset_alone(RESET_NS);
+    partner.mute_acknowledgements(1'b0);
+    drain(100.0, "after a link drop with the window full");
   endtask
 
   // a reset alone while both directions run, then an access in the first cycle after it
@@ -573,7 +585,12 @@ module ocotillo_tb;
     power_up(1'b0);
     traffic(1, 24, 1, 64, 10);
     microseconds(15.0);
-    core_reset_alone(RESET_NS);
+    for (int step = 0; step < 4; step++) begin
+      wait (partner.bit_in_word == 0);
+      #(step * 7.142 * 0.75 + 0.9);
+      core_reset_alone(RESET_NS);
+      microseconds(3.0);
+    end
     microseconds(15.0);
     fork
       core_reset_alone(3000.0);
@@ -658,6 +675,26 @@ module ocotillo_tb;
     end
     traffic(1, 16, 1, 80, 10);
     microseconds(5.0);
+
+    // hresetn in each cycle of a configuration transfer: either bank may stay, the link runs on
+    for (int delay = 0; delay <= 8; delay++) begin
+      int downs;
+      downs = partner.link_downs;
+      fork
+        ahb.write(REG_REPLAY_TIMEOUT, 32'd400 + 32'(delay));
+        begin
+          @(posedge hclk);
+          repeat (delay) @(posedge hclk);
+          #(real'($urandom % 20000) / 1000.0);
+          clocks.bus_reset(4);
+        end
+      join
+      ahb.read_now(REG_ID, status);
+      if (status !== ID_VALUE) fail("ID lost in the first cycle after hresetn");
+      ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
+      microseconds(2.0);
+      if (partner.link_downs != downs) fail($sformatf("link dropped after hresetn %0d cycles into a transfer", delay));
+    end
     drain(100.0, "after resets in configuration transfers");
   endtask
 

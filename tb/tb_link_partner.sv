@@ -22,6 +22,8 @@ module tb_link_partner (
   int frame_min = 1;
   int frame_max = 1;
   bit ignore_frames = 0;
+  bit mute = 0;
+  logic [7:0] muted_seq = '0;
   bit expect_restart = 0;
   bit check_boundary = 1'b1;
   int replay_timeout = REPLAY_TIMEOUT_DEFAULT;
@@ -329,17 +331,25 @@ module tb_link_partner (
     useful = 1'b1;
     if (!link_up) begin
       word = control_word(TYPE_INIT, expected_seq, init_flags());
-    end else if (link_up && nack_pending) begin
+    end else if (mute) begin
+      word = control_word(TYPE_IDLE, muted_seq, aux);
+    end else if (nack_pending) begin
       word = apply_send_fault(FAULT_NACK, control_word(TYPE_NACK, expected_seq, aux));
       nack_pending = 1'b0;
       ack_pending = 1'b0;
-    end else if (link_up && ack_pending) begin
+    end else if (ack_pending) begin
       word = apply_send_fault(FAULT_ACK, control_word(TYPE_ACK, expected_seq, aux));
       ack_pending = 1'b0;
     end else begin
       word = control_word(TYPE_IDLE, expected_seq, aux);
     end
     word = apply_send_fault(FAULT_SLOT, word);
+  endtask
+
+  // acknowledgements lost on the line: every control word repeats the number held at this call
+  task automatic mute_acknowledgements(input bit on);
+    mute = on;
+    muted_seq = expected_seq;
   endtask
 
   task automatic next_word(output logic [31:0] word, output bit marker);
@@ -357,6 +367,12 @@ module tb_link_partner (
       next_frame_word(word);
     end else if (!link_up) begin
       word = control_word(TYPE_INIT, expected_seq, init_flags());
+    end else if (mute && !frame_ready()) begin
+      word = control_word(TYPE_IDLE, muted_seq, 8'd0);
+      useful = 1'b0;
+    end else if (mute) begin
+      start_frame();
+      next_frame_word(word);
     end else if (nack_pending) begin
       word = apply_send_fault(FAULT_NACK, control_word(TYPE_NACK, expected_seq, 8'd0));
       nack_pending = 1'b0;
