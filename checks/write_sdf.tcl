@@ -15,10 +15,6 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
     read_verilog $::env(CHECK_NETLIST)
     link_design $::env(CHECK_TOP)
 }
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-}
-
 read_sdc $::env(CHECK_SDC)
 
 # ideal clock nets before the tree
@@ -38,4 +34,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "ideal clock nets: $ideal"
+
+# extracted wires, else wires estimated from the placement
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} elseif {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+}
+
 write_sdf -digits 4 $::env(CHECK_SDF)
