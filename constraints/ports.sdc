@@ -24,9 +24,16 @@ set_output_delay {*}$core -max 3.2 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
 # front end, transmit
-set outputs [get_ports {fe_tx_bits* fe_rate_half}]
+set outputs [get_ports fe_tx_bits*]
 set_output_delay {*}$core -max 3.6 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
+set rate_select [get_ports fe_rate_half]
+set_output_delay {*}$core 0.0 $rate_select
+# fe_rate_half is the held rate select, which changes only with the link down and which the front end
+# takes over RATE_SETTLE cycles, so it is bounded like a crossing rather than given a port budget.
+set_max_delay 7.142 -ignore_clock_latency -to $rate_select
+# the front end samples the held select, so no hold check applies.
+set_false_path -hold -to $rate_select
 
 # front end, receive
 set inputs [get_ports fe_samples*]
@@ -50,7 +57,9 @@ set_output_delay {*}$bus -min 0.0 $outputs
 # them on a clock, so that no input is left without one.
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$rx 0.0 [get_ports rst_rx_n]
-# scan data is held off by scan_en in these modes.
-set_input_delay {*}$core 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$rx 0.0 [get_ports {scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$bus 0.0 [get_ports {scan_in[7]}]
+set scan [get_ports scan_in*]
+set_input_delay {*}$core 0.0 $scan
+# scan data is ignored while scan_en is low, so in these modes the scan inputs only keep a bound.
+set_max_delay 7.142 -ignore_clock_latency -from $scan
+# no hold check applies to an ignored input.
+set_false_path -hold -from $scan
