@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $pdk/sg13g2_sram/lef/$sram.lef
+foreach lef $lefs { read_lef $lef }
 read_def $::env(FLOW_DEF)
 
 # rails and the lower metals hide the placement, so only the straps are drawn.

@@ -36,13 +36,15 @@ set clock_layers Metal1-Metal5
 set place_density 0.62
 set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# views
+# The cells come from the flow platform's copies, which sign-off reads too. Its technology LEF names the
+# TopVia1 rule differently from the kit's, and a DEF of the grid must use the names that sign-off knows.
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $pdk/sg13g2_sram/lef/$sram.lef]
+set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+
 proc read_views {} {
-    global pdk sram
-    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    read_lef $pdk/sg13g2_sram/lef/$sram.lef
-    read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+    foreach lef $::lefs { read_lef $lef }
+    foreach lib $::libs { read_liberty $lib }
 }
 
 proc open_stage {checkpoint} {
