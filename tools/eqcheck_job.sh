@@ -6,7 +6,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$1'
 verilog_design2_top: '$1'
-liberty_files: ['$pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib']
+liberty_files: ['$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$pdk/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib']
 mode: replace
 golden_x: free
 coarse_cells: true

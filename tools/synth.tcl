@@ -1,16 +1,17 @@
 lassign $argv top out sdc
 set sources [lrange $argv 3 end]
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
 
 set_thread_count 8
 file mkdir $out
 
 # libraries, slow corner
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_lef -tech $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_sram/lef/$sram.lef
 
 # scan flops and clock gates are left to the layout flow and the clocking wrappers. dfrbp_2 has no
