@@ -759,6 +759,7 @@ module ocotillo_tb;
     // reset values
     ahb.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     ahb.expect_read(REG_CTRL, 32'hFFFF_FFFF, CTRL_DEFAULT);
+    microseconds(0.2);
     ahb.expect_read(REG_STATUS, (32'h1 << STATUS_LINK_UP) | (32'h1 << STATUS_RATE_HALF) | (32'h1 << STATUS_TX_EMPTY),
                     32'h1 << STATUS_TX_EMPTY);
     ahb.expect_read(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0);

@@ -120,6 +120,7 @@ module tb_link_partner (
   int hunts = 0;
   int boundary_mismatches = 0;
   int restart_inits = 0;
+  logic [7:0] last_ack_seen = '0;
 
   // frames for the far end
 
@@ -513,6 +514,7 @@ module tb_link_partner (
     if (word[31:24] == TYPE_ACK && take_receive_fault(FAULT_ACK)) word = word ^ 32'h0001_0000;
     if (word[31:24] == TYPE_NACK && take_receive_fault(FAULT_NACK)) word = word ^ 32'h0001_0000;
     if (!word_checks(word) || !is_control_type(word[31:24])) return;
+    if (word[31:24] == TYPE_ACK || word[31:24] == TYPE_IDLE) last_ack_seen = word[23:16];
     check_slot_distance(word);
     take_control(word);
     if (deframe_state == HUNT) begin
@@ -584,7 +586,8 @@ module tb_link_partner (
               else rx_mode = AHEAD;
               deframe_state = PAYLOAD;
             end else if (is_control_type(word[31:24])) begin
-              useful = word[31:24] != TYPE_IDLE;
+              useful = word[31:24] != TYPE_IDLE && !(word[31:24] == TYPE_ACK && word[23:16] == last_ack_seen);
+              if (word[31:24] == TYPE_ACK || word[31:24] == TYPE_IDLE) last_ack_seen = word[23:16];
               take_control(word);
             end else begin
               receive_error($sformatf("unknown type %02h", word[31:24]));
