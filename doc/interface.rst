@@ -269,7 +269,7 @@ corner after the 200 ps setup uncertainty.
      - 3.742 ns
      - 10.884 ns
    * - front end transmit
-     - fe_tx_bits, fe_rate_half out
+     - fe_tx_bits out
      - core
      - 3.6 ns
      - 3.342 ns
@@ -424,6 +424,11 @@ rst_core_n is asserted and change otherwise only in the rate change sequence,
 with the link down. The packetizer and the stream consumer must clock their
 port registers from pll_half while their output is 1 and from pll_full while it
 is 0. The front end must send and sample at the rate given by fe_rate_half.
+
+pkt_rate_half and rx_rate_half are timed with the other ports of their
+interfaces. fe_rate_half has no port budget. It reaches its pin within
+7.142 ns of the clock edge that sets it, without a hold check, and the front
+end must take it as an asynchronous level through a synchronizer of its own.
 
 A neighbour must have switched within RATE_SETTLE core cycles of the new clock
 after its rate output changes, at least 64 x 7.142 = 457 ns. The block keeps
