@@ -69,7 +69,9 @@ delivered Liberty and SPEF.
 
 Every input is captured by a flop at its pin and every output comes from a
 flop, so no path runs through the block from pin to pin. The minimum input
-and output delays are 0 ns.
+and output delays are 0 ns. fe_rate_half is the exception to the port
+budgets. It is a level that changes only with the link down, and the front end
+must pass it through a synchronizer of its own.
 
 Resets
 ------
