@@ -179,10 +179,6 @@ module ocotillo_tb;
 
   // helpers
 
-  task automatic core_cycles(input int count);
-    repeat (count) @(posedge pll_full);
-  endtask
-
   task automatic microseconds(input real count);
     #(count * 1000.0);
   endtask
@@ -300,7 +296,6 @@ module ocotillo_tb;
   task automatic run_workload;
     real local_figure;
     real far_figure;
-    int measured_words;
     power_up(1'b0);
     traffic(1, 1, MAX_FRAME_WORDS, MAX_FRAME_WORDS, 0);
     microseconds(8.0);
@@ -315,7 +310,8 @@ module ocotillo_tb;
                    partner.receive_words, partner.receive_useful, partner.send_words, partner.send_useful));
     $display("FIGURE line_cycles_per_word %0.3f", (local_figure > far_figure) ? local_figure : far_figure);
     $display("FIGURE rx_latency_cycles %0d", partner.channel.latency_cycles());
-    if (partner.channel.latency_cycles() < 0) fail("decision latency was not measured");
+    if (partner.channel.latency_symbols != 41)
+      fail($sformatf("decisions follow their samples by %0d symbols, the interface gives 41", partner.channel.latency_symbols));
     drain(100.0, "workload");
     snapshot();
     check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES");
