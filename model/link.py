@@ -649,7 +649,7 @@ class LinkEnd:
             return
         self.state = 'boundary'
         if word != frame['crc']:
-            if frame['mode'] == 'deliver' and self.link_up:
+            if frame['mode'] == 'deliver':
                 self.stream.append((tuple(frame['words']), True))
             self.frame = None
             self.receive_error()
@@ -796,10 +796,10 @@ class Tracker:
         self.seen_freed = 0
 
     def offer(self, length, payload=None):
+        if not self.source.can_take(length):
+            return False
         if payload is None:
             payload = payload_words(2 * self.next_id + self.index, length)
-        if not self.source.can_take(len(payload)):
-            return False
         self.source.offer(self.next_id, payload)
         self.ids[tuple(payload)] = self.next_id
         self.next_id += 1
