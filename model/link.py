@@ -935,7 +935,7 @@ def lookalike_case(link):
 SCENARIOS = ('clean', 'errors', 'lock_loss', 'lookalike', 'core_reset', 'both_resets')
 
 
-def run_scenario(name, seed=1, frames=400, **options):
+def run_scenario(name, seed=1, frames=400, drain_words=60000, **options):
     """Run one link scenario. Return a list of faults and a summary dictionary."""
     lengths = (1, 256) if name == 'errors' else (1, 64)
     link = Link(seed=seed, lengths=lengths, **options)
@@ -965,7 +965,7 @@ def run_scenario(name, seed=1, frames=400, **options):
                 link.core_reset(1, 50)
     for channel in link.channels:
         channel.error_rate = 0.0
-    drained = link.drain(60000)
+    drained = link.drain(drain_words)
 
     faults += link.faults()
     if not drained:

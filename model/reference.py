@@ -160,7 +160,7 @@ def selftest():
 def write_vectors(name, frames, extra_blocks):
     folder = os.path.join(REPOSITORY, 'build', 'model', name)
     os.makedirs(folder, exist_ok=True)
-    plain, scrambled, markers, bits = line_words_for(frames, extra_blocks)
+    plain, scrambled, markers, bits = line_words_for(frames, extra_blocks=extra_blocks)
     fe_tx_bits = link.bits_to_bytes(bits)
     with open(os.path.join(folder, 'packetizer.hex'), 'w') as handle:
         for payload in frames:
