@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of the line protocol: words, CRCs, scrambler, precoder, framing and replay."""
+"""Bit-exact reference model of the line protocol."""
 
 import random
 from collections import deque
@@ -16,7 +16,8 @@ REPLAY_TIMEOUT = 512
 LOCK_LOSS_MARKERS = 4
 NO_BOUNDARY = 0xFF
 
-# the far end answers RESTART only after words that were in flight at the reset have drained
+# A restarted end ignores RESTART_SEEN for this many line words, so that an answer to an earlier
+# RESTART that is still on the line is not taken for the answer to its own.
 RESTART_GUARD = 2 * BLOCK_WORDS
 
 HDR = 0xA5
@@ -227,11 +228,6 @@ class TransmitLine:
         plain = self.compose(position == 1)
         return plain, self.scrambler.scramble(plain), False
 
-    def run(self, count):
-        plain, line, marker = zip(*(self.next_word() for _ in range(count)))
-        return (np.array(plain, dtype=np.uint64), np.array(line, dtype=np.uint64),
-                np.array(marker, dtype=bool))
-
     def bits(self, line_words):
         bits, self.precode_state = precode(words_to_bits(line_words), self.precode_state)
         return bits
@@ -256,6 +252,7 @@ class BitAligner:
         self.missed = 0
         self.locks = 0
         self.losses = 0
+        self.phase = 0
         self.descrambler = Descrambler()
 
     def push(self, bits):
@@ -502,11 +499,6 @@ class LinkEnd:
         if self.answer_restart:
             flags |= RESTART_SEEN
         return flags
-
-    def set_link_enable(self, enable):
-        self.link_enable = enable
-        if not enable:
-            self.go_down(False)
 
     # transmit composer
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""End-to-end reference of the link: framing, scrambler and precoder, the receive DSP, alignment and deframing."""
+"""End-to-end reference of the link, from packetizer frames through the receive DSP to the receive stream."""
 
 import argparse
 import os
@@ -84,16 +84,12 @@ def end_to_end(lengths, seed=1, snr_db=dsp.SNR_DB, taps=5, flip=None):
     return frames, end, aligner, len(line_bits)
 
 
-def bit_of_last_frame(frames):
-    """A data bit position inside the last frame's payload, found by the marker in the stream."""
-    marker_bits = link.words_to_bits([link.MARKER])
-
-    def find(data_bits):
-        stream = ''.join('1' if bit else '0' for bit in data_bits)
-        pattern = ''.join('1' if bit else '0' for bit in marker_bits)
-        last = stream.rfind(pattern, 0, len(stream) - 5 * 32 * link.BLOCK_WORDS)
-        return last + 32 * 40 + 5
-    return find
+def bit_in_last_frame(data_bits):
+    """A data bit inside the last frame's payload, 40 words after the last marker ahead of it."""
+    stream = ''.join('1' if bit else '0' for bit in data_bits)
+    pattern = ''.join('1' if bit else '0' for bit in link.words_to_bits([link.MARKER]))
+    last = stream.rfind(pattern, 0, len(stream) - 5 * 32 * link.BLOCK_WORDS)
+    return last + 32 * 40 + 5
 
 
 def selftest():
@@ -131,14 +127,14 @@ def selftest():
            aligner.locks, end.counters['rx_errors']))
 
     # one decided bit flipped in the last frame: its CRC-32 fails and it ends with rx_error
-    frames, end, aligner, _ = end_to_end(lengths, flip=bit_of_last_frame(frames))
+    frames, end, aligner, _ = end_to_end(lengths, flip=bit_in_last_frame)
     flagged = [error for _, error in end.stream]
     good = (len(end.stream) == len(frames) and flagged[-1] and not any(flagged[:-1])
             and end.stream[:-1] == link.expected_stream(frames)[:-1])
     if not good:
         faults.append('bit error in the last frame: stream flags %s' % flagged)
-    out('bit error in a frame    %s  last frame flagged, rx errors %d\n'
-        % ('ok' if good else 'FAULT', end.counters['rx_errors']))
+    out('bit error in a frame    %s  %d frames streamed, %d with rx_error, rx errors %d\n'
+        % ('ok' if good else 'FAULT', len(end.stream), sum(flagged), end.counters['rx_errors']))
 
     # two ends at word level
     for name in link.SCENARIOS:
