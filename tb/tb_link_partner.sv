@@ -41,6 +41,7 @@ module tb_link_partner (
   bit link_up = 0;
   bit got_init = 0;
   bit restart_pending = 1'b1;
+  int restart_guard = 2 * BLOCK_WORDS;
   bit restart_seen_reply = 0;
   int link_ups = 0;
   int link_downs = 0;
@@ -110,7 +111,7 @@ module tb_link_partner (
   int rx_count = 0;
   logic [31:0] rx_crc = '0;
   int rx_skip = 0;
-  typedef enum int {DELIVER, DUPLICATE, AHEAD} rx_mode_t;
+  typedef enum int {DELIVER, DUPLICATE, AHEAD, IGNORE} rx_mode_t;
   rx_mode_t rx_mode;
   logic [31:0] rx_words[MAX_FRAME_WORDS];
 
@@ -189,7 +190,7 @@ module tb_link_partner (
   endtask
 
   task automatic take_init(input logic [7:0] seq, input logic [7:0] flags);
-    if ((flags & INIT_RESTART_SEEN) && restart_pending) begin
+    if ((flags & INIT_RESTART_SEEN) && restart_pending && restart_guard == 0) begin
       restart_pending = 1'b0;
       note("partner restart answered");
     end
@@ -246,6 +247,7 @@ module tb_link_partner (
     expected_seq = 8'd0;
     in_frame = 1'b0;
     restart_pending = 1'b1;
+    restart_guard = 2 * BLOCK_WORDS;
     restart_seen_reply = 1'b0;
     nack_sent = 1'b0;
     deframe_state = HUNT;
@@ -330,8 +332,10 @@ module tb_link_partner (
     logic [7:0] aux;
     aux = boundary_distance();
     useful = 1'b1;
-    if (!link_up) begin
+    if (!link_up && !in_frame) begin
       word = control_word(TYPE_INIT, expected_seq, init_flags());
+    end else if (!link_up) begin
+      word = control_word(TYPE_IDLE, expected_seq, aux);
     end else if (mute) begin
       word = control_word(TYPE_IDLE, muted_seq, aux);
     end else if (nack_pending) begin
@@ -390,15 +394,16 @@ module tb_link_partner (
     end
     block_position = (block_position + 1) % BLOCK_WORDS;
 
-    // replay timer, in line words
-    if (outstanding.size() > 0 && link_up) begin
+    // replay timer and restart guard, in line words other than markers
+    if (!marker && restart_guard > 0) restart_guard--;
+    if (!marker && sent_high > 0 && link_up) begin
       timer_words++;
       if (timer_words >= replay_timeout) begin
         timer_words = 0;
         replay_request = 1'b1;
         note("partner replay timer ran out");
       end
-    end else begin
+    end else if (!link_up || sent_high == 0) begin
       timer_words = 0;
     end
 
@@ -534,6 +539,7 @@ module tb_link_partner (
     end
     if (!link_up || ignore_frames) return;
     case (rx_mode)
+      IGNORE: ;
       DELIVER: begin
         frames_received++;
         ocotillo_tb.packetizer.check_delivery(rx_length, rx_words);
@@ -581,7 +587,8 @@ module tb_link_partner (
               rx_length = int'(word[15:8]) + 1;
               rx_count = 0;
               rx_crc = crc32_step(32'hFFFF_FFFF, word);
-              if (rx_seq == expected_seq) rx_mode = DELIVER;
+              if (!link_up) rx_mode = IGNORE;
+              else if (rx_seq == expected_seq) rx_mode = DELIVER;
               else if (seq_distance(rx_seq, expected_seq) <= 128) rx_mode = DUPLICATE;
               else rx_mode = AHEAD;
               deframe_state = PAYLOAD;
