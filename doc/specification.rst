@@ -56,7 +56,7 @@ Clocks and domains
 There are three clock domains. The core domain (``core_clk``) runs from a
 glitch-free mux of pll_full and pll_half. The receive domain (``rx_clk``) runs
 from a second glitch-free mux of cdr_full and cdr_half. The bus domain runs from
-hclk. The requirements give no phase relation between the two CDR outputs, so
+hclk. No phase relation is given between the two CDR outputs, so
 they are treated as asynchronous to each other.
 
 Units
