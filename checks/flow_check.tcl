@@ -134,7 +134,7 @@ foreach net [$block getNets] {
 }
 
 # scan chains
-# Each chain is followed from its scan_in buffer through the scan data pins. A flop's domain is the clock
+# each chain is followed from its scan_in buffer through the scan data pins. A flop's domain is the clock
 # root found by walking back from its clock pin through buffers, inverters and clock gates.
 proc driver_of {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }

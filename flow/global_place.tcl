@@ -10,7 +10,7 @@ foreach port {test_mode scan_en} {
 }
 
 # reset and scan enable nets
-# Timing-driven placement strings chains of small buffers on these wide nets, so they are held out of its
+# timing-driven placement strings chains of small buffers on these wide nets, so they are held out of its
 # repairs and get their trees from repair_design once the chains are stitched.
 set held {}
 foreach net [[ord::get_db_block] getNets] {

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # order by location
-# A domain's flops are cut into as many upright strips as it has chains, and each strip is walked as a
+# a domain's flops are cut into as many upright strips as it has chains, and each strip is walked as a
 # snake in bands of ten rows, so neighbours in a chain are neighbours on the die.
 proc snake {items} {
     set band [expr {10 * 3780}]
@@ -84,7 +84,7 @@ set chains $fixed
 set scan_en [[[lindex [dict get $flops core] 0 0] findITerm SCE] getNet]
 set and2 [$db findMaster sg13g2_and2_1]
 
-# Synthesis drives each constant scan_out through a port buffer from a tie cell. The buffer stays, and the
+# synthesis drives each constant scan_out through a port buffer from a tie cell. The buffer stays, and the
 # tie goes once nothing reads it.
 proc port_driver {name} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]

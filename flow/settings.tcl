@@ -18,7 +18,7 @@ set band_least 280.0
 set macro_halo 5.0
 
 # scan
-# Chains per domain, and the clocks that make up each domain in func_full. The pin clocks clock only the
+# chains per domain, and the clocks that make up each domain in func_full. The pin clocks clock only the
 # mux synchronizers, which go last in a chain of their domain.
 set scan_chains {core 4 rx 3 bus 1}
 set scan_clocks {core {core_clk pll_full pll_half} rx {rx_clk cdr_full cdr_half} bus {hclk}}
@@ -37,7 +37,7 @@ set place_density 0.62
 set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 # views
-# The cells come from the flow platform's copies, which sign-off reads too. Its technology LEF names the
+# the cells come from the flow platform's copies, which sign-off reads too. Its technology LEF names the
 # TopVia1 rule differently from the kit's, and a DEF of the grid must use the names that sign-off knows.
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $pdk/sg13g2_sram/lef/$sram.lef]
 set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
@@ -68,7 +68,7 @@ proc read_constraints {} {
 }
 
 proc require_constrained {} {
-    set text [with_output_to_variable report {check_setup -verbose}]
+    with_output_to_variable report {check_setup -verbose}
     if {[string trim $report] ne ""} {
         puts $report
         error "constraints: check_setup is not clean"

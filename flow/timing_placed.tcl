@@ -6,7 +6,7 @@ require_constrained
 set report $build/timing_placed.rpt
 
 # worst slack by unit
-# Each failing endpoint counts for the unit that its name starts with, so long paths go to their owners.
+# each failing endpoint counts for the unit that its name starts with, so long paths go to their owners.
 proc unit_of {name} {
     regsub {\\} $name {} name
     if {[regexp {^(u_[a-z0-9_]+)\.} $name -> unit]} { return $unit }
