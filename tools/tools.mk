@@ -10,7 +10,7 @@ layout = laypnr -threads 8 -no_splash -exit -log $(2) $(1) > /dev/null \
 	|| { grep -E 'ERROR|Error' $(2) | tail -5; exit 1; }
 
 # equivalence of a layout netlist with the RTL: $(call equivalence,top,netlist,folder,stages,sources)
-# The checker refuses links in its paths and inputs in its own folder, so it runs in the real folder
+# the checker refuses links in its paths and inputs in its own folder, so it runs in the real folder
 # with the inputs one level down. Scan outputs are left out of both sides and scan_en is held at 0.
 equivalence = set -e; dir=$$(realpath -m $(3)); rm -rf $$dir; mkdir -p $$dir/in; \
 	gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $$dir/in/ref.v $(5) \
