@@ -1,9 +1,10 @@
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(CHECK_OUT)
 
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_sram/lef/$sram.lef
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]

@@ -1,14 +1,15 @@
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# slow corner
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# slow corner, with the cells as the layout flow and sign-off read them
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 
 # routed database with its parasitics, else the synthesized netlist
 if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
-    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
     read_lef $pdk/sg13g2_sram/lef/$sram.lef
     read_def $::env(CHECK_DEF)
 } else {
@@ -39,7 +40,7 @@ puts "ideal clock nets: $ideal"
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } elseif {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $platform/setRC.tcl
     estimate_parasitics -placement
 }
 
