@@ -26,7 +26,7 @@ run() {
   esac
 }
 
-tests=${*:-"tx_line"}
+tests=${*:-"tx_line rx_aligner"}
 for name in $tests; do
   case $name in
     tx_line)
@@ -38,6 +38,7 @@ for name in $tests; do
       words=$(wc -l <"$vectors/line_plain.hex")
       plusargs="+vectors=$vectors +model_words=$words"
       run tx_line "$root/rtl/tx_line.v" ;;
+    rx_aligner) run rx_aligner "$root/rtl/rx_aligner.v" ;;
     *) echo "FAIL unknown test $name"; exit 1 ;;
   esac
 done
