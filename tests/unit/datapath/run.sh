@@ -26,7 +26,7 @@ run() {
   esac
 }
 
-tests=${*:-"tx_line rx_aligner"}
+tests=${*:-"tx_line rx_aligner async_fifo"}
 for name in $tests; do
   case $name in
     tx_line)
@@ -39,6 +39,7 @@ for name in $tests; do
       plusargs="+vectors=$vectors +model_words=$words"
       run tx_line "$root/rtl/tx_line.v" ;;
     rx_aligner) run rx_aligner "$root/rtl/rx_aligner.v" ;;
+    async_fifo) run async_fifo "$root/rtl/async_fifo.v" "$root/rtl/sync_2ff.v" ;;
     *) echo "FAIL unknown test $name"; exit 1 ;;
   esac
 done
