@@ -20,10 +20,12 @@ module tb_ahb_master (
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam int WAIT_LIMIT = 2000;
+  localparam int CONFIG_WAIT_LIMIT = 8;
 
   int accesses = 0;
   int wait_states = 0;
   int max_wait_states = 0;
+  int last_waits = 0;
   semaphore bus = new(1);
 
   assign hready = hreadyout;
@@ -41,6 +43,19 @@ module tb_ahb_master (
     if (hresetn && hreadyout && hresp) fail("hresp is not OKAY");
   end
 
+  function automatic bit configuration(input logic [11:0] address);
+    return address == REG_CTRL || address == REG_LMS_CFG || address == REG_SLICER_CFG || address == REG_REPLAY_TIMEOUT;
+  endfunction
+
+  // only a configuration write may wait, and for at most one bank transfer
+  function automatic void check_waits(input logic [11:0] address, input bit write, input int waits);
+    int limit;
+    limit = (write && configuration(address)) ? CONFIG_WAIT_LIMIT : 0;
+    if (waits > limit)
+      fail($sformatf("%s of 0x%03h waited %0d cycles, the interface allows %0d", write ? "write" : "read", address,
+                     waits, limit));
+  endfunction
+
   // one phase: wait for the edge that ends it, reading the slave as it stood before that edge
   task automatic finish_phase(output logic [31:0] data);
     int waits;
@@ -55,6 +70,7 @@ module tb_ahb_master (
       if (waits > WAIT_LIMIT) fail($sformatf("bus transfer at 0x%03h never completed", haddr));
     end while (!ready);
     wait_states += waits;
+    last_waits = waits;
     if (waits > max_wait_states) max_wait_states = waits;
   endtask
 
@@ -77,6 +93,7 @@ module tb_ahb_master (
     hwrite = 1'b0;
     hwdata = data;
     finish_phase(unused);
+    check_waits(address, 1'b1, last_waits);
     accesses++;
     bus.put(1);
   endtask
@@ -92,6 +109,7 @@ module tb_ahb_master (
     hsel = 1'b0;
     htrans = IDLE;
     finish_phase(data);
+    check_waits(address, 1'b0, last_waits);
     accesses++;
     bus.put(1);
   endtask
