@@ -89,9 +89,30 @@ module rx_frame_engine (
       descrambler_history <= 58'd0;
   end
 
+  reg         descrambled_valid;
+  reg         descrambled_slot;
+  reg         descrambled_lock;
+  reg  [31:0] descrambled_word;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descrambled_valid <= 1'b0;
+      descrambled_slot <= 1'b0;
+      descrambled_lock <= 1'b0;
+      descrambled_word <= 32'd0;
+    end else begin
+      descrambled_valid <= line_valid;
+      descrambled_lock <= word_lock;
+      if (line_valid) begin
+        descrambled_slot <= line_word[32];
+        descrambled_word <= plain_word;
+      end
+    end
+  end
+
   // decode stage
-  wire [7:0]  plain_type = plain_word[31:24];
-  wire        plain_checked = crc8_of(plain_word[31:8]) == plain_word[7:0];
+  wire [7:0]  plain_type = descrambled_word[31:24];
+  wire        plain_checked = crc8_of(descrambled_word[31:8]) == descrambled_word[7:0];
   reg         decode_valid;
   reg         decode_slot;
   reg         decode_lock;
@@ -112,15 +133,15 @@ module rx_frame_engine (
       decode_kind <= KIND_IDLE;
       decode_crc_term <= 32'd0;
     end else begin
-      decode_valid <= line_valid;
-      decode_lock <= word_lock;
-      if (line_valid) begin
-        decode_slot <= line_word[32];
-        decode_word <= plain_word;
+      decode_valid <= descrambled_valid;
+      decode_lock <= descrambled_lock;
+      if (descrambled_valid) begin
+        decode_slot <= descrambled_slot;
+        decode_word <= descrambled_word;
         decode_header <= plain_checked && plain_type == TYPE_HEADER;
         decode_control <= plain_checked && (plain_type == TYPE_IDLE || plain_type == TYPE_ACK || plain_type == TYPE_NACK || plain_type == TYPE_INIT);
         decode_kind <= {plain_type == TYPE_NACK || plain_type == TYPE_INIT, plain_type == TYPE_ACK || plain_type == TYPE_INIT};
-        decode_crc_term <= crc32_shift(32'd0, plain_word);
+        decode_crc_term <= crc32_shift(32'd0, descrambled_word);
       end
     end
   end
