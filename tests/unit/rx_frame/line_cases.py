@@ -18,7 +18,7 @@ CASES = ('clean', 'burst', 'header_error', 'lookalike', 'crc_error', 'duplicate_
 KIND_CODES = {link.IDLE: 0, link.ACK: 1, link.NACK: 2, link.INIT: 3}
 
 # cycles from a word at the engine's input to its outputs
-LATENCY = 2
+LATENCY = 3
 
 
 # transmit side
@@ -217,7 +217,7 @@ def build(case_deliveries, gaps, options, start=8):
             timeline.append((cycle, delivery))
         elif delivery[0] == 'link_down':
             # the link falls in the cycle in which the next word reaches the frame stage
-            timeline.append((cycle + 1, delivery))
+            timeline.append((cycle + LATENCY - 1, delivery))
         elif delivery[0] == 'link_enable':
             timeline.append((cycle, delivery))
             cycle += 3
