@@ -4,6 +4,7 @@ set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${OUT:-$root/build/datapath/unit}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 plusargs=
 
@@ -26,7 +27,7 @@ run() {
   esac
 }
 
-tests=${*:-"tx_line rx_aligner async_fifo"}
+tests=${*:-"tx_line rx_aligner async_fifo replay_buffer"}
 for name in $tests; do
   case $name in
     tx_line)
@@ -40,6 +41,10 @@ for name in $tests; do
       run tx_line "$root/rtl/tx_line.v" ;;
     rx_aligner) run rx_aligner "$root/rtl/rx_aligner.v" ;;
     async_fifo) run async_fifo "$root/rtl/async_fifo.v" "$root/rtl/sync_2ff.v" ;;
+    replay_buffer)
+      test -d "$sram" || { echo "FAIL replay_buffer (no SRAM model in $sram)"; exit 1; }
+      run replay_buffer -DFUNCTIONAL "$root/rtl/replay_buffer.v" "$root/rtl/sram_256x32.v" \
+        "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ;;
     *) echo "FAIL unknown test $name"; exit 1 ;;
   esac
 done
