@@ -73,9 +73,9 @@ module rx_frame_engine (
 
   // descrambler
   // History bit j holds line bit n-58+j for the first bit n of the word, so
-  // both taps of all 32 bits come from the history. It restarts from zero
-  // while word lock is low, because the first word after a new lock must be
-  // descrambled from an empty history as the transmitter's model does.
+  // both taps of all 32 bits come from the history. The history is cleared
+  // while word lock is low, so every lock starts from an empty history, as a
+  // far end that has just left reset starts its scrambler.
   reg  [57:0] descrambler_history;
   wire [31:0] scrambled_word = line_word[31:0];
   wire [31:0] plain_word = scrambled_word ^ descrambler_history[31:0] ^ descrambler_history[50:19];
@@ -89,6 +89,7 @@ module rx_frame_engine (
       descrambler_history <= 58'd0;
   end
 
+  // word lock travels with the words to the frame stage
   reg         descrambled_valid;
   reg         descrambled_slot;
   reg         descrambled_lock;
