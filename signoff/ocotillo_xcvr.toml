@@ -53,7 +53,31 @@ reason = "an entry is read only after the write pointer that covers it has passe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_core_mux.u_sync_full.stage2", "u_clocking.u_core_mux.u_sync_half.stage2",
-        "u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
-gated_by = ["rate_half"]
-reason = "clock-mux interlock: each input's request is the held rate select qualified by the other input's synchronized enable"
+from = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
+reason = "receive clock-mux interlock: each input's request waits for the other input's synchronized enable to fall"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.core_config_request", "u_cfg_cdc.core_config_ack", "u_cfg_cdc.rx_config_request",
+        "u_cfg_cdc.rx_config_ack", "u_cfg_cdc.core_snapshot_request", "u_cfg_cdc.core_snapshot_ack",
+        "u_cfg_cdc.rx_snapshot_request", "u_cfg_cdc.rx_snapshot_ack", "u_cfg_cdc.crc_toggle", "u_cfg_cdc.crc_seen",
+        "u_rx_aligner.word_lock"]
+reason = "handshake toggles and held flags, each entering a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_cdc.core_alive", "u_cfg_cdc.rx_alive", "u_clocking.u_core_reset.u_sync.stage2",
+        "u_clocking.u_rx_reset.u_sync.stage2"]
+reason = "a domain's reset state reaches the other side of a handshake or of the FIFO only as the clear of a synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.config_*"]
+reason = "the configuration bank is held while its toggle crosses, and loaded only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.core_tx_frames", "u_cfg_cdc.core_rx_frames", "u_cfg_cdc.core_rx_errors", "u_cfg_cdc.core_replays",
+        "u_cfg_cdc.core_tx_truncated", "u_cfg_cdc.rx_coeff", "u_cfg_cdc.rx_wander"]
+reason = "snapshot words are captured on a request and held, and the bus side loads them when the synchronized acknowledge arrives"
+
