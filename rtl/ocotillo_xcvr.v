@@ -366,7 +366,129 @@ module ocotillo_xcvr #(
     .frame_error(frame_error)
   );
 
-  // CORE_UNITS
+  // link control
+  wire        word_request;
+  wire        word_request_slot;
+  wire        intake_block;
+  wire [2:0]  init_flags;
+  wire        go_up;
+  wire        ack_valid;
+  wire [7:0]  ack_seq;
+  wire        nack_replay;
+  wire        renumber;
+  wire        rate_change_busy;
+
+  link_ctrl u_link_ctrl (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .link_enable(core_link_enable),
+    .rate_half_request(core_rate_half_request),
+    .clock_status(clock_status),
+    .word_lock(word_lock),
+    .word_request(word_request),
+    .control_valid(control_valid),
+    .control_type(control_type),
+    .control_seq(control_seq),
+    .control_aux(control_aux),
+    .header_seen(header_seen),
+    .frame_good(frame_good),
+    .frame_error(frame_error),
+    .link_up(link_up),
+    .rate_half(rate_half),
+    .rate_change_busy(rate_change_busy),
+    .intake_block(intake_block),
+    .init_flags(init_flags),
+    .restart_expected(restart_expected),
+    .go_up(go_up),
+    .ack_valid(ack_valid),
+    .ack_seq(ack_seq),
+    .nack_replay(nack_replay),
+    .renumber(renumber),
+    .rx_frames(count_rx_frames),
+    .rx_errors(count_rx_errors),
+    .crc_error(crc_error)
+  );
+
+  // transmit frame engine
+  wire        write_valid;
+  wire [10:0] write_address;
+  wire [31:0] write_data;
+  wire        write_ready;
+  wire        read_valid;
+  wire [10:0] read_address;
+  wire        read_data_valid;
+  wire [31:0] read_data;
+  wire        word_valid;
+  wire [31:0] word_data;
+  wire        tx_buffer_empty;
+
+  tx_frame_engine u_tx_frame_engine (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .pkt_data(pkt_data),
+    .pkt_valid(pkt_valid),
+    .pkt_last(pkt_last),
+    .pkt_ready(pkt_ready),
+    .write_valid(write_valid),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_ready(write_ready),
+    .read_valid(read_valid),
+    .read_address(read_address),
+    .read_data_valid(read_data_valid),
+    .read_data(read_data),
+    .word_request(word_request),
+    .word_request_slot(word_request_slot),
+    .word_valid(word_valid),
+    .word_data(word_data),
+    .link_up(link_up),
+    .init_flags(init_flags),
+    .intake_block(intake_block),
+    .go_up(go_up),
+    .ack_valid(ack_valid),
+    .ack_seq(ack_seq),
+    .nack_replay(nack_replay),
+    .renumber(renumber),
+    .expected_seq(expected_seq),
+    .ack_request(ack_request),
+    .nack_request(nack_request),
+    .replay_timeout(core_replay_timeout),
+    .buffer_empty(tx_buffer_empty),
+    .tx_frames(count_tx_frames),
+    .replays(count_replays),
+    .tx_truncated(count_tx_truncated)
+  );
+
+  replay_buffer u_replay_buffer (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .write_valid(write_valid),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_ready(write_ready),
+    .read_valid(read_valid),
+    .read_address(read_address),
+    .read_data_valid(read_data_valid),
+    .read_data(read_data)
+  );
+
+  tx_line u_tx_line (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .word_request(word_request),
+    .word_request_slot(word_request_slot),
+    .word_valid(word_valid),
+    .word_data(word_data),
+    .fe_tx_bits(fe_tx_bits)
+  );
+
+  // status for the bus
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      core_status <= 6'd0;
+    else
+      core_status <= {tx_buffer_empty, hunting, rate_change_busy, rate_half, word_lock, link_up};
+  end
 
   // rate outputs
   always @(posedge core_clk or negedge core_rst_n) begin
