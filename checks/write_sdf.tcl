@@ -18,23 +18,25 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
 }
 read_sdc $::env(CHECK_SDC)
 
-# ideal clock nets before the tree
-# A clock net that still drives more than 32 clock pins has no tree yet. Its pins are taken out of
-# the delay calculation and the net gets the load of a tree's root buffer, so that the clocks
-# arrive with the cells' own delays and not with the slew of an unbuffered net.
+# ideal nets before repair
+# A net with more than 32 loads has not been buffered yet, as the clock trees and the reset and
+# scan enable nets are before layout. Its loads are taken out of the delay calculation and the
+# net gets the load of one buffer, so that cells switch with their own delays and not with the
+# slew of an unbuffered net. A layout never has such a net, since the cells allow a fanout of 8.
 set ideal 0
 foreach net [[ord::get_db_block] getNets] {
-    set sinks {}
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK}} { lappend sinks $iterm }
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    if {[llength $sinks] > 32} {
-        foreach iterm $sinks { $iterm disconnect }
+    if {[llength $loads] > 32} {
+        foreach iterm $loads { $iterm disconnect }
         set_load 0.005 [get_nets [$net getName]]
         incr ideal
     }
 }
-puts "ideal clock nets: $ideal"
+puts "ideal nets: $ideal"
 
 # extracted wires, else wires estimated from the placement
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
