@@ -1,5 +1,5 @@
 module ocotillo_xcvr #(
-  parameter FFE_TAPS = 5
+  parameter FFE_TAPS = 6
 ) (
   input  wire        pll_full,
   input  wire        pll_half,
