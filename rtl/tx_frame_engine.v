@@ -163,6 +163,7 @@ module tx_frame_engine (
   reg  [15:0] timer;
   reg         ack_pending;
   reg         nack_pending;
+  reg         timer_due;
 
   // read prefetch
   reg  [10:0] read_pointer;
@@ -191,6 +192,13 @@ module tx_frame_engine (
   reg         go_back_now;
   reg  [5:0]  start_index;
   reg  [5:0]  start_entry;
+  reg  [7:0]  start_length;
+  reg  [11:0] start_address;
+  wire [5:0]  continue_entry = head + next_index;
+  wire [7:0]  continue_length = table_length[continue_entry[4:0]];
+  wire [11:0] continue_start = table_start[continue_entry[4:0]];
+  wire [7:0]  restart_length = table_length[head[4:0]];
+  wire [11:0] restart_start = table_start[head[4:0]];
   reg         frame_ready;
   reg         start_now;
   reg  [8:0]  distance;
@@ -244,7 +252,7 @@ module tx_frame_engine (
     go_back_now = go_back;
     if (word_request) begin
       if (link_up && sent_high != 6'd0) begin
-        if (timer_plus >= replay_timeout) begin
+        if (timer_due) begin
           timer_next = 16'd0;
           timer_replay = 1'b1;
           go_back_now = 1'b1;
@@ -257,8 +265,11 @@ module tx_frame_engine (
     end
     go_back_next = go_back_now;
 
+    // both candidate entries are looked up ahead of the timer compare
     start_index = go_back_now ? 6'd0 : next_index;
-    start_entry = head + start_index;
+    start_entry = go_back_now ? head : continue_entry;
+    start_length = go_back_now ? restart_length : continue_length;
+    start_address = go_back_now ? restart_start : continue_start;
     frame_ready = go_back_now ? closed != 6'd0 : next_index < closed;
 
     distance = payload_left + 9'd1;
@@ -314,12 +325,12 @@ module tx_frame_engine (
         kind_next = KIND_HEADER;
         type_next = TYPE_HEADER;
         seq_next = base + {2'd0, start_index};
-        aux_next = table_length[start_entry[4:0]];
+        aux_next = start_length;
         sending_next = 1'b1;
         sending_freed_next = 1'b0;
         sending_entry_next = start_entry;
-        sending_start_next = table_start[start_entry[4:0]];
-        payload_left_next = {1'b0, table_length[start_entry[4:0]]} + 9'd1;
+        sending_start_next = start_address;
+        payload_left_next = {1'b0, start_length} + 9'd1;
         next_index_next = start_index + 6'd1;
         if (start_index + 6'd1 > sent_high)
           sent_high_next = start_index + 6'd1;
@@ -375,6 +386,17 @@ module tx_frame_engine (
       ack_pending_next = 1'b1;
     if (link_up && nack_request)
       nack_pending_next = 1'b1;
+  end
+
+  // The expiry compare is made a cycle ahead. The timer changes only at a
+  // request or a clear, and requests are at least four cycles apart.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      timer_due <= 1'b0;
+    else if (timer_next == 16'd0)
+      timer_due <= replay_timeout <= 16'd1;
+    else
+      timer_due <= timer_plus >= replay_timeout;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -606,25 +628,38 @@ module tx_frame_engine (
     else if (sending && sending_freed)
       release_pointer <= sending_start;
     else if (closed != 6'd0)
-      release_pointer <= table_start[head[4:0]];
+      release_pointer <= restart_start;
     else if (open)
       release_pointer <= open_start;
     else
       release_pointer <= write_pointer;
   end
 
-  // counters
+  // counters, one cycle behind their events to keep the adders off the decision paths
+  reg frame_event;
+  reg truncate_event;
+  reg timer_event;
+  reg nack_event;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_event <= 1'b0;
+      truncate_event <= 1'b0;
+      timer_event <= 1'b0;
+      nack_event <= 1'b0;
       tx_frames <= 32'd0;
       replays <= 32'd0;
       tx_truncated <= 32'd0;
     end else begin
-      if (close_frame)
+      frame_event <= close_frame;
+      truncate_event <= close_frame && !candidate_last;
+      timer_event <= timer_replay;
+      nack_event <= nack_replay;
+      if (frame_event)
         tx_frames <= tx_frames + 32'd1;
-      if (close_frame && !candidate_last)
+      if (truncate_event)
         tx_truncated <= tx_truncated + 32'd1;
-      replays <= replays + {31'd0, timer_replay} + {31'd0, nack_replay};
+      replays <= replays + {31'd0, timer_event} + {31'd0, nack_event};
     end
   end
 
