@@ -106,6 +106,7 @@ module tx_engine_tb;
   int    cycle = 0;
   int    errors = 0;
   int    requests = 0;
+  int    frames_closed = 0;
   int    request_age [$];
 
   task automatic fail(input string why);
@@ -120,9 +121,11 @@ module tx_engine_tb;
       if (pkt_valid && pkt_ready)
         $fdisplay(trace, "P %0d %08h", pkt_last, pkt_data);
       if (word_request) begin
-        $fdisplay(trace, "R %0d %0d", word_request_slot, tx_frames);
+        $fdisplay(trace, "R %0d %0d", word_request_slot, frames_closed);
         requests++;
       end
+      if (dut.close_frame)
+        frames_closed++;
       if (renumber)
         $fdisplay(trace, "E renumber 0");
       if (ack_valid && nack_replay)
@@ -396,6 +399,8 @@ module tx_engine_tb;
       default: fail({"unknown test ", test_name});
     endcase
     cycles(400);
+    if (tx_frames != frames_closed)
+      fail($sformatf("TX_FRAMES %0d for %0d frames", tx_frames, frames_closed));
     $fclose(trace);
     if (errors == 0)
       $display("DONE %s: %0d requests, %0d frames taken, %0d replays, %0d headers", test_name, requests, frames_taken, replays, header_words);
