@@ -54,14 +54,21 @@ reason = "an entry is read only after the write pointer that covers it has passe
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
+gated_by = ["u_link_ctrl.rate_half"]
 reason = "receive clock-mux interlock: each input's request waits for the other input's synchronized enable to fall"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_ctrl.rate_half"]
+gated_by = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
+reason = "the held rate select changes only with the link down and enters each receive-mux input through that input's own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.core_config_request", "u_cfg_cdc.core_config_ack", "u_cfg_cdc.rx_config_request",
         "u_cfg_cdc.rx_config_ack", "u_cfg_cdc.core_snapshot_request", "u_cfg_cdc.core_snapshot_ack",
         "u_cfg_cdc.rx_snapshot_request", "u_cfg_cdc.rx_snapshot_ack", "u_cfg_cdc.crc_toggle", "u_cfg_cdc.crc_seen",
-        "u_rx_aligner.word_lock"]
+        "u_rx_aligner.word_lock", "core_status"]
 reason = "handshake toggles and held flags, each entering a two-flop synchronizer in the other clock"
 
 [[crossing]]
