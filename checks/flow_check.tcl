@@ -159,50 +159,44 @@ set roots {
     u_clocking.u_rx_test_mux.u_mux rx u_clocking.u_cdr_full_test_mux.u_mux rx u_clocking.u_cdr_half_test_mux.u_mux rx
     u_clocking.u_hclk_test_mux.u_mux bus
 }
-# the loads of a net, seen through buffers
-proc loads_of {net} {
-    set found {}
-    set nets [list $net]
+# the loads of a net and the ports that it drives, seen through buffers and inverter pairs
+proc repeater {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate4sd[0-9])_} $master]} { return 0 }
+    if {[regexp {^sg13g2_inv_} $master]} { return 1 }
+    return ""
+}
+proc fanout_of {net} {
+    set loads {}
+    set ports {}
+    set nets [list $net 0]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets net inverted]
+        foreach term [$net getBTerms] { if {!$inverted} { lappend ports [$term getName] } }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
+            set flip [repeater $inst]
+            if {$flip eq ""} {
+                if {!$inverted} { lappend loads $iterm }
             } else {
-                lappend found $iterm
+                set out [$inst findITerm [expr {$flip ? "Y" : "X"}]]
+                lappend nets [$out getNet] [expr {$inverted ^ $flip}]
             }
         }
     }
-    return $found
+    return [list $loads $ports]
 }
-proc ports_of {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach term [$net getBTerms] { lappend found [$term getName] }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
-            }
-        }
-    }
-    return $found
-}
+proc loads_of {net} { lindex [fanout_of $net] 0 }
+proc ports_of {net} { lindex [fanout_of $net] 1 }
 proc source_of {net} {
     set inverted 0
     while {![llength [$net getBTerms]]} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} { return "" }
-        set master [[[$driver getInst] getMaster] getName]
-        if {[string match sg13g2_inv_* $master]} {
-            set inverted [expr {!$inverted}]
-        } elseif {![string match sg13g2_buf_* $master]} {
-            return ""
-        }
+        set flip [repeater [$driver getInst]]
+        if {$flip eq ""} { return "" }
+        set inverted [expr {$inverted ^ $flip}]
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return [expr {$inverted ? "" : [[lindex [$net getBTerms] 0] getName]}]
@@ -254,7 +248,7 @@ foreach term [$block getBTerms] {
         || [lindex [ports_of [[$gate findITerm X] getNet]] 0] ne "scan_out\[$index\]"} {
         fault "scan_out\[$index\] is not scan_en AND the chain's last flop"
     }
-    puts "chain $index: [lindex [dict keys $domains] 0], $length flops"
+    puts "chain $index: [lindex [dict keys $domains] 0], $length flops, ends on [$last getName]"
 }
 if {$chain_count != 8} { fault "$chain_count scan chains, not 8" }
 set flops 0
