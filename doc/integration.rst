@@ -114,8 +114,9 @@ A core reset of one end loses the frames that it held and restarts the
 sequence numbers of both directions with the far end. The packetizer must
 abandon a frame that is open when rst_core_n is asserted, and the stream
 consumer must drop one. After hresetn alone, software must rewrite every
-configuration register, CTRL last, because the core and receive domains keep
-the configuration that they held.
+configuration register, CTRL first with the link_enable and rate that it had.
+The first write sends the whole bank, and CTRL's reset value would take the
+link down.
 
 test_mode and scan_en are tied to 0 in the application. scan_out is then 0.
 

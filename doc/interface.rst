@@ -704,7 +704,8 @@ own copy, loaded by a toggle handshake.
 5. After hresetn alone the bus copy reads its reset values, while the core and
    receive copies keep the values that they hold, and nothing is sent. The next
    configuration write sends the whole bank, so software must rewrite every
-   configuration register after hresetn, CTRL last.
+   configuration register after hresetn, CTRL first with its running
+   link_enable and rate, because CTRL's reset value would take the link down.
 6. Reads of the configuration registers return the bus copy and never wait.
 
 link_ctrl compares the rate_half_request of the core copy with the held rate
