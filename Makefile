@@ -12,7 +12,7 @@ export FLOW_SDC := $(SDC)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place timing-placed ci-flow check-flow eqcheck early picture bench model signoff FORCE
+.PHONY: mutants unit ci all synth floorplan place timing-placed ci-flow check-flow eqcheck early picture bench model signoff FORCE
 all: timing-placed
 
 # A stage reruns when the content of its inputs changes. Each stage keeps a stamp of its scripts, the
@@ -70,6 +70,31 @@ picture: $(PICTURE)
 	FLOW_DEF=$(PICTURE) FLOW_IMAGE=$(abspath $(FLOW))/$(basename $(notdir $(PICTURE))).png \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# function: sign-off's design and bench groups, mutants once the bench passes
+THREADS ?= 8
 bench:
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF) -j $(THREADS) --only mutants --out build/signoff/mutants
+
+# unit tests of the RTL owners and the reference models
+unit:
+	bash tests/unit/rx_dsp/run.sh
+	bash tests/unit/datapath/run.sh
+	bash tests/unit/clocking/run.sh
+	bash tests/unit/rx_frame/run.sh
+	bash tests/unit/tx_engine/run.sh
+	python3 tests/model/test_link.py
+	python3 model/reference.py --selftest
+
+# protocol models, outside CI
 model:
+	$(MAKE) -C model/murphi
+
+# landing check
+ci: bench mutants ci-flow
+
+# whole sign-off
 signoff:
+	signoff run $(SIGNOFF) -j $(THREADS)
