@@ -110,7 +110,7 @@ set die_top [expr {$core_height + 2 * $y0}]
 set die_right [expr {$core_width + 2 * $x0}]
 
 # south: transmit bits, clocks, then the receive lanes
-set roots_east [expr {$block_west + 200}]
+set roots_east [expr {$block_west + $roots_width}]
 place_row [concat [bits fe_tx_bits 8] fe_rate_half] Metal2 south $x0 $block_west
 place_row {pll_full pll_half cdr_full cdr_half} Metal2 south $block_west $roots_east
 set lane_start $roots_east
@@ -135,6 +135,25 @@ set north [concat hclk hresetn hsel hwrite [bits htrans 2] [bits hsize 3] hready
     [bits hwdata 32] [bits hrdata 32] hreadyout hresp irq rst_core_n rst_rx_n test_mode scan_en \
     [bits scan_in 8] [bits scan_out 8]]
 place_row $north Metal2 north [expr {$block_east + 10}] [expr {$x0 + $core_width - 10}]
+
+# clock roots
+# the glitch-free muxes, their synchronizers and the test muxes of the south pins are held in a region
+# beside the clock pins, so that both rates enter the trees from the same place.
+set region [odb::dbRegion_create $block clock_roots]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($block_west * $units)}] [expr {round($y0 * $units)}] \
+    [expr {round($roots_east * $units)}] [expr {round(($y0 + $roots_height) * $units)}]
+set held 0
+foreach inst [$block getInsts] {
+    foreach pattern $clock_roots {
+        if {[string match $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr held
+            break
+        }
+    }
+}
+puts "floorplan: $held cells at the clock roots"
 
 set unplaced [llength [lsearch -all -inline -not [lmap term [$block getBTerms] {
     expr {[$term getFirstPinPlacementStatus] eq "NONE" ? [$term getName] : ""}}] ""]]

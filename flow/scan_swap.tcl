@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL"} { lappend nets [[$iterm getMTerm] getName] $net }
     }
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block [$db findMaster $twin($master)] $name]
+    if {$region ne "NULL"} { $region addInst $inst }
     foreach {pin net} $nets { [$inst findITerm $pin] connect $net }
     set q [dict get $nets Q]
     [$inst findITerm SCD] connect $q

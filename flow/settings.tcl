@@ -16,6 +16,11 @@ set channel_narrowest 40.0
 set band_held 320.0
 set band_least 280.0
 set macro_halo 5.0
+set roots_width 200.0
+set roots_height 120.0
+set clock_roots {u_clocking.u_core_mux.* u_clocking.u_rx_mux.* u_clocking.u_core_test_mux.*
+    u_clocking.u_rx_test_mux.* u_clocking.u_pll_half_test_mux.* u_clocking.u_cdr_full_test_mux.*
+    u_clocking.u_cdr_half_test_mux.*}
 
 # scan
 # chains per domain, and the clocks that make up each domain in func_full. The pin clocks clock only the
