@@ -82,6 +82,19 @@ if {[dict size $tops] != 4 || abs([lindex [lsort -integer [dict keys $tops]] end
     fault "the SRAMs do not form four rows hanging from the north edge"
 }
 set block_east [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] xMax }]]
+set block_west [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] xMin }]]
+
+# clock roots
+set roots_east [expr {$block_west + round($roots_width * $units)}]
+set roots_north [expr {[$core yMin] + round($roots_height * $units)}]
+foreach inst $cells {
+    set name [$inst getName]
+    if {![llength [lmap pattern $clock_roots { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $block_west || [$box xMax] > $roots_east || [$box yMin] < [$core yMin] || [$box yMax] > $roots_north} {
+        fault "$name lies outside the clock roots"
+    }
+}
 
 # pins
 set die [$block getDieArea]
