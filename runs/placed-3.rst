@@ -1,0 +1,55 @@
+Clock roots beside the clock pins
+=================================
+
+In ``placed-2`` the glitch-free muxes, their synchronizers and the test muxes
+were left to the placer, which pulled them toward the middle of their trees. The
+core mux sat about 700 um from the clock pins, so both rates entered the core
+tree through that much wire before any buffer, and the switching measurement
+would have seen a different mux from the one that the floorplan shows.
+
+The floorplan now holds these cells in a region of 200 by 120 um beside the
+four clock pins (x 300 to 500 from the core's west edge, at the south edge),
+found by name from the clocking unit. The hclk test mux stays free, since hclk
+enters on the north edge. The scan swap keeps the region of each flop that it
+replaces. The flow check holds every clock-root cell inside the region, and was
+seen to fail when the core mux's OR gate was moved out of it in a copy of the
+DEF:
+
+.. code-block:: text
+
+   FAIL u_clocking.u_core_mux.u_or lies in the keep-out of u_replay_buffer.u_sram_7.u_macro
+   FAIL u_clocking.u_core_mux.u_or lies outside the clock roots
+   flow check: 2 faults
+
+A copy with one SRAM turned to MX failed in the same way, on its orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placed-2
+     - placed-3
+   * - core mux OR gate (x, y)
+     - placed by timing
+     - 486, 113 um
+   * - worst setup slack
+     - 0.465 ns
+     - 0.482 ns
+   * - worst hold slack (no tree)
+     - -0.412 ns
+     - -0.374 ns
+   * - wander loop slack
+     - 0.460 ns
+     - 0.480 ns
+   * - SRAM read path slack
+     - 0.850 ns
+     - 0.630 ns
+   * - placed utilization
+     - 58.6%
+     - 58.6%
+
+The equivalence check, the early sign-off (lock, sdc, constrained, exceptions)
+and the crossing check on the placed DEF all pass. The SRAM read path lost
+0.22 ns to a longer route from one SRAM in the channel, and still has 0.63 ns.
+Clock trees and routing are not built yet, so insertion delay and the
+switching phases are unchecked.
