@@ -2,10 +2,11 @@ Clock roots beside the clock pins
 =================================
 
 In ``placed-2`` the glitch-free muxes, their synchronizers and the test muxes
-were left to the placer, which pulled them toward the middle of their trees. The
-core mux sat about 700 um from the clock pins, so both rates entered the core
-tree through that much wire before any buffer, and the switching measurement
-would have seen a different mux from the one that the floorplan shows.
+were left to the placer, which pulled them toward their loads: the 40 named
+cells of the clocking unit had their centre at (892, 697) um, in the SRAM
+block, some 700 um from the clock pins. Both rates would then reach the muxes
+over long wires from the south edge, unlike the clock-root region of the
+floorplan.
 
 The floorplan now holds these cells in a region of 200 by 120 um beside the
 four clock pins (x 300 to 500 from the core's west edge, at the south edge),
@@ -29,9 +30,9 @@ A copy with one SRAM turned to MX failed in the same way, on its orientation.
    * - Figure
      - placed-2
      - placed-3
-   * - core mux OR gate (x, y)
-     - placed by timing
-     - 486, 113 um
+   * - clocking unit's centre (x, y)
+     - 892, 697 um
+     - 483, 107 um (mux cells)
    * - worst setup slack
      - 0.465 ns
      - 0.482 ns
@@ -45,7 +46,7 @@ A copy with one SRAM turned to MX failed in the same way, on its orientation.
      - 0.850 ns
      - 0.630 ns
    * - placed utilization
-     - 58.6%
+     - not measured
      - 58.6%
 
 The equivalence check, the early sign-off (lock, sdc, constrained, exceptions)
