@@ -50,7 +50,9 @@ A copy with one SRAM turned to MX failed in the same way, on its orientation.
      - 58.6%
 
 The equivalence check, the early sign-off (lock, sdc, constrained, exceptions)
-and the crossing check on the placed DEF all pass. The SRAM read path lost
-0.22 ns to a longer route from one SRAM in the channel, and still has 0.63 ns.
+and the crossing check on the placed DEF all pass. The SRAM read path now has
+0.63 ns: A_CLK to A_DOUT takes 5.42 ns, a sg13g2_buf_1 that repair put in front
+of the capture register 0.40 ns, and the register's setup behind that buffer's
+slow edge 0.46 ns.
 Clock trees and routing are not built yet, so insertion delay and the
 switching phases are unchecked.
