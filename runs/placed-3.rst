@@ -22,7 +22,27 @@ DEF:
    FAIL u_clocking.u_core_mux.u_or lies outside the clock roots
    flow check: 2 faults
 
-A copy with one SRAM turned to MX failed in the same way, on its orientation.
+A copy with one SRAM turned to MX failed in the same way:
+
+.. code-block:: text
+
+   FAIL u_replay_buffer.u_sram_0.u_macro is turned MX, so its pins do not face south
+   flow check: 1 faults
+
+The global placement stage stops on the other three faults that the landing
+check must catch. Each was planted once in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault planted
+     - Stop
+   * - a port name misspelt in the constraints (rx_eror)
+     - ``constraints: WARNING STA-0366] port 'rx_eror' not found``
+   * - rx_error left without an output delay
+     - ``There is 1 unconstrained endpoint ... constraints: check_setup is not clean``
+   * - the VDD pin of the core mux's OR gate disconnected after placement
+     - ``grid: 1 supply pins are not connected``
 
 .. list-table::
    :header-rows: 1
