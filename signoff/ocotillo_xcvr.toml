@@ -27,6 +27,12 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan flops and chains are put in by the layout flow after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+         "hwdata[30]", "hwdata[31]"]
+reason = "registers are word aligned and every access acts as 32-bit, htrans[1] alone tells a transfer from idle, and no register field lies above bit 25"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx_n"]
