@@ -66,7 +66,6 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # SRAM block
-set block_bottom [expr {$y0 + $band + $channel}]
 set block_west [expr {$x0 + $transmit_width}]
 set block_east [expr {$block_west + 2 * $sram_width + $column_gap}]
 
