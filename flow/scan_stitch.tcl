@@ -3,7 +3,7 @@ open_stage 3_1_global_place
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set units [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # flops by domain
 set clock_domain {}
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 # a domain's flops are cut into as many upright strips as it has chains, and each strip is walked as a
 # snake in bands of ten rows, so neighbours in a chain are neighbours on the die.
 proc snake {items} {
-    set band [expr {10 * 3780}]
+    set band [expr {10 * $::row_height}]
     set order {}
     set rows {}
     foreach item $items { dict lappend rows [expr {[lindex $item 2] / $band}] $item }
