@@ -149,7 +149,6 @@ module ocotillo_tb;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0000_000C;
   localparam real RESET_NS = 80.0;
 
-  bit started = 0;
   logic [11:0] unmapped[6] = '{12'h03C, 12'h05C, 12'h060, 12'h100, 12'h400, 12'hFFC};
   bit rate_expected = 0;
   bit rate_watch = 0;
@@ -157,23 +156,24 @@ module ocotillo_tb;
   // outputs that hold whatever the traffic, and outputs in reset
   always @(posedge pll_full) begin
     #1;
-    if (started && rst_core_n && scan_out !== 8'h00) fail("scan_out is not 0 with scan_en low");
-    if (started && rst_core_n && (pkt_rate_half !== rx_rate_half || pkt_rate_half !== fe_rate_half))
-      fail("the three rate outputs disagree");
+    if (outputs_valid && rst_core_n && scan_out !== 8'h00) fail("scan_out is not 0 with scan_en low");
+    if (outputs_valid && rst_core_n && (pkt_rate_half !== rx_rate_half || pkt_rate_half !== fe_rate_half))
+      fail($sformatf("the rate outputs disagree: pkt_rate_half %b, rx_rate_half %b, fe_rate_half %b", pkt_rate_half,
+                     rx_rate_half, fe_rate_half));
     if (rate_watch && pkt_rate_half !== rate_expected) fail("rate select moved while it must hold");
-    if (started && !rst_core_n && {pkt_ready, pkt_rate_half, rx_valid, rx_last, rx_error, rx_rate_half, fe_rate_half} !== 7'h0)
+    if (outputs_valid && !rst_core_n && {pkt_ready, pkt_rate_half, rx_valid, rx_last, rx_error, rx_rate_half, fe_rate_half} !== 7'h0)
       fail("a core output is not 0 during rst_core_n");
-    if (started && !rst_core_n && {rx_data, fe_tx_bits} !== 40'h0) fail("rx_data or fe_tx_bits is not 0 during rst_core_n");
+    if (outputs_valid && !rst_core_n && {rx_data, fe_tx_bits} !== 40'h0) fail("rx_data or fe_tx_bits is not 0 during rst_core_n");
   end
 
   always @(posedge cdr_full) begin
     #1;
-    if (started && !rst_rx_n && {fe_decisions, fe_errors} !== 24'h0) fail("fe_decisions or fe_errors is not 0 during rst_rx_n");
+    if (outputs_valid && !rst_rx_n && {fe_decisions, fe_errors} !== 24'h0) fail("fe_decisions or fe_errors is not 0 during rst_rx_n");
   end
 
   always @(posedge hclk) begin
     #1;
-    if (started && !hresetn && {hrdata, hreadyout, hresp, irq} !== {32'h0, 1'b1, 1'b0, 1'b0})
+    if (outputs_valid && !hresetn && {hrdata, hreadyout, hresp, irq} !== {32'h0, 1'b1, 1'b0, 1'b0})
       fail("a bus output is not at its reset value during hresetn");
   end
 
@@ -239,10 +239,9 @@ module ocotillo_tb;
 
   // both ends start as after a core reset, so each link start carries RESTART
   task automatic power_up(input bit half);
-    started = 1'b0;
     partner.expect_restart = 1'b1;
     clocks.all_resets(RESET_NS);
-    started = 1'b1;
+    outputs_valid = 1'b1;
     ahb.write(REG_CTRL, ctrl_value(1'b1, half));
     if (half) begin
       wait (pkt_rate_half === 1'b1);
@@ -336,6 +335,7 @@ module ocotillo_tb;
     flagged = inbound_flagged;
     rate_expected = 1'b1;
     rate_watch = 1'b1;
+    note("hresetn alone");
     clocks.bus_reset(4);
     ahb.read_now(REG_ID, value);
     if (value !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after hresetn", value));
@@ -344,10 +344,12 @@ module ocotillo_tb;
     ahb.expect_read(REG_STATUS, (32'h1 << STATUS_RATE_HALF) | (32'h1 << STATUS_LINK_UP),
                     (32'h1 << STATUS_RATE_HALF) | (32'h1 << STATUS_LINK_UP));
     microseconds(10.0);
+
+    // every configuration write sends the whole bank, so CTRL goes first to keep the link and rate
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b1));
     ahb.write(REG_LMS_CFG, 32'h0000_0508);
     ahb.write(REG_SLICER_CFG, {6'd0, 10'd88, 6'd0, 10'd176});
     ahb.write(REG_REPLAY_TIMEOUT, 32'd700);
-    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b1));
     microseconds(20.0);
     rate_watch = 1'b0;
     if (partner.link_downs != downs) fail("link went down after hresetn alone");
@@ -423,48 +425,76 @@ module ocotillo_tb;
       payload_override[{id, 32'(k + 4)}] = control_word(TYPE_IDLE, ahead, 8'd0);
       payload_override[{id, 32'(k + 5)}] = MARKER;
     end
-    partner.send_faults.push_back(partner.FAULT_HEADER);
+    partner.send_faults.push_back(FAULT_HEADER);
     microseconds(12.0);
     partner.ignore_frames = 1'b0;
     drain(120.0, "after the look-alike frame");
   endtask
 
+  task automatic wait_for_deliveries(input int count);
+    int delivered;
+    realtime deadline;
+    delivered = inbound_delivered;
+    deadline = $realtime + 40000.0;
+    while (inbound_delivered < delivered + count) begin
+      if ($realtime > deadline) fail("no frame reached the stream ahead of a line fault");
+      microseconds(0.1);
+    end
+  endtask
+
+  // a word that the block must find wrong, and its NACK within two blocks unless it fell in a control
+  // slot; the fault waits for the last error episode to end, since the block NACKs once per episode
+  task automatic corrupt_and_expect_nack(input fault_t kind);
+    int nacks;
+    realtime deadline;
+    wait_for_deliveries(2);
+    nacks = partner.nacks_seen;
+    partner.send_faults.push_back(kind);
+    if (kind == FAULT_NACK) partner.receive_faults.push_back(FAULT_CRC);
+    deadline = $realtime + 20000.0;
+    while (partner.send_faults.size() > 0) begin
+      if ($realtime > deadline) fail($sformatf("the far end sent no %s word to corrupt", kind.name()));
+      microseconds(0.1);
+    end
+    deadline = $realtime + 4000.0;
+    if (kind == FAULT_MARKER || partner.last_fault_in_slot) begin
+      microseconds(6.0);
+      return;
+    end
+    while (partner.nacks_seen == nacks) begin
+      if ($realtime > deadline) fail($sformatf("no NACK from the block after a corrupted %s word", kind.name()));
+      microseconds(0.1);
+    end
+    microseconds(4.0);
+  endtask
+
   task automatic run_line_errors;
-    int replays_before;
     power_up(1'b0);
     ahb.write(REG_REPLAY_TIMEOUT, 32'd256);
     traffic(1, 12, 1, 40, 20);
     microseconds(5.0);
 
     // far end to block
-    partner.send_faults.push_back(partner.FAULT_HEADER);
-    microseconds(6.0);
-    partner.send_faults.push_back(partner.FAULT_LENGTH);
-    microseconds(6.0);
-    partner.send_faults.push_back(partner.FAULT_CRC);
-    microseconds(6.0);
-    partner.send_faults.push_back(partner.FAULT_PAYLOAD);
-    microseconds(6.0);
-    partner.send_faults.push_back(partner.FAULT_ACK);
-    microseconds(6.0);
-    partner.send_faults.push_back(partner.FAULT_MARKER);
-    microseconds(6.0);
+    corrupt_and_expect_nack(FAULT_HEADER);
+    corrupt_and_expect_nack(FAULT_LENGTH);
+    corrupt_and_expect_nack(FAULT_CRC);
+    corrupt_and_expect_nack(FAULT_PAYLOAD);
+    corrupt_and_expect_nack(FAULT_ACK);
+    corrupt_and_expect_nack(FAULT_MARKER);
 
     // block to far end, a NACK and the timer
-    replays_before = partner.nacks_taken;
-    partner.receive_faults.push_back(partner.FAULT_HEADER);
+    partner.receive_faults.push_back(FAULT_HEADER);
     microseconds(6.0);
-    partner.receive_faults.push_back(partner.FAULT_CRC);
+    partner.receive_faults.push_back(FAULT_CRC);
     microseconds(6.0);
-    partner.receive_faults.push_back(partner.FAULT_ACK);
+    partner.receive_faults.push_back(FAULT_ACK);
     microseconds(6.0);
-    partner.receive_faults.push_back(partner.FAULT_MARKER);
+    partner.receive_faults.push_back(FAULT_MARKER);
     microseconds(6.0);
-    partner.receive_faults.push_back(partner.FAULT_CRC);
-    partner.send_faults.push_back(partner.FAULT_NACK);
-    microseconds(12.0);
-    partner.send_faults.push_back(partner.FAULT_CRC);
-    partner.receive_faults.push_back(partner.FAULT_NACK);
+    corrupt_and_expect_nack(FAULT_NACK);
+    wait_for_deliveries(2);
+    partner.receive_faults.push_back(FAULT_NACK);
+    partner.send_faults.push_back(FAULT_CRC);
     microseconds(12.0);
     drain(120.0, "after line errors");
     if (partner.send_faults.size() > 0 || partner.receive_faults.size() > 0)
@@ -551,6 +581,7 @@ module ocotillo_tb;
     logic [31:0] value;
     partner.expect_restart = 1'b1;
     inbound_flag_allowed++;
+    note("rst_core_n alone");
     clocks.core_reset(length_ns);
     ahb.write(REG_REPLAY_TIMEOUT, 32'd300);
     ahb.expect_read(REG_REPLAY_TIMEOUT, 32'hFFFF, 32'd300);
@@ -562,6 +593,7 @@ module ocotillo_tb;
   task automatic rx_reset_alone(input real length_ns);
     inbound_flag_allowed++;
     partner.channel.check_enable = 1'b0;
+    note("rst_rx_n alone");
     clocks.rx_reset(length_ns);
     ahb.write(REG_LMS_CFG, 32'h0000_0508);
     ahb.expect_read(REG_LMS_CFG, 32'h0F0F, 32'h0508);
@@ -571,6 +603,7 @@ module ocotillo_tb;
 
   task automatic bus_reset_alone;
     logic [31:0] value;
+    note("hresetn alone");
     clocks.bus_reset(4);
     ahb.read_now(REG_ID, value);
     if (value !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after hresetn", value));
@@ -747,10 +780,9 @@ module ocotillo_tb;
   task automatic run_registers;
     logic [31:0] value;
     logic [31:0] status;
-    started = 1'b0;
     partner.expect_restart = 1'b1;
     clocks.all_resets(RESET_NS);
-    started = 1'b1;
+    outputs_valid = 1'b1;
 
     // reset values
     ahb.expect_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
@@ -817,8 +849,8 @@ module ocotillo_tb;
 
     traffic(1, 20, 1, 20, 10);
     microseconds(10.0);
-    partner.send_faults.push_back(partner.FAULT_CRC);
-    partner.receive_faults.push_back(partner.FAULT_CRC);
+    partner.send_faults.push_back(FAULT_CRC);
+    partner.receive_faults.push_back(FAULT_CRC);
     microseconds(10.0);
     ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CRC_ERROR, 32'h1 << IRQ_CRC_ERROR);
     #100;
@@ -856,8 +888,9 @@ module ocotillo_tb;
     real limit_us;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    limit_us = 2000.0;
+    limit_us = 600.0;
     note($sformatf("run %s, seed %0d", test_name, seed));
     fork
       begin

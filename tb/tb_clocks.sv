@@ -30,9 +30,9 @@ module tb_clocks (
     cdr_full = 1'b0;
     cdr_half = 1'b0;
     hclk = 1'b0;
-    rst_core_n = 1'b0;
-    rst_rx_n = 1'b0;
-    hresetn = 1'b0;
+    rst_core_n = 1'b1;
+    rst_rx_n = 1'b1;
+    hresetn = 1'b1;
     if ($value$plusargs("period_ns=%f", value)) pll_period = value;
   end
 
@@ -107,7 +107,9 @@ module tb_clocks (
     hresetn = 1'b1;
   endtask
 
+  // the resets start high for 1 ns, so that the first assertion is an edge from any start state
   task automatic all_resets(input real length_ns);
+    if ($realtime < 1.0) #1;
     rst_core_n = 1'b0;
     rst_rx_n = 1'b0;
     hresetn = 1'b0;

@@ -23,6 +23,7 @@ module tb_link_partner (
   int frame_max = 1;
   bit ignore_frames = 0;
   bit mute = 0;
+  bit last_fault_in_slot = 0;
   logic [7:0] muted_seq = '0;
   bit expect_restart = 0;
   bit check_boundary = 1'b1;
@@ -30,10 +31,6 @@ module tb_link_partner (
   int unsigned next_app_id = 32'h4000_0000;
 
   // injected line faults, applied to the next word of the named kind
-  typedef enum int {
-    FAULT_HEADER, FAULT_LENGTH, FAULT_PAYLOAD, FAULT_CRC, FAULT_ACK, FAULT_NACK, FAULT_MARKER,
-    FAULT_SLOT
-  } fault_t;
   fault_t send_faults[$];
   fault_t receive_faults[$];
 
@@ -58,6 +55,7 @@ module tb_link_partner (
   int timer_words = 0;
   int replays = 0;
   int nacks_taken = 0;
+  int nacks_seen = 0;
   int acks_taken = 0;
   int bad_acks = 0;
 
@@ -153,6 +151,7 @@ module tb_link_partner (
       end
       return;
     end
+    detail($sformatf("partner takes acknowledgement %0d, %0d frames", seq, count));
     repeat (count) void'(outstanding.pop_front());
     send_base = seq;
     send_index = (send_index > count) ? send_index - count : 0;
@@ -277,7 +276,8 @@ module tb_link_partner (
   function automatic logic [31:0] apply_send_fault(input fault_t kind, input logic [31:0] word);
     if (send_faults.size() > 0 && send_faults[0] == kind) begin
       void'(send_faults.pop_front());
-      note($sformatf("partner corrupts its next %s word", kind.name()));
+      note($sformatf("partner corrupts its next %s word, block word %0d", kind.name(), block_position));
+      last_fault_in_slot = block_position == 1;
       inbound_flag_allowed++;
       return word ^ fault_mask(kind);
     end
@@ -296,6 +296,7 @@ module tb_link_partner (
     end
     frame_app = outstanding[send_index];
     frame_seq = send_base + 8'(send_index);
+    detail($sformatf("partner sends frame %0d as %0d, %0d words", frame_app, frame_seq, inbound[frame_app].length));
     frame_length = inbound[frame_app].length;
     frame_word = 0;
     frame_header_sent = 1'b0;
@@ -489,7 +490,9 @@ module tb_link_partner (
       up_on_word();
       take_ack(seq);
     end
+    if (kind == TYPE_NACK) nacks_seen++;
     if (kind == TYPE_NACK && link_up && !restart_pending) begin
+      note($sformatf("partner takes NACK %0d", seq));
       replay_request = 1'b1;
       nacks_taken++;
     end
@@ -563,6 +566,10 @@ module tb_link_partner (
   task automatic take_word(input logic [31:0] word, input bit slot);
     bit useful;
     useful = 1'b1;
+    if (!slot && (deframe_state == HUNT || deframe_state == SKIP) && word_checks(word) && word[31:24] == TYPE_NACK) begin
+      detail($sformatf("partner passes over NACK %0d while hunting", word[23:16]));
+      nacks_seen++;
+    end
     if (slot) begin
       take_slot(word);
     end else begin
@@ -587,6 +594,7 @@ module tb_link_partner (
               rx_length = int'(word[15:8]) + 1;
               rx_count = 0;
               rx_crc = crc32_step(32'hFFFF_FFFF, word);
+              detail($sformatf("partner receives header %0d of %0d words, expecting %0d", rx_seq, rx_length, expected_seq));
               if (!link_up) rx_mode = IGNORE;
               else if (rx_seq == expected_seq) rx_mode = DELIVER;
               else if (seq_distance(rx_seq, expected_seq) <= 128) rx_mode = DUPLICATE;

@@ -98,7 +98,7 @@ module tb_packetizer (
       ticks++;
 
       if (reset_seen || !rst_core_n) begin
-        if (pkt_ready !== 1'b0 && !rst_core_n) fail("pkt_ready is high during core reset");
+        if (outputs_valid && pkt_ready !== 1'b0 && !rst_core_n) fail("pkt_ready is high during core reset");
         reset_seen = 1'b0;
         ready_before = 1'b0;
         if (in_frame) abandon_frame();

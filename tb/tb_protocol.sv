@@ -53,6 +53,12 @@ package tb_protocol;
   localparam int IRQ_CRC_ERROR = 2;
   localparam int IRQ_RATE_DONE = 3;
 
+  // line faults, each applied to the next word of its kind
+  typedef enum int {
+    FAULT_HEADER, FAULT_LENGTH, FAULT_PAYLOAD, FAULT_CRC, FAULT_ACK, FAULT_NACK, FAULT_MARKER,
+    FAULT_SLOT
+  } fault_t;
+
   // frame records shared by the drivers and checkers
   typedef struct {
     int unsigned id;
@@ -83,6 +89,9 @@ package tb_protocol;
   string test_name = "workload";
   int unsigned seed = 1;
   bit finished = 0;
+  // set once the first reset has acted, before which no output is judged
+  bit outputs_valid = 0;
+  bit verbose = 0;
 
   function automatic void fail(input string reason);
     if (!finished) begin
@@ -94,6 +103,10 @@ package tb_protocol;
 
   function automatic void note(input string text);
     $display("[%0.3f ns] %s", $realtime, text);
+  endfunction
+
+  function automatic void detail(input string text);
+    if (verbose) $display("[%0.3f ns] %s", $realtime, text);
   endfunction
 
   function automatic logic [7:0] crc8(input logic [23:0] bits);

@@ -42,6 +42,7 @@ module tb_stream_monitor (
   task automatic frame_end(input bit flagged);
     if (flagged) begin
       inbound_flagged++;
+      note($sformatf("rx stream frame of %0d words ends with rx_error", length));
       if (inbound_flagged > inbound_flag_allowed)
         fail($sformatf("rx_error on a frame of %0d words that the line did not corrupt (%0d flagged, %0d allowed)",
                        length, inbound_flagged, inbound_flag_allowed));
@@ -51,6 +52,7 @@ module tb_stream_monitor (
     while (inbound_next < inbound.size() && inbound[inbound_next].epoch < 0 && !same_as(inbound_next))
       inbound_next++;
     if (inbound_next < inbound.size() && same_as(inbound_next)) begin
+      detail($sformatf("rx stream delivers frame %0d", inbound_next));
       inbound_next++;
       inbound_delivered++;
       return;
@@ -82,7 +84,7 @@ module tb_stream_monitor (
       ticks++;
 
       if (reset_seen || !rst_core_n) begin
-        if (rx_valid !== 1'b0 && !rst_core_n) fail("rx_valid is high during core reset");
+        if (outputs_valid && rx_valid !== 1'b0 && !rst_core_n) fail("rx_valid is high during core reset");
         if (length > 0) partial_frames++;
         length = 0;
         reset_seen = 1'b0;
