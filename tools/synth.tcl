@@ -14,8 +14,8 @@ read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_sram/lef/$sram.lef
 
-# scan flops and clock gates are left to the layout flow and the clocking wrappers. dfrbp_2 has no
-# layout that the router accepts in every orientation.
+# scan flops and clock gates are left to the layout flow and the clocking wrappers. The other cells are
+# those that the kit's flow platform bars.
 set_dont_use {sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
     sg13g2_fill_* sg13g2_decap_*}
 
