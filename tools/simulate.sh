@@ -1,6 +1,4 @@
 #!/bin/sh
-# simulator command line for the checks in checks/
-#   simulate.sh --top TOP [--sdf SCOPE=FILE] [--violations FILE] [--untimed] [--seed N] FILE... [+ARG...]
 set -eu
 
 options="--timescale-override 1ns/1ps"
