@@ -1,5 +1,4 @@
 #!/bin/sh
-# checks/clock_switch.sh unit|top
 set -eu
 
 level=${1:-unit}
@@ -50,6 +49,7 @@ case $level in
       $rtl/sync_reset.v $rtl/sync_2ff.v > "$out/synth.log" 2>&1 || fail "synthesis, see $out/synth.log"
     ;;
   top)
+    [ -z "${CHECK_PATCH:-}" ] || fail "the block takes a patched netlist, not a patch"
     top=ocotillo_xcvr
     harness=xcvr_switch_tb
     sdc=$cases/xcvr.sdc

@@ -1,5 +1,4 @@
 #!/bin/sh
-# checks/four_state.sh rtl|netlist
 set -eu
 
 level=${1:-rtl}

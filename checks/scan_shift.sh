@@ -1,5 +1,4 @@
 #!/bin/sh
-# checks/scan_shift.sh [stitched DEF] [its netlist]
 set -eu
 
 : "${LAYOUT:?}" "${SIMULATE:?}"
