@@ -18,9 +18,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps
 # rails and Metal5 straps both run east to west and never cross, so the rails climb to TopMetal1 directly.
-# With the straps in the rails' own grid, the grid generator leaves the rails near each strap without vias
-# and stops (PDN-0179), so the straps form a grid of their own, joined to TopMetal1 only. Each lies midway
-# between two rails.
+# With the straps in the rails' own grid, the grid generator finds channels of rails beside each strap that
+# it cannot repair and stops (PDN-0179), so the straps form a grid of their own, joined to TopMetal1 only.
+# Each lies midway between two rails.
 define_pdn_grid -name straps -voltage_domains Core
 add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 75.6 -offset 19.69
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
