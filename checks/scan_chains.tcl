@@ -26,22 +26,25 @@ proc input_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
-# loads of a net, seen through buffers
-proc loads {net} {
-    global buffer
+# loads of a net through buffers and inverters, each with the number of inversions on the way
+proc loads {net {parity 0}} {
+    global buffer inverter
     set result {}
     if {$net eq "NULL"} { return $result }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp $buffer [[$inst getMaster] getName]]} {
-            lappend result {*}[loads [output_net $inst]]
+        set master [[$inst getMaster] getName]
+        if {[regexp $buffer $master]} {
+            lappend result {*}[loads [output_net $inst] $parity]
+        } elseif {[regexp $inverter $master]} {
+            lappend result {*}[loads [output_net $inst] [expr {!$parity}]]
         } else {
-            lappend result [list pin $iterm]
+            lappend result [list pin $iterm $parity]
         }
     }
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} { lappend result [list port $bterm] }
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend result [list port $bterm $parity] }
     }
     return $result
 }
@@ -110,26 +113,32 @@ for {set index 0} {$index < 8} {incr index} {
     set net [$input getNet]
     set members {}
     set ended 0
+    set inverted 0
     while {1} {
         set next {}
         foreach load [loads $net] {
-            lassign $load kind object
+            lassign $load kind object parity
             if {$kind ne "pin"} continue
             if {[[$object getMTerm] getName] eq "SCD"} {
-                lappend next [$object getInst]
+                lappend next [list [$object getInst] $parity]
             } elseif {[string match sg13g2_and2_* [[[$object getInst] getMaster] getName]]} {
-                foreach sink [loads [output_net [$object getInst]]] {
-                    lassign $sink sink_kind sink_object
-                    if {$sink_kind eq "port" && [$sink_object getName] eq "scan_out\[$index\]"} { set ended 1 }
+                foreach sink [loads [output_net [$object getInst]] $parity] {
+                    lassign $sink sink_kind sink_object sink_parity
+                    if {$sink_kind eq "port" && [$sink_object getName] eq "scan_out\[$index\]"} {
+                        set ended 1
+                        set tail_parity $sink_parity
+                    }
                 }
             }
         }
-        if {[llength $next] == 1 && ![dict exists $on_chain [lindex $next 0]]} {
-            set inst [lindex $next 0]
+        if {[llength $next] == 1 && ![dict exists $on_chain [lindex $next 0 0]]} {
+            lassign [lindex $next 0] inst parity
+            set inverted [expr {$inverted ^ $parity}]
             dict set on_chain $inst $index
             lappend members $inst
             set net [[$inst findITerm Q] getNet]
         } elseif {[llength $next] == 0 && $ended} {
+            set inverted [expr {$inverted ^ $tail_parity}]
             break
         } else {
             lappend faults "chain $index breaks after [llength $members] flops ([llength $next] scan inputs follow)"
@@ -153,7 +162,7 @@ for {set index 0} {$index < 8} {incr index} {
     if {[regexp $first_stage $last]} {
         lappend faults "chain $index ends on a synchronizer first stage, $last"
     }
-    lappend chains [list $index $domain [llength $members] $first $last]
+    lappend chains [list $index $domain [llength $members] $inverted $first $last]
 }
 
 # every register on a chain
@@ -174,9 +183,9 @@ dict for {domain count} $expected {
 set table [open $out/chains.txt w]
 set lengths [open $out/lengths.f w]
 foreach chain $chains {
-    lassign $chain index domain length first last
-    puts $table [format "%d %s %d %s %s" $index $domain $length $first $last]
-    puts $lengths "+length$index=$length"
+    lassign $chain index domain length inverted first last
+    puts $table [format "%d %s %d %d %s %s" $index $domain $length $inverted $first $last]
+    puts $lengths "+length$index=$length +inverted$index=$inverted"
 }
 close $table
 close $lengths

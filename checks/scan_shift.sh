@@ -25,7 +25,7 @@ CHECK_DEF=$def CHECK_OUT=$out timeout 600 $LAYOUT checks/scan_chains.tcl > "$out
 grep -E '^(CHECK|not on|registers)' "$out/chains.log" || true
 grep -q '^CHAINS PASS' "$out/chains.log" || fail "see $out/chains.log"
 
-echo "chain domain length first last"
+echo "chain domain length inverted first last"
 cat "$out/chains.txt"
 
 # shift through every chain
@@ -38,5 +38,6 @@ timeout 1800 $SIMULATE --top scan_shift_tb --sdf scan_shift_tb.dut=$out/shift.sd
 grep -E '^(chain|FIGURE|CHECK)' "$out/sim.log" || true
 grep -q '^CHECK FAIL' "$out/sim.log" && fail "see $out/sim.log"
 tail -n 5 "$out/sim.log" | grep -q '^CHECK PASS' || fail "no pass line, see $out/sim.log"
+grep -E -q 'cells ([0-9]+)/\1 matched' "$out/sim.log" || fail "register delays not annotated, see $out/sim.log"
 
 echo "CHECK PASS scan_shift"

@@ -73,12 +73,13 @@ module scan_shift_tb;
   always #(PERIOD / 2.0) pll_full = ~pll_full;
 
   integer length [0:CHAINS-1];
+  integer inverted [0:CHAINS-1];
   integer chain;
   integer cycle;
   integer cycles;
   integer faults = 0;
 
-  reg [DEPTH-1:0] sent [0:CHAINS-1];
+  reg [DEPTH-1:0] expected [0:CHAINS-1];
   reg [DEPTH-1:0] seen [0:CHAINS-1];
   reg [DEPTH-1:0] seen_x [0:CHAINS-1];
   reg [15:0]      pattern [0:CHAINS-1];
@@ -88,6 +89,7 @@ module scan_shift_tb;
     cycles = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       length[chain] = 0;
+      inverted[chain] = 0;
       pattern[chain] = 16'hACE1 + 16'd4099 * chain;
     end
     if ($value$plusargs("length0=%d", length[0])) begin end
@@ -98,6 +100,14 @@ module scan_shift_tb;
     if ($value$plusargs("length5=%d", length[5])) begin end
     if ($value$plusargs("length6=%d", length[6])) begin end
     if ($value$plusargs("length7=%d", length[7])) begin end
+    if ($value$plusargs("inverted0=%d", inverted[0])) begin end
+    if ($value$plusargs("inverted1=%d", inverted[1])) begin end
+    if ($value$plusargs("inverted2=%d", inverted[2])) begin end
+    if ($value$plusargs("inverted3=%d", inverted[3])) begin end
+    if ($value$plusargs("inverted4=%d", inverted[4])) begin end
+    if ($value$plusargs("inverted5=%d", inverted[5])) begin end
+    if ($value$plusargs("inverted6=%d", inverted[6])) begin end
+    if ($value$plusargs("inverted7=%d", inverted[7])) begin end
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (length[chain] < 1) begin
         $display("CHECK FAIL no length for chain %0d", chain);
@@ -127,7 +137,7 @@ module scan_shift_tb;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         pattern[chain] = {pattern[chain][14:0], pattern[chain][15] ^ pattern[chain][13] ^ pattern[chain][12] ^ pattern[chain][10]};
         scan_in[chain] = pattern[chain][0];
-        sent[chain][cycle] = pattern[chain][0];
+        expected[chain][cycle] = pattern[chain][0] ^ inverted[chain][0];
       end
       @(posedge pll_full);
       #(PERIOD / 4.0);
@@ -143,7 +153,7 @@ module scan_shift_tb;
       mismatches = 0;
       first = length[chain] - 1;
       for (cycle = first; cycle < cycles; cycle = cycle + 1) begin
-        if (seen_x[chain][cycle] || seen[chain][cycle] !== sent[chain][cycle - first]) begin
+        if (seen_x[chain][cycle] || seen[chain][cycle] !== expected[chain][cycle - first]) begin
           mismatches = mismatches + 1;
         end
       end
@@ -153,7 +163,7 @@ module scan_shift_tb;
       for (delay = 1; delay <= cycles - 64 && found == 0; delay = delay + 1) begin
         found = delay;
         for (position = delay - 1; position < cycles && found != 0; position = position + 1) begin
-          if (seen_x[chain][position] || seen[chain][position] !== sent[chain][position - delay + 1]) found = 0;
+          if (seen_x[chain][position] || seen[chain][position] !== expected[chain][position - delay + 1]) found = 0;
         end
       end
 
