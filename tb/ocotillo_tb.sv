@@ -780,6 +780,7 @@ module ocotillo_tb;
   task automatic run_registers;
     logic [31:0] value;
     logic [31:0] status;
+    logic [31:0] held[7];
     partner.expect_restart = 1'b1;
     clocks.all_resets(RESET_NS);
     outputs_valid = 1'b1;
@@ -872,6 +873,39 @@ module ocotillo_tb;
     if (!status[STATUS_TX_EMPTY] || status[STATUS_HUNTING]) fail($sformatf("STATUS %08h with no frame outstanding", status));
     ahb.write(REG_TX_FRAMES, 32'h0);
     check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES after a write");
+
+    // adaptation off from a receive reset, then error signs against the samples; the taps may move
+    // for the few cycles before the reload brings lms_enable back to 0, but not by a multiplier LSB
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0) & ~(32'h1 << CTRL_LMS_ENABLE));
+    rx_reset_alone(RESET_NS);
+    snapshot();
+    for (int tap = 0; tap < 7; tap++) begin
+      ahb.read(REG_COEFF0 + 12'(4 * tap), held[tap]);
+      if ($signed(held[tap]) - ((tap == 1) ? 32'sh0010_0000 : 0) >= 16384
+          || $signed(held[tap]) - ((tap == 1) ? 32'sh0010_0000 : 0) <= -16384)
+        fail($sformatf("COEFF%0d reads %08h after a receive reset with LMS off", tap, held[tap]));
+    end
+    microseconds(2.0);
+    snapshot();
+    for (int tap = 0; tap < 7; tap++) check_counter(REG_COEFF0 + 12'(4 * tap), held[tap], $sformatf("COEFF%0d with LMS off", tap));
+    microseconds(1.0);
+    partner.channel.sign_check = 1'b1;
+    microseconds(4.0);
+    partner.channel.sign_check = 1'b0;
+    note($sformatf("%0d of %0d error signs disagree with the samples", partner.channel.signs_wrong,
+                   partner.channel.signs_checked));
+    if (partner.channel.signs_checked < 100 || partner.channel.signs_wrong > partner.channel.signs_checked / 100)
+      fail("fe_errors do not follow the samples with the coefficients at their start values");
+
+    // wander estimate held
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0) & ~(32'h1 << CTRL_WANDER_ENABLE));
+    microseconds(0.5);
+    snapshot();
+    ahb.read(REG_WANDER, status);
+    microseconds(2.0);
+    snapshot();
+    check_counter(REG_WANDER, status, "WANDER with wander_enable at 0");
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
 
     // link down by software
     ahb.write(REG_IRQ_ENABLE, 32'hF);

@@ -23,6 +23,7 @@ module tb_channel;
   longint cycle = 0;
   longint symbol_count = 0;
   logic signed [1:0] ideal[HISTORY];
+  int sample_level[HISTORY];
 
   // decision checking
   bit check_enable = 0;
@@ -35,9 +36,17 @@ module tb_channel;
   bit [7:0] error_high_seen = '0;
   bit [7:0] error_low_seen = '0;
 
+  // error signs, judged with the cursor at 1.0 and the other taps at 0, where the sample sits
+  // further from its level than the wander estimate can move it
+  bit sign_check = 0;
+  longint signs_checked = 0;
+  longint signs_wrong = 0;
+  localparam int SIGN_MARGIN = 48;
+
   initial begin
     for (int k = 0; k < TAPS; k++) symbols[k] = -1.0;
     for (int n = 0; n < HISTORY; n++) ideal[n] = 2'sd0;
+    for (int n = 0; n < HISTORY; n++) sample_level[n] = 0;
   end
 
   function automatic real gaussian();
@@ -70,6 +79,7 @@ module tb_channel;
     for (int lane = 0; lane < 8; lane++) begin
       level = sample_of(line_bits[lane]);
       samples[6 * lane +: 6] = 6'(level);
+      sample_level[symbol_count % HISTORY] = level;
       ideal[symbol_count % HISTORY] = (symbols[1] == symbols[3]) ? 2'sd0 : (symbols[1] > 0.0 ? 2'sd1 : -2'sd1);
       symbol_count++;
     end
@@ -127,6 +137,16 @@ module tb_channel;
       end
       return;
     end
+    if (sign_check)
+      for (int lane = 0; lane < 8; lane++) begin
+        int margin;
+        index = position + lane - latency_symbols;
+        margin = 8 * sample_level[index % HISTORY] - 176 * int'(ideal[index % HISTORY]);
+        if (margin >= SIGN_MARGIN || margin <= -SIGN_MARGIN) begin
+          signs_checked++;
+          if (errors[lane] != (margin > 0)) signs_wrong++;
+        end
+      end
     for (int lane = 0; lane < 8; lane++) begin
       index = position + lane - latency_symbols;
       checked++;
