@@ -98,3 +98,45 @@ ci: bench mutants ci-flow
 # whole sign-off
 signoff:
 	signoff run $(SIGNOFF) -j $(THREADS)
+
+# clock tree, routing and finishing, from the detailed placement on
+ROUTE := build/route
+export ROUTE_BUILD := $(ROUTE)
+ROUTE_SETTINGS := flow/settings.tcl flow/route_settings.tcl
+include tools/checks.mk
+
+# routing stages: name, script, stage before (its stamp and its file)
+define route_stage
+$(ROUTE)/$(1).sum: $(3).sum FORCE
+	@$$(call stamp,$$@,$(ROUTE_SETTINGS) flow/$(2).tcl $(SDC_FILES) $(3).sum)
+$(ROUTE)/$(1).odb: $(ROUTE)/$(1).sum | $(3).odb
+	$$(call layout,flow/$(2).tcl,$(ROUTE)/$(1).log)
+endef
+$(eval $(call route_stage,4_1_clock_tree,clock_tree,$(FLOW)/3_3_detail_place))
+$(eval $(call route_stage,5_1_global_route,global_route,$(ROUTE)/4_1_clock_tree))
+$(eval $(call route_stage,5_2_detail_route,detail_route,$(ROUTE)/5_1_global_route))
+$(eval $(call route_stage,5_3_eco,eco,$(ROUTE)/5_2_detail_route))
+$(eval $(call route_stage,6_final,finish,$(ROUTE)/5_3_eco))
+
+KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+$(ROUTE)/6_final.gds: $(ROUTE)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(ROUTE)/6_final.def -rd top=$(TOP) -rd out=$@ \
+		-rd lefs="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+		-rd cells="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
+		-rd layer_map=$(KIT_VIEWS)/sg13g2.map
+
+$(ROUTE)/6_final.png: $(ROUTE)/6_final.odb flow/picture.tcl
+	FLOW_DEF=$(ROUTE)/6_final.def FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(ROUTE)/picture.log 2>&1
+
+.PHONY: clock-tree global-route route check-clock-tree
+clock-tree: $(ROUTE)/4_1_clock_tree.odb
+global-route: $(ROUTE)/5_1_global_route.odb
+route: $(ROUTE)/6_final.gds $(ROUTE)/6_final.png
+
+check-clock-tree: $(ROUTE)/6_final.odb
+	$(CHECK_TOOLS) checks/clock_report.sh $(ROUTE)/6_final.def
+
+signoff: $(ROUTE)/6_final.gds

@@ -1,0 +1,130 @@
+source [file join [file dirname [info script]] route_settings.tcl]
+open_route_stage $build/3_3_detail_place.odb
+read_constraints
+# with both corners read, a scene without its own libraries takes the fast delays, so the tree gets the
+# slow scene of the main mode.
+define_scene [lindex $modes 0]_slow -liberty $libs
+
+# trees
+# the tree builder follows each pin clock through the glitch-free and test muxes, so one tree from pll_full
+# carries the core, receive and bus registers in shift, and the functional trees hang below the muxes. It
+# sees the main mode alone, since with every mode loaded it balanced the trees of all of them against each
+# other, at twice the depth.
+clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
+    -max_skew $tree_skew
+
+# gated paths
+# the builder hangs the gate of each mux input as a sink of that pin's tree, and the pll_full tree, which
+# also carries every register in shift, put its gate several cells deep while pll_half kept its own on the pin.
+# Each gate's clock goes back onto its pin, so both rates reach the core tree through the same cells, and
+# the branch that fed it alone is taken out.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+proc loads_of {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+set block [ord::get_db_block]
+foreach gate [get_cells u_clocking.u_*_mux.u_gate_*.u_icg] {
+    set clock [[$block findInst [get_full_name $gate]] findITerm CLK]
+    set net [$clock getNet]
+    set source $net
+    while {[set driver [driver_of $source]] ne "NULL"} {
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} { set input [$iterm getNet] }
+        }
+        if {$input eq ""} break
+        set source $input
+    }
+    if {![llength [$source getBTerms]]} { error "clock tree: [get_full_name $gate] is not clocked from a pin" }
+    if {$source eq $net} continue
+    $clock disconnect
+    $clock connect $source
+    while {[loads_of $net] == 0 && [set driver [driver_of $net]] ne "NULL"} {
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} { set input [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    puts "clock tree: [get_full_name $gate] clocked from [$source getName]"
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+define_modes
+read_modes
+estimate_parasitics -placement
+report_scenes "after the tree"
+report_trees
+
+# core insertion
+# the core tree alone arrives before the window that the packetizer's and the stream consumer's own trees
+# match. Buffers go in ahead of the core test mux, where they delay both rates alike and leave shift alone,
+# until the middle of the core arrivals is nearest the middle of the window.
+proc core_middle {} {
+    set middle ""
+    foreach mode {func_full func_half} {
+        lassign [clock_window $mode slow core_clk] early late
+        set value [expr {($early + $late) / 2}]
+        if {$middle eq "" || $value < $middle} { set middle $value }
+    }
+    return $middle
+}
+proc add_core_delay {} {
+    global root_delay_cell core_mux_input
+    set block [ord::get_db_block]
+    set mux [$block findInst [get_full_name [get_cells -of_objects [get_pins $core_mux_input]]]]
+    set location [lmap value [$mux getLocation] { expr {$value / double([$block getDbUnitsPerMicron])} }]
+    set buffer [insert_buffer -buffer_cell $root_delay_cell -load_pins [get_pins $core_mux_input] \
+        -location $location -buffer_name core_insertion -net_name core_insertion]
+    estimate_parasitics -placement
+    return $buffer
+}
+set core_center [expr {([lindex $core_insertion 0] + [lindex $core_insertion 1]) / 2}]
+set delays {}
+set middle [core_middle]
+if {$middle < $core_center} {
+    lappend delays [add_core_delay]
+    set step [expr {[core_middle] - $middle}]
+    set more [expr {round(($core_center - [core_middle]) / $step)}]
+    for {set index 0} {$index < $more} {incr index} { lappend delays [add_core_delay] }
+}
+puts "clock tree: [llength $delays] buffers ahead of the core test mux, middle of the core arrivals [core_middle] ns"
+
+# the trees stay as built through every later repair, so the drivers of the clock nets are held.
+set clock_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend clock_cells [get_cells [[$iterm getInst] getName]] }
+    }
+}
+set_dont_touch $clock_cells
+puts "clock tree: [llength $clock_cells] cells held"
+report_trees
+
+# setup, then hold in every mode on the same cells
+repair_timing -setup -skip_pin_swap
+widen_sram_hold
+repair_timing -hold -hold_margin $hold_margin
+report_scenes "after repair"
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_scenes "placed"
+report_trees
+
+save_route_stage 4_1_clock_tree

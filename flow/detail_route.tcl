@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] route_settings.tcl]
+open_route_stage $route_build/5_1_global_route.odb
+set ::clock_tree_built 1
+define_modes
+read_modes
+
+detailed_route -output_drc $route_build/5_2_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -verbose 1
+check_antennas
+router_violations
+
+# the database is written ahead of extraction, which drops the router's patches.
+save_route_stage 5_2_detail_route
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_scenes "routed"
+report_trees

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] route_settings.tcl]
+open_route_stage $route_build/5_3_eco.odb
+set ::clock_tree_built 1
+define_modes
+read_modes
+
+# fill
+# decap cells break the kit's Metal1 spacing rule beside some cells, so the rows get plain fill alone.
+filler_placement $fill_cells
+global_connect
+check_placement
+require_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_antennas
+router_violations
+
+save_route_stage 6_final
+write_verilog $route_build/6_final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $route_build/6_final.spef
+report_scenes "final"
+report_trees

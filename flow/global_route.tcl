@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] route_settings.tcl]
+open_route_stage $route_build/4_1_clock_tree.odb
+set ::clock_tree_built 1
+define_modes
+read_modes
+
+# layer capacity
+# Metal2 carries most pin access, so the router is kept off crowding it, which also shortens detailed routing.
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -congestion_report_file $route_build/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes "global routes"
+
+# repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+widen_sram_hold
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_scenes "repaired"
+
+# antennas
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement
+global_connect
+check_antennas
+
+save_route_stage 5_1_global_route
