@@ -1,15 +1,13 @@
 source [file join [file dirname [info script]] route_settings.tcl]
 open_route_stage $build/3_3_detail_place.odb
 read_constraints
-# with both corners read, a scene without its own libraries takes the fast delays, so the tree gets the
-# slow scene of the main mode.
+# with both corners read, a scene without libraries of its own takes the fast delays. A tree built so had
+# half again as many buffers and was 0.8 ns wide at the slow corner, so the builder gets the slow scene.
 define_scene [lindex $modes 0]_slow -liberty $libs
 
 # trees
 # the tree builder follows each pin clock through the glitch-free and test muxes, so one tree from pll_full
-# carries the core, receive and bus registers in shift, and the functional trees hang below the muxes. It
-# sees the main mode alone, since with every mode loaded it balanced the trees of all of them against each
-# other, at twice the depth.
+# carries the core, receive and bus registers in shift, and the functional trees hang below the muxes.
 clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
     -max_skew $tree_skew
 
