@@ -221,10 +221,13 @@ module cfg_cdc #(
 
   wire rx_config_capture = rx_config_request_rx ^ rx_config_ack;
 
+  // adaptation stays off from a receive reset until the reload brings the bus's
+  // enables, so the coefficients and the wander estimate never adapt under
+  // settings that software did not choose
   always @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      rx_lms_enable <= 1'b1;
-      rx_wander_enable <= 1'b1;
+      rx_lms_enable <= 1'b0;
+      rx_wander_enable <= 1'b0;
       rx_lms_shift <= LMS_SHIFT_RESET;
       rx_wander_shift <= WANDER_SHIFT_RESET;
       rx_level <= LEVEL_RESET;
