@@ -428,6 +428,7 @@ module ocotillo_tb;
     partner.send_faults.push_back(FAULT_HEADER);
     microseconds(12.0);
     partner.ignore_frames = 1'b0;
+    partner.nack_pending = 1'b1;
     drain(120.0, "after the look-alike frame");
   endtask
 
@@ -916,6 +917,225 @@ module ocotillo_tb;
     wait_link_up(60.0, "after link_enable was set again");
   endtask
 
+  // cases from tests/cases, each named after its file
+
+  task automatic case_link_init_exchange;
+    logic [31:0] value;
+    note("case link_init_exchange");
+    ahb.write(REG_IRQ_ENABLE, 32'h0);
+    ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_FELL, 32'h0);
+    snapshot();
+    check_counter(REG_REPLAYS, 0, "REPLAYS after a clean link start");
+    traffic(1, 4, 1, 4, 0);
+    microseconds(6.0);
+    drain(40.0, "after the link start");
+    if (partner.link_downs != 0) fail("the link went down after a clean start");
+    ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_FELL, 32'h0);
+    snapshot();
+    check_counter(REG_REPLAYS, 0, "REPLAYS after traffic on a clean link");
+
+    // again with the far end's first three INIT words lost
+    partner.expect_restart = 1'b1;
+    partner.channel.check_enable = 1'b0;
+    partner.restart();
+    repeat (3) partner.send_faults.push_back(FAULT_INIT);
+    clocks.all_resets(RESET_NS);
+    ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
+    wait_link_up(60.0, "with the first INIT words lost");
+    partner.expect_restart = 1'b0;
+    start_decision_check();
+    traffic(1, 4, 1, 4, 0);
+    microseconds(6.0);
+    drain(40.0, "after the second link start");
+    ahb.expect_read(REG_IRQ_STATUS, 32'h3 << IRQ_LINK_ROSE, 32'h1 << IRQ_LINK_ROSE);
+    snapshot();
+    check_counter(REG_REPLAYS, 0, "REPLAYS after a link start with lost INIT words");
+  endtask
+
+  task automatic case_link_restart_ignores_acks;
+    logic [31:0] status;
+    note("case link_restart_ignores_acks");
+    packetizer.frames_left = 7;
+    packetizer.min_length = 1;
+    packetizer.max_length = 1;
+    packetizer.enable = 1'b1;
+    drain(40.0, "before the core reset");
+    partner.restart_answer_delay = 10;
+    partner.expect_restart = 1'b1;
+    clocks.core_reset(RESET_NS);
+    packetizer.frames_left = 4;
+    packetizer.enable = 1'b1;
+    wait (packetizer.frames_left == 0);
+    microseconds(0.2);
+    while (partner.restart_answer_delay > 0) begin
+      read_status(status);
+      if (status[STATUS_TX_EMPTY]) fail("frames released before the far end answered RESTART");
+      microseconds(0.5);
+    end
+    wait_link_up(60.0, "after the delayed RESTART answer");
+    partner.expect_restart = 1'b0;
+    drain(40.0, "after the delayed RESTART answer");
+    if (partner.expected_seq != 8'd4) fail($sformatf("the 4 new frames did not arrive as 0 to 3 (far end expects %0d)", partner.expected_seq));
+  endtask
+
+  task automatic case_link_restart_one_end;
+    int acks;
+    note("case link_restart_one_end");
+    traffic(1, 1, 4, 12, 0);
+    packetizer.frames_left = 3;
+    packetizer.min_length = 4;
+    packetizer.max_length = 4;
+    wait (packetizer.frames_left == 0);
+    wait (outbound.size() == 0);
+    partner.ack_slots = 3;
+    acks = partner.acks_sent;
+    wait (partner.acks_sent > acks);
+    partner.expect_restart = 1'b1;
+    inbound_flag_allowed++;
+    clocks.core_reset(RESET_NS);
+    packetizer.frames_left = 2;
+    packetizer.min_length = 3;
+    packetizer.max_length = 3;
+    packetizer.enable = 1'b1;
+    wait_link_up(60.0, "after the core reset with ACKs on the line");
+    partner.expect_restart = 1'b0;
+    microseconds(4.0);
+    drain(60.0, "after the core reset with ACKs on the line");
+    if (partner.expected_seq != 8'd2) fail($sformatf("the 2 new frames did not arrive as 0 and 1 (far end expects %0d)", partner.expected_seq));
+  endtask
+
+  task automatic case_link_restart_stale_answer;
+    logic [31:0] status;
+    note("case link_restart_stale_answer");
+    partner.expect_restart = 1'b1;
+    clocks.core_reset(RESET_NS);
+    wait_link_up(60.0, "after the first core reset");
+    packetizer.frames_left = 1;
+    packetizer.min_length = 1;
+    packetizer.max_length = 1;
+    packetizer.enable = 1'b1;
+    drain(40.0, "after the first core reset");
+
+    // the far end's late answer and ACK arrive after a second reset, ahead of its real answer
+    partner.restart_answer_delay = 8;
+    clocks.core_reset(RESET_NS);
+    partner.slot_words.push_back(control_word(TYPE_INIT, 8'd0, INIT_RESTART_SEEN | INIT_SEEN));
+    partner.slot_words.push_back(control_word(TYPE_ACK, 8'd1, 8'd0));
+    packetizer.frames_left = 2;
+    packetizer.enable = 1'b1;
+    wait (packetizer.frames_left == 0);
+    microseconds(0.2);
+    while (partner.restart_answer_delay > 0) begin
+      read_status(status);
+      if (status[STATUS_LINK_UP]) fail("the block came up on a RESTART_SEEN sent before its reset");
+      if (status[STATUS_TX_EMPTY]) fail("an ACK sent before the reset freed new frames");
+      microseconds(0.5);
+    end
+    wait_link_up(60.0, "after the stale RESTART_SEEN");
+    partner.expect_restart = 1'b0;
+    drain(40.0, "after the stale RESTART_SEEN");
+    if (partner.expected_seq != 8'd2) fail($sformatf("the 2 new frames did not arrive as 0 and 1 (far end expects %0d)", partner.expected_seq));
+  endtask
+
+  task automatic case_link_drop_lost_ack;
+    int delivered;
+    note("case link_drop_lost_ack");
+    delivered = outbound_delivered;
+    partner.mute_acknowledgements(1'b1);
+    traffic(1, 1, 1, 1, 0);
+    partner.saturate = 1'b0;
+    wait (outbound_delivered >= delivered + 5);
+    partner.ignore_frames = 1'b1;
+    hold_until_ready_stays_low(2000);
+    partner.channel.check_enable = 1'b0;
+    inbound_flag_allowed++;
+    repeat (5) partner.send_faults.push_back(FAULT_MARKER);
+    wait (partner.send_faults.size() == 0);
+    partner.ignore_frames = 1'b0;
+    partner.mute_acknowledgements(1'b0);
+    wait_link_down(20.0);
+    wait_link_up(60.0, "after the far end dropped its markers");
+    start_decision_check();
+    drain(80.0, "after a link drop with an ACK lost");
+    if (outbound_repeats != 0) fail("frames delivered again after the link drop");
+  endtask
+
+  task automatic case_link_hunt_payload_ack;
+    int nacks;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    note("case link_hunt_payload_ack");
+    snapshot();
+    ahb.read(REG_RX_ERRORS, errors_before);
+    nacks = partner.nacks_seen;
+    lookalike_frame();
+    snapshot();
+    ahb.read(REG_RX_ERRORS, errors_after);
+    if (errors_after != errors_before + 1) fail($sformatf("RX_ERRORS moved by %0d for one broken header", errors_after - errors_before));
+    if (partner.nacks_seen != nacks + 1) fail($sformatf("%0d NACKs for one broken header", partner.nacks_seen - nacks));
+  endtask
+
+  task automatic case_tx_ack_mid_replay;
+    note("case tx_ack_mid_replay");
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd300);
+    partner.mute_acknowledgements(1'b1);
+    packetizer.frames_left = 7;
+    packetizer.min_length = MAX_FRAME_WORDS;
+    packetizer.max_length = MAX_FRAME_WORDS;
+    packetizer.enable = 1'b1;
+    wait (packetizer.frames_left == 0);
+    packetizer.frames_left = 1;
+    packetizer.min_length = MAX_FRAME_WORDS - 2;
+    packetizer.max_length = MAX_FRAME_WORDS - 2;
+    wait (packetizer.frames_left == 0);
+    packetizer.frames_left = -1;
+    packetizer.min_length = 8;
+    packetizer.max_length = 8;
+    wait (partner.duplicates_started > 0);
+    partner.mute_acknowledgements(1'b0);
+    microseconds(10.0);
+    drain(100.0, "after an ACK in mid-replay");
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd512);
+  endtask
+
+  task automatic case_tx_read_write_one_bank;
+    note("case tx_read_write_one_bank");
+    traffic(64, 64, 1, 1, 0);
+    partner.saturate = 1'b0;
+    repeat (4) begin
+      microseconds(3.0);
+      partner.receive_faults.push_back(FAULT_CRC);
+      microseconds(3.0);
+    end
+    drain(80.0, "after replays against intake");
+  endtask
+
+  task automatic case_tx_ready_in_flight;
+    note("case tx_ready_in_flight");
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd128);
+    partner.ignore_frames = 1'b1;
+    traffic(64, 64, 1, 1, 0);
+    partner.saturate = 1'b0;
+    hold_until_ready_stays_low(2000);
+    partner.ignore_frames = 1'b0;
+    drain(120.0, "after a full buffer of 64-word frames with replays");
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd512);
+  endtask
+
+  task automatic run_cases;
+    partner.extra_init_after_up = 1;
+    power_up(1'b0);
+    case_link_init_exchange();
+    case_link_restart_ignores_acks();
+    case_link_restart_one_end();
+    case_link_restart_stale_answer();
+    case_link_drop_lost_ack();
+    case_link_hunt_payload_ack();
+    case_tx_ack_mid_replay();
+    case_tx_read_write_one_bank();
+    case_tx_ready_in_flight();
+  endtask
+
   // runs
 
   initial begin
@@ -924,7 +1144,7 @@ module ocotillo_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    limit_us = 600.0;
+    limit_us = (test_name == "cases") ? 1500.0 : 600.0;
     note($sformatf("run %s, seed %0d", test_name, seed));
     fork
       begin
@@ -943,6 +1163,7 @@ module ocotillo_tb;
       "reset_min": run_reset_min();
       "restart": run_restart();
       "registers": run_registers();
+      "cases": run_cases();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     pass();

@@ -23,6 +23,14 @@ module tb_link_partner (
   int frame_max = 1;
   bit ignore_frames = 0;
   bit mute = 0;
+  int extra_init_after_up = 0;
+  int extra_inits = 0;
+  int restart_answer_delay = 0;
+  int ack_slots = 0;
+  int acks_sent = 0;
+  logic [31:0] slot_words[$];
+  int unsigned delivered_id[256];
+  bit delivered_known[256];
   bit last_fault_in_slot = 0;
   logic [7:0] muted_seq = '0;
   bit expect_restart = 0;
@@ -115,6 +123,7 @@ module tb_link_partner (
 
   int frames_received = 0;
   int duplicates_received = 0;
+  int duplicates_started = 0;
   int errors_seen = 0;
   int hunts = 0;
   int boundary_mismatches = 0;
@@ -180,6 +189,7 @@ module tb_link_partner (
     nack_sent = 1'b0;
     nack_pending = 1'b0;
     timer_words = 0;
+    extra_inits = extra_init_after_up;
     note($sformatf("partner link up, expecting %0d, base %0d", expected_seq, send_base));
   endtask
 
@@ -193,8 +203,10 @@ module tb_link_partner (
       restart_pending = 1'b0;
       note("partner restart answered");
     end
+    if ((flags & INIT_RESTART) && restart_answer_delay > 0) return;
     if (flags & INIT_RESTART) begin
       restart_inits++;
+      foreach (delivered_known[i]) delivered_known[i] = 1'b0;
       if (!expect_restart) fail("far end sent RESTART without a core reset");
       if (!restart_seen_reply) begin
         int floor;
@@ -246,6 +258,7 @@ module tb_link_partner (
     expected_seq = 8'd0;
     in_frame = 1'b0;
     restart_pending = 1'b1;
+    foreach (delivered_known[i]) delivered_known[i] = 1'b0;
     restart_guard = 2 * BLOCK_WORDS;
     restart_seen_reply = 1'b0;
     nack_sent = 1'b0;
@@ -333,19 +346,27 @@ module tb_link_partner (
     logic [7:0] aux;
     aux = boundary_distance();
     useful = 1'b1;
-    if (!link_up && !in_frame) begin
-      word = control_word(TYPE_INIT, expected_seq, init_flags());
+    if (restart_answer_delay > 0) restart_answer_delay--;
+    if (slot_words.size() > 0) begin
+      word = slot_words.pop_front();
+    end else if (!link_up && !in_frame) begin
+      word = apply_send_fault(FAULT_INIT, control_word(TYPE_INIT, expected_seq, init_flags()));
     end else if (!link_up) begin
       word = control_word(TYPE_IDLE, expected_seq, aux);
+    end else if (extra_inits > 0 && !in_frame) begin
+      word = control_word(TYPE_INIT, expected_seq, init_flags());
+      extra_inits--;
     end else if (mute) begin
       word = control_word(TYPE_IDLE, muted_seq, aux);
     end else if (nack_pending) begin
       word = apply_send_fault(FAULT_NACK, control_word(TYPE_NACK, expected_seq, aux));
       nack_pending = 1'b0;
       ack_pending = 1'b0;
-    end else if (ack_pending) begin
+    end else if (ack_pending || ack_slots > 0) begin
       word = apply_send_fault(FAULT_ACK, control_word(TYPE_ACK, expected_seq, aux));
       ack_pending = 1'b0;
+      if (ack_slots > 0) ack_slots--;
+      acks_sent++;
     end else begin
       word = control_word(TYPE_IDLE, expected_seq, aux);
     end
@@ -372,7 +393,10 @@ module tb_link_partner (
     end else if (in_frame) begin
       next_frame_word(word);
     end else if (!link_up) begin
+      word = apply_send_fault(FAULT_INIT, control_word(TYPE_INIT, expected_seq, init_flags()));
+    end else if (extra_inits > 0) begin
       word = control_word(TYPE_INIT, expected_seq, init_flags());
+      extra_inits--;
     end else if (mute && !frame_ready()) begin
       word = control_word(TYPE_IDLE, muted_seq, 8'd0);
       useful = 1'b0;
@@ -386,6 +410,7 @@ module tb_link_partner (
     end else if (ack_pending) begin
       word = apply_send_fault(FAULT_ACK, control_word(TYPE_ACK, expected_seq, 8'd0));
       ack_pending = 1'b0;
+      acks_sent++;
     end else if (frame_ready()) begin
       start_frame();
       next_frame_word(word);
@@ -544,8 +569,11 @@ module tb_link_partner (
     case (rx_mode)
       IGNORE: ;
       DELIVER: begin
+        int unsigned id;
         frames_received++;
-        ocotillo_tb.packetizer.check_delivery(rx_length, rx_words);
+        ocotillo_tb.packetizer.check_delivery(rx_length, rx_words, id);
+        delivered_id[rx_seq] = id;
+        delivered_known[rx_seq] = id != 0;
         expected_seq++;
         ack_pending = 1'b1;
         nack_sent = 1'b0;
@@ -553,6 +581,8 @@ module tb_link_partner (
       DUPLICATE: begin
         duplicates_received++;
         ack_pending = 1'b1;
+        if (delivered_known[rx_seq] && !ocotillo_tb.packetizer.same_frame(delivered_id[rx_seq], rx_length, rx_length, rx_words))
+          fail($sformatf("frame %0d sent again with other payload than when it was delivered", rx_seq));
       end
       AHEAD: begin
         if (!nack_sent) begin
@@ -599,6 +629,9 @@ module tb_link_partner (
               else if (rx_seq == expected_seq) rx_mode = DELIVER;
               else if (seq_distance(rx_seq, expected_seq) <= 128) rx_mode = DUPLICATE;
               else rx_mode = AHEAD;
+              if (rx_mode == DUPLICATE) duplicates_started++;
+              if (rx_mode == AHEAD && seq_distance(expected_seq, rx_seq) >= WINDOW)
+                fail($sformatf("frame %0d is outside the window of 32 from %0d", rx_seq, expected_seq));
               deframe_state = PAYLOAD;
             end else if (is_control_type(word[31:24])) begin
               useful = word[31:24] != TYPE_IDLE && !(word[31:24] == TYPE_ACK && word[23:16] == last_ack_seen);
@@ -718,6 +751,7 @@ module tb_link_partner (
     line_history = '0;
     expected_seq = 8'd0;
     send_base = 8'd0;
+    foreach (delivered_known[i]) delivered_known[i] = 1'b0;
     forever begin
       receive_tick();
       if ($isunknown(fe_tx_bits)) begin

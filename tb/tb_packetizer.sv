@@ -158,7 +158,9 @@ module tb_packetizer (
     return 1;
   endfunction
 
-  task automatic check_delivery(input int length, input logic [31:0] words[MAX_FRAME_WORDS]);
+  task automatic check_delivery(input int length, input logic [31:0] words[MAX_FRAME_WORDS],
+                                output int unsigned id);
+    id = 0;
     forever begin
       if (outbound.size() == 0) begin
         if (outbound_repeat_ok) begin
@@ -172,6 +174,7 @@ module tb_packetizer (
         return;
       end
       if (same_frame(outbound[0].id, outbound[0].length, length, words)) begin
+        id = outbound[0].id;
         outbound_history.push_back(outbound[0].id);
         if (outbound_history.size() > 2 * WINDOW) void'(outbound_history.pop_front());
         delivered_last_id = outbound[0].id;

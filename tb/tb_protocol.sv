@@ -56,7 +56,7 @@ package tb_protocol;
   // line faults, each applied to the next word of its kind
   typedef enum int {
     FAULT_HEADER, FAULT_LENGTH, FAULT_PAYLOAD, FAULT_CRC, FAULT_ACK, FAULT_NACK, FAULT_MARKER,
-    FAULT_SLOT
+    FAULT_SLOT, FAULT_INIT
   } fault_t;
 
   // frame records shared by the drivers and checkers
