@@ -98,8 +98,9 @@ Plan review
        of 7.142 with derate, setup and uncertainty, and failed with a 10-bit
        slicer input.
      - serious
-     - Five compares in parallel and a one-bit select, with the loop
-       registers between lanes 3 and 4.
+     - Five compares in parallel and a one-bit select. The loop registers
+       stay where the placer puts them, beside the FFE outputs, which gave
+       a shorter loop than holding them between lanes 3 and 4.
      - placed timing run (planned): the loop's worst path at the slow corner
        in func_full
    * - R10

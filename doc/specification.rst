@@ -209,9 +209,11 @@ updated together. Each lane compares its FFE output with all five at once. The
 two threshold compares give the decision, which selects one of the three level
 compares as the error sign. The loop is then one compare, a one-bit select, a
 count of eight signs and one add. A serial compare, select and compare failed
-at full rate with a 10-bit slicer input. The five registers are placed in the
-middle of the lane row, between lanes 3 and 4, so that no lane is more than
-four lanes from them.
+at full rate with a 10-bit slicer input. The plan placed the five registers in the
+middle of the lane row, between lanes 3 and 4. Held there, the loop measured
+6.21 ns at placement, against 6.11 ns where the placer puts them, beside the
+FFE outputs over lanes 5 to 7 (run placed-4), so the placer's position is
+kept.
 
 The aligner searches the decided bit stream for the marker at every bit
 offset, locks after two markers 64 words apart at the same offset and loses
@@ -606,8 +608,7 @@ SRAM has a 5 um keep-out on each side.
      - rx_frame_engine and FIFO read side in the lower half; ahb_regs,
        cfg_cdc and link_ctrl above
 
-At W = 1,760 um the band's eight lanes are 157.5 um wide each, and the wander
-registers between lanes 3 and 4 sit at x = 1,130 um.
+At W = 1,760 um the band's eight lanes are 157.5 um wide each.
 
 The channels stay at 60 um while the band is 280 um or more, and narrow
 toward 40 um to keep it there in a smaller core. The first synthesis fixes
