@@ -5,3 +5,4 @@ placed-3,cc1b581,detailed placement,6,31829,874361,1624.80 x 1016.82,52.9,58.6,0
 placed-4,2ada385,detailed placement,6,31829,874361,1624.80 x 1016.82,52.9,-,0.381,0.000,-0.398,0.100,-,trial: wander registers held between lanes 3 and 4; not kept
 placed-5,2ada385,detailed placement,6,31501,875114,1625.76 x 1016.82,52.9,-,0.486,0.000,-0.409,-,-,trial: synthesis at high effort; not kept
 route-1,90d2beb,finish (GDS),6,37812,985231,1624.80 x 1016.82,52.9,60.1,0.290,0.000,0.090,0,774,first routed layout; all 774 markers are power-grid shorts present before routing
+placed-6,874c58d,detailed placement,6,31829,874288,1624.80 x 1016.82,52.9,58.8,0.377,0.000,-0.387,0.099,0,grid straps centred between rails; grid markers 774 -> 0
