@@ -85,6 +85,7 @@ unit:
 	bash tests/unit/clocking/run.sh
 	bash tests/unit/rx_frame/run.sh
 	bash tests/unit/tx_engine/run.sh
+	bash tests/unit/link/run.sh
 	python3 tests/model/test_link.py
 	python3 model/reference.py --selftest
 
