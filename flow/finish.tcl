@@ -22,3 +22,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_spef $route_build/6_final.spef
 report_scenes "final"
 report_trees
+report_phases

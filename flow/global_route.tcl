@@ -17,7 +17,7 @@ report_scenes "global routes"
 # repair on the routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 widen_sram_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

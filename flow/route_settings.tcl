@@ -12,12 +12,19 @@ set cluster_size 8
 set buffer_distance 200
 set tree_skew 0.25
 set core_insertion {2.0 2.7}
+set insertion_allowance 0.15
 set receive_insertion 2.7
 set domain_skew 0.6
-set root_delay_cell sg13g2_buf_2
+set pair_cell sg13g2_inv_2
+set mux_load_cell sg13g2_buf_2
+set mux_input_pins {pll_full pll_half cdr_full cdr_half}
 set core_mux_input u_clocking.u_core_test_mux.u_mux/A0
+set phase_least 3.5
 
-# hold
+# setup and hold
+# sign-off extracts the slow corner with 12% more capacitance than the router's nominal rules, which took
+# 0.08 ns off the wander loop, so setup repair keeps a margin until the wires are routed.
+set setup_margin 0.2
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
@@ -138,4 +145,22 @@ proc router_violations {} {
     regexp {Violations left:[^\n]*} $text kinds
     puts "router: $count violations[expr {[info exists kinds] ? ", [string range $kinds 17 end]" : ""}]"
     return $count
+}
+
+# high and low phases of the full-rate clocks at the mux outputs, from the late arrivals of both edges
+proc report_phases {} {
+    set_mode func_full
+    foreach pin {u_clocking.u_core_mux.u_or/X u_clocking.u_core_test_mux.u_mux/X
+        u_clocking.u_rx_mux.u_or/X u_clocking.u_rx_test_mux.u_mux/X} {
+        with_output_to_variable text {report_arrival -scene func_full_slow -digits 4 [get_pins $pin]}
+        if {![regexp {\^\) r -?[0-9.]+:(-?[0-9.]+) f} $text -> rise]
+            || ![regexp {v\) r ---:--- f -?[0-9.]+:(-?[0-9.]+)} $text -> fall]} {
+            error "phases: no clock edges at $pin"
+        }
+        set high [expr {$fall - $rise}]
+        set low [expr {7.142 - $high}]
+        puts [format "  %-36s high %.3f low %.3f%s" $pin $high $low \
+            [expr {min($high, $low) < $::phase_least ? "  under $::phase_least" : ""}]]
+    }
+    set_mode [lindex $::modes 0]
 }
