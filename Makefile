@@ -12,7 +12,7 @@ export FLOW_SDC := $(SDC)
 
 include tools/tools.mk
 
-.PHONY: mutants unit ci all synth floorplan place timing-placed ci-flow check-flow eqcheck early picture bench model signoff FORCE
+.PHONY: coverage mutants unit ci all synth floorplan place timing-placed ci-flow check-flow eqcheck early picture bench model signoff FORCE
 all: timing-placed
 
 # A stage reruns when the content of its inputs changes. Each stage keeps a stamp of its scripts, the
@@ -78,6 +78,9 @@ bench:
 mutants:
 	signoff run $(SIGNOFF) -j $(THREADS) --only mutants --out build/signoff/mutants
 
+coverage:
+	signoff run $(SIGNOFF) -j $(THREADS) --only coverage --out build/signoff/coverage
+
 # unit tests of the RTL owners and the reference models
 unit:
 	bash tests/unit/rx_dsp/run.sh
@@ -94,7 +97,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # landing check
-ci: bench mutants ci-flow
+ci: bench coverage mutants ci-flow
 
 # whole sign-off
 signoff:
