@@ -447,6 +447,7 @@ module ocotillo_tb;
   // slot; the fault waits for the last error episode to end, since the block NACKs once per episode
   task automatic corrupt_and_expect_nack(input fault_t kind);
     int nacks;
+    int downs;
     realtime deadline;
     wait_for_deliveries(2);
     nacks = partner.nacks_seen;
@@ -458,7 +459,13 @@ module ocotillo_tb;
       microseconds(0.1);
     end
     deadline = $realtime + 4000.0;
-    if (kind == FAULT_MARKER || partner.last_fault_in_slot) begin
+    if (kind == FAULT_MARKER) begin
+      downs = partner.link_downs;
+      microseconds(6.0);
+      if (partner.link_downs != downs) fail("one lost marker took the link down");
+      return;
+    end
+    if (partner.last_fault_in_slot) begin
       microseconds(6.0);
       return;
     end
@@ -563,6 +570,13 @@ module ocotillo_tb;
     snapshot();
     check_counter(REG_TX_TRUNCATED, 1, "TX_TRUNCATED");
     check_counter(REG_TX_FRAMES, packetizer.frames_accepted, "TX_FRAMES");
+
+    // frames of 61 words back to back move one word against the block in each frame, so the
+    // control slot meets every position of a frame and every boundary distance is checked
+    traffic(61, 61, 1, 1, 0);
+    partner.saturate = 1'b0;
+    microseconds(120.0);
+    drain(100.0, "after frames of 61 words");
 
     // the far end takes every frame but its acknowledgements are lost until the link drops with
     // the window full, then its INIT acknowledges them all
