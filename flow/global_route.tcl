@@ -5,7 +5,7 @@ define_modes
 read_modes
 
 # layer capacity
-# Metal2 carries most pin access, so the router is kept off crowding it, which also shortens detailed routing.
+# Metal2 carries most pin access, so global routing leaves a share of its tracks free.
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -24,6 +24,14 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes "repaired"
+foreach mode $modes {
+    foreach corner {slow fast} {
+        set slack [scene_slack ${mode}_$corner max]
+        if {$slack < $routing_least_slack} {
+            error "global route: setup slack $slack ns in ${mode}_$corner, under $routing_least_slack"
+        }
+    }
+}
 
 # antennas
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

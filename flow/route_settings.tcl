@@ -30,6 +30,9 @@ set sram_hold_margin 0.1
 set hold_uncertainty 0.05
 
 # global route
+# detailed routing starts only with setup within 5% of the period in every scene, and without overflow,
+# which stops the global router by itself.
+set routing_least_slack -0.36
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
