@@ -12,7 +12,7 @@ report_scenes "routed"
 set misses {}
 foreach mode $modes {
     foreach corner {slow fast} {
-        if {[scene_slack ${mode}_$corner max] < 0} { lappend misses "setup ${mode}_$corner" }
+        if {[scene_slack ${mode}_$corner max] < $routed_setup_margin} { lappend misses "setup ${mode}_$corner" }
         if {[scene_slack ${mode}_$corner min] < $hold_margin} { lappend misses "hold ${mode}_$corner" }
     }
 }
@@ -29,7 +29,7 @@ proc cell_state {} {
 if {[llength $misses]} {
     set before [cell_state]
     global_route -start_incremental
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -setup_margin $routed_setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     check_placement

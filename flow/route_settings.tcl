@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] settings.tcl]
 set route_build $::env(ROUTE_BUILD)
 
 # modes and corners
-# every stage after placement times the three modes at the slow corner for setup and at the fast corner for
-# hold, so that one set of repairs serves all of them.
+# every stage after placement times each mode at the slow and the fast corner, so that one set of repairs
+# serves all of them.
 set modes {func_full func_half scan_shift}
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $pdk/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
 
@@ -13,8 +13,6 @@ set buffer_distance 200
 set tree_skew 0.25
 set core_insertion {2.0 2.7}
 set insertion_allowance 0.15
-set receive_insertion 2.7
-set domain_skew 0.6
 set pair_cell sg13g2_inv_2
 set mux_load_cell sg13g2_buf_2
 set mux_input_pins {pll_full pll_half cdr_full cdr_half}
@@ -23,8 +21,10 @@ set phase_least 3.5
 
 # setup and hold
 # sign-off extracts the slow corner with 12% more capacitance than the router's nominal rules, which took
-# 0.08 ns off the wander loop, so setup repair keeps a margin until the wires are routed.
+# 0.08 to 0.11 ns off the wander loop, so setup repair keeps a margin, the larger one until the wires are
+# routed.
 set setup_margin 0.2
+set routed_setup_margin 0.1
 set hold_margin 0.05
 set sram_hold_margin 0.1
 set hold_uncertainty 0.05
@@ -39,7 +39,6 @@ set antenna_margin 30
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set gds_cells [list $platform/gds/sg13g2_stdcell.gds $pdk/sg13g2_sram/gds/$sram.gds]
 
 proc read_corners {} {
     foreach lef $::lefs { read_lef $lef }
