@@ -143,6 +143,7 @@ set middle [core_middle]
 if {$middle < $core_center} {
     lappend delays [add_core_delay]
     set step [expr {[core_middle] - $middle}]
+    if {$step <= 0} { error "clock tree: an inverter pair ahead of the core test mux added no delay" }
     set more [expr {round(($core_center - [core_middle]) / $step)}]
     for {set index 0} {$index < $more} {incr index} { lappend delays [add_core_delay] }
 }
