@@ -99,9 +99,10 @@ model:
 # landing check
 ci: bench coverage mutants ci-flow
 
-# whole sign-off
+# whole sign-off: the command on the routed layout, then the project's own checks
 signoff:
-	signoff run $(SIGNOFF) -j $(THREADS)
+	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # clock tree, routing and finishing, from the detailed placement on
 ROUTE := build/route
@@ -144,3 +145,27 @@ check-clock-tree: $(ROUTE)/6_final.odb
 	$(CHECK_TOOLS) checks/clock_report.sh $(ROUTE)/6_final.def
 
 signoff: $(ROUTE)/6_final.gds
+
+# own checks: clock switching, four-state reset, scan shift, clock insertion and skew
+.PHONY: check-clock-switch check-clock-switch-top check-clock-switch-routed check-four-state \
+	check-four-state-netlist check-scan own-checks
+check-clock-switch:
+	$(CHECK_TOOLS) checks/clock_switch.sh unit
+check-clock-switch-top: $(FLOW)/1_synth.v
+	$(CHECK_TOOLS) CHECK_NETLIST=$(FLOW)/1_synth.v checks/clock_switch.sh top
+check-clock-switch-routed: $(ROUTE)/6_final.odb
+	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
+		CHECK_SPEF=$(ROUTE)/6_final.spef checks/clock_switch.sh top
+check-four-state:
+	$(CHECK_TOOLS) checks/four_state.sh rtl
+check-four-state-netlist: $(ROUTE)/6_final.odb
+	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v checks/four_state.sh netlist
+check-scan: $(ROUTE)/6_final.odb
+	$(CHECK_TOOLS) checks/scan_shift.sh $(ROUTE)/6_final.def $(ROUTE)/6_final.v
+
+# every own check runs, and the target fails if any of them failed
+OWN_CHECKS := check-clock-switch-routed check-four-state check-four-state-netlist check-scan check-clock-tree
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
