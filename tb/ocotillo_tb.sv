@@ -535,7 +535,8 @@ module ocotillo_tb;
     int words;
     power_up(1'b0);
 
-    // frame table full with short frames
+    // frame table full with short frames, then the replay timer's period with nothing acknowledged
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd200);
     partner.ignore_frames = 1'b1;
     frames = packetizer.frames_accepted;
     traffic(1, 1, 1, 1, 0);
@@ -544,6 +545,14 @@ module ocotillo_tb;
     frames = packetizer.frames_accepted - frames;
     note($sformatf("frame table took %0d frames", frames));
     if (frames < WINDOW || frames > WINDOW + 4) fail($sformatf("the block took %0d one-word frames with no acknowledgement", frames));
+    partner.go_back_intervals.delete();
+    wait (partner.go_back_intervals.size() >= 3);
+    foreach (partner.go_back_intervals[i]) begin
+      note($sformatf("replay after %0d line words", partner.go_back_intervals[i]));
+      if (partner.go_back_intervals[i] < 198 || partner.go_back_intervals[i] > 214)
+        fail($sformatf("replays come %0d line words apart with REPLAY_TIMEOUT at 200", partner.go_back_intervals[i]));
+    end
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd512);
     partner.ignore_frames = 1'b0;
     drain(80.0, "after a full frame table");
 

@@ -124,6 +124,12 @@ module tb_link_partner (
   int frames_received = 0;
   int duplicates_received = 0;
   int duplicates_started = 0;
+
+  // replays of the block seen while the far end holds back every acknowledgement
+  longint words_seen = 0;
+  longint last_go_back = -1;
+  logic [7:0] last_header_seq = '0;
+  int go_back_intervals[$];
   int errors_seen = 0;
   int hunts = 0;
   int boundary_mismatches = 0;
@@ -596,6 +602,7 @@ module tb_link_partner (
   task automatic take_word(input logic [31:0] word, input bit slot);
     bit useful;
     useful = 1'b1;
+    words_seen++;
     if (!slot && (deframe_state == HUNT || deframe_state == SKIP) && word_checks(word) && word[31:24] == TYPE_NACK) begin
       detail($sformatf("partner passes over NACK %0d while hunting", word[23:16]));
       nacks_seen++;
@@ -630,6 +637,11 @@ module tb_link_partner (
               else if (seq_distance(rx_seq, expected_seq) <= 128) rx_mode = DUPLICATE;
               else rx_mode = AHEAD;
               if (rx_mode == DUPLICATE) duplicates_started++;
+              if (ignore_frames && rx_seq == expected_seq && last_header_seq != expected_seq) begin
+                if (last_go_back >= 0) go_back_intervals.push_back(int'(words_seen - last_go_back));
+                last_go_back = words_seen;
+              end
+              last_header_seq = rx_seq;
               if (rx_mode == AHEAD && seq_distance(expected_seq, rx_seq) >= WINDOW)
                 fail($sformatf("frame %0d is outside the window of 32 from %0d", rx_seq, expected_seq));
               deframe_state = PAYLOAD;
