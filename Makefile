@@ -169,3 +169,28 @@ own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# hand-off views: abstract, a timing view for each mode at the slow and the fast corner, and copies of the
+# layout, netlist, parasitics and constraints
+VIEWS := build/views
+export VIEWS_BUILD := $(VIEWS)
+VIEW_MODES := func_full func_half scan_shift
+VIEW_CORNERS := slow fast
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+
+$(VIEWS)/$(TOP)_%.lib: $(ROUTE)/6_final.odb flow/views.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	VIEW_MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(word 3,$(subst _, ,$*)) \
+		$(call layout,flow/views.tcl,$(VIEWS)/$*.log)
+
+$(VIEWS)/$(TOP).lef: $(ROUTE)/6_final.odb flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	$(call layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
+
+.PHONY: views
+views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(ROUTE)/6_final.gds
+	cp $(ROUTE)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(ROUTE)/6_final.v $(VIEWS)/$(TOP).v
+	cp $(ROUTE)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/*.sdc $(VIEWS)/
+	ls -l $(VIEWS)
