@@ -1159,7 +1159,7 @@ module ocotillo_tb;
     case_tx_ready_in_flight();
   endtask
 
-  // runs
+  // run selection
 
   initial begin
     real limit_us;

@@ -23,7 +23,6 @@ module tb_ahb_master (
   localparam int CONFIG_WAIT_LIMIT = 8;
 
   int accesses = 0;
-  int wait_states = 0;
   int max_wait_states = 0;
   int last_waits = 0;
   semaphore bus = new(1);
@@ -69,7 +68,6 @@ module tb_ahb_master (
       if (!ready) waits++;
       if (waits > WAIT_LIMIT) fail($sformatf("bus transfer at 0x%03h never completed", haddr));
     end while (!ready);
-    wait_states += waits;
     last_waits = waits;
     if (waits > max_wait_states) max_wait_states = waits;
   endtask

@@ -48,10 +48,7 @@ module tb_link_partner (
   bit restart_pending = 1'b1;
   int restart_guard = 2 * BLOCK_WORDS;
   bit restart_seen_reply = 0;
-  int link_ups = 0;
   int link_downs = 0;
-  int restarts_seen = 0;
-  realtime last_up_time = 0.0;
 
   // transmit state
   int outstanding[$];
@@ -62,9 +59,7 @@ module tb_link_partner (
   bit replay_request = 0;
   int timer_words = 0;
   int replays = 0;
-  int nacks_taken = 0;
   int nacks_seen = 0;
-  int acks_taken = 0;
   int bad_acks = 0;
 
   bit in_frame = 0;
@@ -108,7 +103,6 @@ module tb_link_partner (
   int missed_markers = 0;
   logic [31:0] word_in = '0;
   bit lock = 0;
-  int locks = 0;
 
   typedef enum int {BOUNDARY, PAYLOAD, CHECK, SKIP, HUNT} deframe_t;
   deframe_t deframe_state;
@@ -121,8 +115,6 @@ module tb_link_partner (
   rx_mode_t rx_mode;
   logic [31:0] rx_words[MAX_FRAME_WORDS];
 
-  int frames_received = 0;
-  int duplicates_received = 0;
   int duplicates_started = 0;
 
   // replays of the block seen while the far end holds back every acknowledgement
@@ -130,10 +122,6 @@ module tb_link_partner (
   longint last_go_back = -1;
   logic [7:0] last_header_seq = '0;
   int go_back_intervals[$];
-  int errors_seen = 0;
-  int hunts = 0;
-  int boundary_mismatches = 0;
-  int restart_inits = 0;
   logic [7:0] last_ack_seen = '0;
 
   // frames for the far end
@@ -172,7 +160,6 @@ module tb_link_partner (
     send_index = (send_index > count) ? send_index - count : 0;
     sent_high = sent_high - count;
     timer_words = 0;
-    acks_taken++;
   endtask
 
   task automatic go_down(input string why, input bit got);
@@ -188,8 +175,6 @@ module tb_link_partner (
 
   task automatic go_up;
     link_up = 1'b1;
-    link_ups++;
-    last_up_time = $realtime;
     replay_request = 1'b1;
     restart_seen_reply = 1'b0;
     nack_sent = 1'b0;
@@ -211,13 +196,11 @@ module tb_link_partner (
     end
     if ((flags & INIT_RESTART) && restart_answer_delay > 0) return;
     if (flags & INIT_RESTART) begin
-      restart_inits++;
       foreach (delivered_known[i]) delivered_known[i] = 1'b0;
       if (!expect_restart) fail("far end sent RESTART without a core reset");
       if (!restart_seen_reply) begin
         int floor;
         note("partner takes RESTART: expects 0 and renumbers from 0");
-        restarts_seen++;
         floor = (outstanding.size() > 0) ? outstanding[0] : inbound.size();
         foreach (app_queue[i]) if (app_queue[i] < floor) floor = app_queue[i];
         if (floor < inbound_next) begin
@@ -498,14 +481,12 @@ module tb_link_partner (
   endfunction
 
   task automatic receive_error(input string why);
-    errors_seen++;
     note($sformatf("partner receive error: %s", why));
     if (link_up && !nack_sent) begin
       nack_pending = 1'b1;
       nack_sent = 1'b1;
     end
     deframe_state = HUNT;
-    hunts++;
   endtask
 
   task automatic take_control(input logic [31:0] word);
@@ -525,7 +506,6 @@ module tb_link_partner (
     if (kind == TYPE_NACK && link_up && !restart_pending) begin
       note($sformatf("partner takes NACK %0d", seq));
       replay_request = 1'b1;
-      nacks_taken++;
     end
   endtask
 
@@ -542,7 +522,6 @@ module tb_link_partner (
       default: return;
     endcase
     if (word[15:8] != expected) begin
-      boundary_mismatches++;
       fail($sformatf("control slot gives boundary distance %0d where %0d words of the frame remain",
                      word[15:8], expected));
     end
@@ -576,7 +555,6 @@ module tb_link_partner (
       IGNORE: ;
       DELIVER: begin
         int unsigned id;
-        frames_received++;
         ocotillo_tb.packetizer.check_delivery(rx_length, rx_words, id);
         delivered_id[rx_seq] = id;
         delivered_known[rx_seq] = id != 0;
@@ -585,7 +563,6 @@ module tb_link_partner (
         nack_sent = 1'b0;
       end
       DUPLICATE: begin
-        duplicates_received++;
         ack_pending = 1'b1;
         if (delivered_known[rx_seq] && !ocotillo_tb.packetizer.same_frame(delivered_id[rx_seq], rx_length, rx_length, rx_words))
           fail($sformatf("frame %0d sent again with other payload than when it was delivered", rx_seq));
@@ -702,7 +679,6 @@ module tb_link_partner (
           if (shift == MARKER) begin
             align_state = LOCKED;
             lock = 1'b1;
-            locks++;
             word_position = 1;
             word_bits = 0;
             missed_markers = 0;

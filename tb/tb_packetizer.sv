@@ -28,15 +28,11 @@ module tb_packetizer (
   bit in_frame = 0;
 
   // counts and observations
-  longint ticks = 0;
   int frames_accepted = 0;
   int words_accepted = 0;
-  int ready_low_ticks = 0;
   bit rate_half = 0;
   bit reset_seen = 0;
-  realtime reset_release = 0.0;
   int settle_ticks = 0;
-  int rate_changes = 0;
 
   initial begin
     pkt_data = 32'h0;
@@ -49,10 +45,7 @@ module tb_packetizer (
     core_epoch++;
   end
 
-  always @(posedge rst_core_n) begin
-    reset_release = $realtime;
-    settle_ticks = RATE_SETTLE;
-  end
+  always @(posedge rst_core_n) settle_ticks = RATE_SETTLE;
 
   task automatic tick;
     if (rate_half) @(posedge pll_half);
@@ -95,7 +88,6 @@ module tb_packetizer (
     rate_half = 1'b0;
     forever begin
       tick();
-      ticks++;
 
       if (reset_seen || !rst_core_n) begin
         if (outputs_valid && pkt_ready !== 1'b0 && !rst_core_n) fail("pkt_ready is high during core reset");
@@ -128,11 +120,9 @@ module tb_packetizer (
       end
       if (pkt_rate_half !== rate_half) begin
         if (pkt_ready || ready_before) fail("pkt_ready is high where the rate select changes");
-        rate_changes++;
         settle_ticks = RATE_SETTLE;
         rate_half = pkt_rate_half;
       end
-      if (!pkt_ready) ready_low_ticks++;
       ready_before = pkt_ready;
 
       // next offer, held until taken
@@ -148,7 +138,6 @@ module tb_packetizer (
 
   // checks for frames that the far end delivers
 
-  int unsigned delivered_last_id = 0;
 
   function automatic bit same_frame(input int unsigned id, input int length, input int received_length,
                                     input logic [31:0] words[MAX_FRAME_WORDS]);
@@ -177,7 +166,6 @@ module tb_packetizer (
         id = outbound[0].id;
         outbound_history.push_back(outbound[0].id);
         if (outbound_history.size() > 2 * WINDOW) void'(outbound_history.pop_front());
-        delivered_last_id = outbound[0].id;
         void'(outbound.pop_front());
         outbound_delivered++;
         outbound_repeat_ok = 0;

@@ -18,9 +18,6 @@ module tb_stream_monitor (
   bit rate_half = 0;
   bit reset_seen = 0;
   int settle_ticks = 0;
-  longint ticks = 0;
-  longint valid_ticks = 0;
-  int partial_frames = 0;
 
   always @(negedge rst_core_n) reset_seen = 1'b1;
 
@@ -81,11 +78,9 @@ module tb_stream_monitor (
     length = 0;
     forever begin
       tick();
-      ticks++;
 
       if (reset_seen || !rst_core_n) begin
         if (outputs_valid && rx_valid !== 1'b0 && !rst_core_n) fail("rx_valid is high during core reset");
-        if (length > 0) partial_frames++;
         length = 0;
         reset_seen = 1'b0;
         rate_half = rx_rate_half;
@@ -103,7 +98,6 @@ module tb_stream_monitor (
       end
 
       if (rx_valid === 1'b1) begin
-        valid_ticks++;
         if ($isunknown({rx_data, rx_last, rx_error})) fail("rx stream carries an unknown value");
         if (length >= MAX_FRAME_WORDS) fail("rx stream frame runs past 256 words");
         words[length] = rx_data;
