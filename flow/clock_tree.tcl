@@ -147,7 +147,8 @@ if {$middle < $core_center} {
     set more [expr {round(($core_center - [core_middle]) / $step)}]
     for {set index 0} {$index < $more} {incr index} { lappend delays [add_core_delay] }
 }
-puts "clock tree: [llength $delays] inverter pairs ahead of the core test mux, middle of the core arrivals [core_middle] ns"
+puts [format "clock tree: %d inverter pairs ahead of the core test mux, core arrivals centred at %.3f ns" \
+    [llength $delays] [core_middle]]
 
 # the trees stay as built through every later repair, so the drivers of the clock nets are held.
 set clock_cells {}

@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] route_settings.tcl]
-open_route_stage $route_build/5_1_global_route.odb
-set ::clock_tree_built 1
-define_modes
-read_modes
+open_built_stage $route_build/5_1_global_route.odb
 
 detailed_route -output_drc $route_build/5_2_route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -verbose 1

@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] route_settings.tcl]
-open_route_stage $route_build/5_2_detail_route.odb
-set ::clock_tree_built 1
-define_modes
-read_modes
+open_built_stage $route_build/5_2_detail_route.odb
 set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 widen_sram_hold
@@ -36,11 +33,10 @@ if {[llength $misses]} {
 
     # a net whose cells were added, resized or moved loses its wires, so the router lays it again whole.
     set touched {}
+    set after [cell_state]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            continue
-        }
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }

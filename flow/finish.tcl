@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] route_settings.tcl]
-open_route_stage $route_build/5_3_eco.odb
-set ::clock_tree_built 1
-define_modes
-read_modes
+open_built_stage $route_build/5_3_eco.odb
 
 # fill
 # decap cells break the kit's Metal1 spacing rule beside some cells, so the rows get plain fill alone.

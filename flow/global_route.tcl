@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] route_settings.tcl]
-open_route_stage $route_build/4_1_clock_tree.odb
-set ::clock_tree_built 1
-define_modes
-read_modes
+open_built_stage $route_build/4_1_clock_tree.odb
 
 # layer capacity
 # Metal2 carries most pin access, so global routing leaves a share of its tracks free.

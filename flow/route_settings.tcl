@@ -80,6 +80,14 @@ proc open_route_stage {file} {
     set_dont_use $::dont_use
 }
 
+# a stage behind the tree, with every mode's constraints and the port budgets at the tree's mean arrival
+proc open_built_stage {file} {
+    open_route_stage $file
+    set ::clock_tree_built 1
+    define_modes
+    read_modes
+}
+
 proc save_route_stage {checkpoint} {
     global route_build
     write_db $route_build/$checkpoint.odb
