@@ -24,16 +24,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pll_full", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "pll_half", "period_ns": 14.284, "target_ns": 14.284},
-    {"port": "cdr_full", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "cdr_half", "period_ns": 14.284, "target_ns": 14.284},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "pll_full",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "pll_half",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    },
+    {
+      "port": "cdr_full",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "cdr_half",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx_n", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ocotillo_tb",
@@ -61,14 +93,29 @@
       "+test=reset_rx +seed=7",
       "+test=reset_min +seed=8",
       "+test=restart +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=cases +seed=11",
+      "+test=reset_min +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/reference.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func_full.sdc"]},
-  "goal": {"figure": "bench_line_cycles_per_word", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func_full.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles_per_word",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

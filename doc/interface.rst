@@ -331,9 +331,12 @@ in the order given.
 6. pkt_ready is low while fewer than SKID (4) words of the buffer are free.
    Space freed by an ACK counts as free only once the frame that is being sent
    from it has left the line.
-7. pkt_ready is low while 32 frames are held and no frame is open. A frame
-   takes its table entry with its first word, so a frame that has started
-   never waits for an entry. It can wait mid-frame for buffer space only.
+7. pkt_ready is low while 32 frames are held and no frame is open. Because
+   pkt_ready is registered, the first word of a 33rd frame can still be taken
+   in the cycle after the 32nd frame's last word. That word waits in the skid
+   buffer, with pkt_ready low, until an acknowledgement frees an entry, and
+   never reaches the line early. A frame that has taken its entry can wait
+   mid-frame for buffer space only.
 8. The block holds at most 2,048 words and 32 frames that the far end has not
    acknowledged. pkt_ready rises again when an acknowledgement frees space or
    an entry.
