@@ -8,4 +8,6 @@ set options {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 Via4} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 1600 {*}$options $::env(FLOW_IMAGE)
+set width 1600
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} { set width $::env(FLOW_IMAGE_WIDTH) }
+save_image -width $width {*}$options $::env(FLOW_IMAGE)
