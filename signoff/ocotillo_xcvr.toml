@@ -94,3 +94,8 @@ from = ["u_cfg_cdc.core_tx_frames", "u_cfg_cdc.core_rx_frames", "u_cfg_cdc.core_
         "u_cfg_cdc.core_tx_truncated", "u_cfg_cdc.rx_coeff", "u_cfg_cdc.rx_wander"]
 reason = "snapshot words are captured on a request and held, and the bus side loads them when the synchronized acknowledge arrives"
 
+[[extra_bench]]
+top = "ocotillo_dsp_tb"
+files = ["tb/dsp_model.sv", "tb/dsp_line.sv", "tb/ocotillo_dsp_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +held_wander"]
+timescale = "1ns/1ps"
