@@ -92,6 +92,8 @@ error sign and sample sign ``x(8n+i-k)`` agree::
 This is ``c_k - mu * sum over lanes of sign(e_i) * sign(x)`` with ``mu`` = 2^-(lms_step+5).
 The update subtracts because the error is ``z - A*d``. At reset the cursor accumulator holds
 1.0 (2^20) and the others hold 0. Taps at or above ``FFE_TAPS`` have no register and read 0.
+The block sets ``FFE_TAPS`` to 6. After a receive reset both the LMS update and the wander
+loop hold until the configuration reload brings the bus's enables, a few bus cycles later.
 
 Defaults
 --------

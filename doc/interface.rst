@@ -670,7 +670,7 @@ its release.
      - wander estimate (26 bits), signed and sign-extended
    * - COEFF0 to COEFF6
      - 31:0
-     - coefficient of tap k at the multiplier (8 bits), signed and
+     - accumulator of tap k (22 bits, 1.0 = 2^20), signed and
        sign-extended; taps at or beyond FFE_TAPS read 0
 
 The meaning of the step shifts, the units of A, T and the wander estimate, and
@@ -736,8 +736,9 @@ Snapshots
 4. A write to SNAPSHOT while a capture is in flight requests one more capture,
    which starts when the first has ended. Further writes in that time add
    nothing.
-5. A request to a domain in reset waits until the domain is out of reset, and
-   SNAPSHOT reads 1 meanwhile.
+5. A request to a domain in reset is answered without waiting for the reset
+   to end. That domain's group of snapshot registers then reads 0, and a
+   capture in flight when the domain enters reset also ends with zeros.
 6. hresetn clears the bus copies to 0 and drops a capture in flight.
 
 Interrupt
