@@ -155,7 +155,7 @@ module ocotillo_tb;
 
   // outputs that hold whatever the traffic, and outputs in reset
   always @(posedge pll_full) begin
-    #1;
+    #(core_port_ns);
     if (outputs_valid && rst_core_n && scan_out !== 8'h00) fail("scan_out is not 0 with scan_en low");
     if (outputs_valid && rst_core_n && (pkt_rate_half !== rx_rate_half || pkt_rate_half !== fe_rate_half))
       fail($sformatf("the rate outputs disagree: pkt_rate_half %b, rx_rate_half %b, fe_rate_half %b", pkt_rate_half,
@@ -167,12 +167,12 @@ module ocotillo_tb;
   end
 
   always @(posedge cdr_full) begin
-    #1;
+    #(rx_port_ns);
     if (outputs_valid && !rst_rx_n && {fe_decisions, fe_errors} !== 24'h0) fail("fe_decisions or fe_errors is not 0 during rst_rx_n");
   end
 
   always @(posedge hclk) begin
-    #1;
+    #(bus_port_ns);
     if (outputs_valid && !hresetn && {hrdata, hreadyout, hresp, irq} !== {32'h0, 1'b1, 1'b0, 1'b0})
       fail("a bus output is not at its reset value during hresetn");
   end
@@ -525,7 +525,7 @@ module ocotillo_tb;
     low = 0;
     while (low < cycles) begin
       @(posedge pll_full);
-      #1;
+      #(core_port_ns);
       low = pkt_ready ? 0 : low + 1;
     end
   endtask

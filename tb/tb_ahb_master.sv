@@ -64,7 +64,7 @@ module tb_ahb_master (
       ready = hreadyout;
       data = hrdata;
       @(posedge hclk);
-      #1;
+      #(bus_port_ns);
       if (!ready) waits++;
       if (waits > WAIT_LIMIT) fail($sformatf("bus transfer at 0x%03h never completed", haddr));
     end while (!ready);
@@ -74,10 +74,10 @@ module tb_ahb_master (
 
   task automatic align;
     @(posedge hclk);
-    #1;
+    #(bus_port_ns);
   endtask
 
-  // the caller is already 1 ns after an hclk rise
+  // the caller is already at the port point after an hclk rise
   task automatic write_now(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bus.get(1);

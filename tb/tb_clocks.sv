@@ -34,6 +34,9 @@ module tb_clocks (
     rst_rx_n = 1'b1;
     hresetn = 1'b1;
     if ($value$plusargs("period_ns=%f", value)) pll_period = value;
+    if ($value$plusargs("core_skew_ns=%f", value)) core_port_ns = 1.0 + value;
+    if ($value$plusargs("rx_skew_ns=%f", value)) rx_port_ns = 1.0 + value;
+    if ($value$plusargs("bus_skew_ns=%f", value)) bus_port_ns = 1.0 + value;
   end
 
   // pll_half rises with every other pll_full rise, both from time zero
@@ -99,11 +102,11 @@ module tb_clocks (
     rst_rx_n = 1'b1;
   endtask
 
-  // hresetn is released just after an hclk rise, as the system releases it
+  // hresetn is released at the bus port point after an hclk rise, as the system releases it
   task automatic bus_reset(input int cycles);
     hresetn = 1'b0;
     repeat (cycles) @(posedge hclk);
-    #1;
+    #(bus_port_ns);
     hresetn = 1'b1;
   endtask
 
@@ -115,7 +118,7 @@ module tb_clocks (
     hresetn = 1'b0;
     #(length_ns);
     @(posedge hclk);
-    #1;
+    #(bus_port_ns);
     rst_core_n = 1'b1;
     rst_rx_n = 1'b1;
     hresetn = 1'b1;

@@ -448,7 +448,7 @@ module tb_link_partner (
   task automatic transmit_tick;
     if (fe_rate_half) @(posedge cdr_half);
     else @(posedge cdr_full);
-    #1;
+    #(rx_port_ns);
   endtask
 
   initial begin
@@ -728,7 +728,7 @@ module tb_link_partner (
   task automatic receive_tick;
     if (fe_rate_half) @(posedge pll_half);
     else @(posedge pll_full);
-    #1;
+    #(core_port_ns);
   endtask
 
   initial begin

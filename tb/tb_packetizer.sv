@@ -50,7 +50,7 @@ module tb_packetizer (
   task automatic tick;
     if (rate_half) @(posedge pll_half);
     else @(posedge pll_full);
-    #1;
+    #(core_port_ns);
   endtask
 
   task automatic start_frame;

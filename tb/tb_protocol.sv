@@ -93,6 +93,13 @@ package tb_protocol;
   bit outputs_valid = 0;
   bit verbose = 0;
 
+  // port sample points
+  // Outputs are sampled and inputs driven this long after the clock pin edge. A layout run adds its
+  // tree insertion to each domain's point, because the neighbours' trees match ours.
+  real core_port_ns = 1.0;
+  real rx_port_ns = 1.0;
+  real bus_port_ns = 1.0;
+
   function automatic void fail(input string reason);
     if (!finished) begin
       finished = 1;

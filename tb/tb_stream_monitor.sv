@@ -26,7 +26,7 @@ module tb_stream_monitor (
   task automatic tick;
     if (rate_half) @(posedge pll_half);
     else @(posedge pll_full);
-    #1;
+    #(core_port_ns);
   endtask
 
   function automatic bit same_as(input int index);
