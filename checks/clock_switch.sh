@@ -19,7 +19,7 @@ fail() {
 # is repaired after the clock tree, so before routing the other violations are counted only.
 judge_violations() {
   [ -f "$2" ] || fail "no timing check report for the $1 run"
-  awk -F '\t' 'NR > 1 && $2 !~ /stage1/' "$2" > "$out/$1_outside.txt"
+  awk -F '\t' -v from="${3:-0}" 'NR > 1 && $1 >= from && $2 !~ /stage1/' "$2" > "$out/$1_outside.txt"
   count=$(wc -l < "$out/$1_outside.txt")
   echo "FIGURE $1_violations_outside_synchronizers $count"
   if [ "$count" -gt 0 ] && [ -n "${CHECK_SPEF:-}" ]; then
@@ -66,6 +66,15 @@ CHECK_NETLIST=$netlist CHECK_TOP=$top CHECK_SDC=$sdc CHECK_SDF=$out/slow.sdf \
   timeout 600 $LAYOUT checks/write_sdf.tcl > "$out/sdf.log" 2>&1 || fail "delay file, see $out/sdf.log"
 [ -s "$out/slow.sdf" ] || fail "no delay file"
 
+# The testbench samples a routed layout's ports later by each tree's insertion, since the neighbours'
+# trees match ours. Before the clock tree there is nothing to add.
+skews=""
+if [ -n "${CHECK_SPEF:-}" ]; then
+  skews=$(awk '$1 == "insertion" { printf "+%s_skew_ns=%s ", ($2 == "receive") ? "rx" : $2, $5 }' "$out/sdf.log")
+  [ "$(echo $skews | wc -w)" -eq 3 ] || fail "no tree insertion from the timer, see $out/sdf.log"
+  grep '^insertion' "$out/sdf.log"
+fi
+
 # switching simulation
 timeout 1800 $SIMULATE --top $harness --sdf $harness.dut=$out/slow.sdf --violations "$out/violations.txt" \
   $cases/$harness.v $cases/clock_phase_monitor.v "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
@@ -92,7 +101,7 @@ if [ $level = top ]; then
   timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --sdf ocotillo_tb.dut=$out/slow.sdf \
     --violations "$out/relock_violations.txt" $cases/clock_phase_monitor.v $cases/relock_probe.sv "$netlist" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench $run +period_ns=7.142 \
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench $run $skews +period_ns=7.142 \
     > "$out/relock.log" 2>&1 || { tail -n 20 "$out/relock.log"; fail "relock run ended with an error, see $out/relock.log"; }
 
   grep -E '^(BENCH|FIGURE|CHECK)' "$out/relock.log" || true
@@ -100,7 +109,9 @@ if [ $level = top ]; then
   grep '^BENCH' "$out/relock.log" | tail -n 1 | grep -q '^BENCH PASS' || fail "relock run has no pass line"
   grep -q '^CHECK FAIL' "$out/relock.log" && fail "phases in the relock run, see $out/relock.log"
   tail -n 3 "$out/relock.log" | grep -q '^CHECK PASS' || fail "relock run has no phase result"
-  judge_violations relock "$out/relock_violations.txt"
+  # The testbench asserts all three resets at 1 ns and holds them to 81 ns at least. The first hclk edge
+  # comes while the bus reset is still spreading through its buffers, so checks before 81 ns are left out.
+  judge_violations relock "$out/relock_violations.txt" 81000
 fi
 
 echo "CHECK PASS clock_switch $level"

@@ -47,3 +47,16 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 write_sdf -digits 4 $::env(CHECK_SDF)
+
+# tree insertion of a layout, midway between the earliest and latest sink
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    set_propagated_clock [all_clocks]
+    foreach {domain clock} {core pll_full receive cdr_full bus hclk} {
+        with_output_to_variable text {report_clock_latency -clocks $clock -digits 3}
+        if {![regexp {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $text -> earliest latest]} {
+            puts $text
+            error "no insertion for $clock"
+        }
+        puts [format "insertion %s %.3f %.3f %.3f" $domain $earliest $latest [expr {($earliest + $latest) / 2.0}]]
+    }
+}
