@@ -8,3 +8,4 @@ route-1,90d2beb,finish (GDS),6,37812,985231,1624.80 x 1016.82,52.9,60.1,0.290,0.
 placed-6,874c58d,detailed placement,6,31829,874288,1624.80 x 1016.82,52.9,58.8,0.377,0.000,-0.387,0.099,0,grid straps centred between rails; grid markers 774 -> 0
 route-2,7c6eb01,finish (GDS),6,37931,991229,1624.80 x 1016.82,52.9,60.0,0.250,0.000,0.110,0,0,inverter pairs for the core insertion and port buffers; new grid; sign-off setup 0.142 hold 0.103
 signoff-1,85406be,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,first whole sign-off run: all checks pass but mutants (70 %) and record (no runs/signoff.csv)
+signoff-2,cb6cd4d,whole sign-off,6,31821,-,1624.80 x 1016.82,52.9,-,-,-,-,0,0,second whole run with --record: SIGNOFF OPEN, mutants alone open (70 %) before the second bench landed

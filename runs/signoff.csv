@@ -1,0 +1,16 @@
+name,figure,value
+ocotillo_xcvr,bench_line_cycles_per_word,4
+ocotillo_xcvr,bench_rx_latency_cycles,6
+ocotillo_xcvr,cell_area_um2,595319
+ocotillo_xcvr,core_area_um2,1.65213e+06
+ocotillo_xcvr,die_area_um2,1.69255e+06
+ocotillo_xcvr,excepted_endpoints,1942
+ocotillo_xcvr,exceptions,30
+ocotillo_xcvr,hold_slack_ns,0.10276
+ocotillo_xcvr,max_delays_ns,23.284
+ocotillo_xcvr,period_ns,7.142
+ocotillo_xcvr,power_mw,45.601
+ocotillo_xcvr,setup_slack_ns,0.142281
+ocotillo_xcvr,synth_cells,31821
+ocotillo_xcvr,timed_endpoints,40531
+ocotillo_xcvr,wire_length_um,1.88019e+06
