@@ -67,8 +67,8 @@ Plan review
        gated paths take the pins directly, and the gates are chosen for
        balanced rise and fall.
      - bench run rate_switch on the RTL, and the clock switch check on the
-       netlist with slow-corner delays, every phase against 3.5 ns (planned
-       on the first routed netlist)
+       routed netlist with slow-corner delays: shortest phase 3.511 ns
+       (rx_clk low), and the link relocks and passes frames
    * - R6
      - 256-word frames one way and 1-word frames the other: ACKs came every
        1,052 cycles, an 8-frame window filled in 96, and the line carried a
@@ -91,8 +91,9 @@ Plan review
      - serious
      - The read wins each SRAM port conflict, and space freed by an ACK stays
        reserved until the frame being sent from it ends.
-     - frame engine pipeline model (planned), and bench run line_errors:
-       NACK and timer replays while ACKs flow
+     - the transmit pipeline model (its read-first and reserved-space
+       variants give counterexamples), bench case tx_ack_mid_replay and bench
+       run line_errors: NACK and timer replays while ACKs flow
    * - R9
      - The serial compare, select and compare of the wander loop took 6.8 ns
        of 7.142 with derate, setup and uncertainty, and failed with a 10-bit
@@ -101,8 +102,9 @@ Plan review
      - Five compares in parallel and a one-bit select. The loop registers
        stay where the placer puts them, beside the FFE outputs, which gave
        a shorter loop than holding them between lanes 3 and 4.
-     - placed timing run (planned): the loop's worst path at the slow corner
-       in func_full
+     - runs placed-3 and signoff-1: the wander loop is the worst func_full
+       path, 6.11 ns with 0.48 ns of slack at placement and 0.142 ns routed
+       and extracted
    * - R10
      - A 320 um band, a gap and four SRAM rows with 60 um channels need
        1,095 um, so a synthesis under about 621,000 um2 left the top row
@@ -125,14 +127,16 @@ Plan review
      - minor
      - The gated paths take both pins directly, and the root test muxes clock
        only the synchronizers.
-     - insertion and skew run (planned) in func_full and func_half
+     - sign-off run signoff-1 and the clock report: core insertion 2.534 ns
+       in func_full and 2.492 ns in func_half, both within 2.0 to 2.7 ns
    * - R13
      - 5.3 ns clock to DOUT with 5% derate, 0.35 ns setup and 0.2 ns
        uncertainty leave about 0.95 ns, not 1.4 ns.
      - minor
      - DOUT is captured in the SRAM's channel and the select follows a cycle
        later. The margin is stated as 0.95 ns.
-     - placed timing run (planned): the SRAM read path's slack
+     - run placed-3: the SRAM read path has 0.63 ns of slack (5.42 ns clock
+       to DOUT, 0.40 ns buffer, 0.46 ns setup)
 
 Second review
 -------------
@@ -176,8 +180,8 @@ Second review
        enable being off, ahead of its own synchronizer, so one gate closes
        before the other opens.
      - clocking unit test and bench run rate_switch, and the clock switch
-       check over a sweep of input phases (planned on the first routed
-       netlist)
+       check over a sweep of input phases on the routed netlist (no phase
+       under 3.5 ns; 0.301 ns with the interlock taken out)
    * - S4
      - After rst_core_n alone at half rate, the block ran at full rate while
        the packetizer stayed at half, and one word was stored twice.
