@@ -161,6 +161,10 @@ under the workload will be entered from the first routed run.
 Hand-off
 --------
 
+``make views`` builds every view below in ``build/views/`` from the routed
+layout, and ``make check-clock-switch-routed`` gives the switching result. The
+views are rebuilt from a checkout and are not kept in the repository.
+
 .. list-table::
    :header-rows: 1
 
@@ -168,28 +172,30 @@ Hand-off
      - Contents
      - State
    * - GDS
-     - full layout with the SRAMs merged
-     - not yet produced
+     - full layout with the cells and SRAMs merged
+     - built, DRC and LVS clean in run signoff-1
    * - LEF
      - abstract with pins, supply straps and obstructions
-     - not yet produced
+     - built
    * - Liberty
      - one model for each of func_full, func_half and scan_shift, at the
-       slow and fast corners
-     - not yet produced
+       slow and fast corners, each written in a session of its own and
+       without the port drivers
+     - built; not compared with the flat layout's timing
    * - SDC
-     - constraints for the three modes
-     - in progress
+     - constraints for the three modes (``constraints/``)
+     - in the repository
    * - netlist
      - routed Verilog netlist with the scan chains
-     - not yet produced
+     - built
    * - SPEF
-     - extracted parasitics at the slow, typical and fast corners
-     - not yet produced
+     - parasitics extracted by the router's rules at the nominal corner;
+       sign-off extracts its own at each corner
+     - built
    * - switching result
      - netlist simulation of both muxes switching both ways, with every high
-       and low phase measured against 3.5 ns
-     - not yet produced
+       and low phase measured against 3.5 ns, then relock and frames
+     - passes on the routed layout, shortest phase 3.511 ns
 
 The Liberty models hold the port timing of the mode that they name. A chip
 that uses only full rate needs func_full and scan_shift.
