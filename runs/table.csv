@@ -10,3 +10,4 @@ route-2,7c6eb01,finish (GDS),6,37931,991229,1624.80 x 1016.82,52.9,60.0,0.250,0.
 signoff-1,85406be,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,first whole sign-off run: all checks pass but mutants (70 %) and record (no runs/signoff.csv)
 signoff-2,cb6cd4d,whole sign-off,6,31821,-,1624.80 x 1016.82,52.9,-,-,-,-,0,0,second whole run with --record: SIGNOFF OPEN, mutants alone open (70 %) before the second bench landed
 route-3,f65632c,finish (GDS),6,38217,995052,1624.80 x 1016.82,52.9,60.3,0.300,0.000,0.120,0,0,trial: setup margin 0.4 before routing; sign-off slew misses on 2 pins; not kept
+signoff-3,ff544ab,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,SIGNOFF PASS and every own check passes; mutants 93.3 % with the second bench
