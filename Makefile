@@ -12,7 +12,7 @@ export FLOW_SDC := $(SDC)
 
 include tools/tools.mk
 
-.PHONY: coverage mutants unit ci all synth floorplan place timing-placed ci-flow check-flow eqcheck early picture bench model signoff FORCE
+.PHONY: coverage mutants unit ci all synth floorplan place timing-placed ci-flow check-flow equivalence early picture bench model signoff FORCE
 all: timing-placed
 
 # A stage reruns when the content of its inputs changes. Each stage keeps a stamp of its scripts, the
@@ -57,13 +57,13 @@ timing-placed: $(FLOW)/timing_placed.rpt
 check-flow: $(FLOW)/3_3_detail_place.odb
 	FLOW_DEF=$(FLOW)/3_3_detail_place.def openroad -no_splash -exit checks/flow_check.tcl
 
-eqcheck: $(FLOW)/3_3_detail_place.odb
-	$(call equivalence,$(TOP),$(FLOW)/3_3_detail_place.v,$(FLOW)/eqcheck,$(FLOW)/synth/stages,$(RTL))
+equivalence: $(FLOW)/3_3_detail_place.odb
+	$(call equivalence,$(TOP),$(FLOW)/3_3_detail_place.v,$(FLOW)/equivalence,$(FLOW)/synth/stages,$(RTL))
 
 early: $(FLOW)/3_3_detail_place.odb
 	signoff run $(SIGNOFF) --early $(FLOW)/3_3_detail_place.def
 
-ci-flow: check-flow eqcheck early
+ci-flow: check-flow equivalence early
 
 PICTURE ?= $(FLOW)/3_3_detail_place.def
 picture: $(PICTURE)
