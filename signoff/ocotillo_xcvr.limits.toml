@@ -82,3 +82,7 @@ max = 4.0
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 1692600
