@@ -15,8 +15,11 @@ fail() {
 
 [ -f "$def" ] || fail "no layout $def"
 
-CHECK_DEF=$def CHECK_OUT=$out timeout 1200 $LAYOUT checks/clock_report.tcl > "$out/report.log" 2>&1 \
-  || { tail -n 20 "$out/report.log"; fail "timer ended with an error, see $out/report.log"; }
-
-grep -E '^(slow corner|mode|func_|FIGURE|not met|CHECK)' "$out/report.log" || true
-grep -q '^CHECK PASS clock_tree' "$out/report.log" || fail "see $out/report.log"
+for corner in slow fast; do
+  log=$out/report_$corner.log
+  CHECK_CORNER=$corner CHECK_DEF=$def CHECK_OUT=$out timeout 1200 $LAYOUT checks/clock_report.tcl > "$log" 2>&1 \
+    || { tail -n 20 "$log"; fail "timer ended with an error at the $corner corner, see $log"; }
+  grep -E '^(slow corner|fast corner|mode|func_|FIGURE|not met|CHECK)' "$log" || true
+  grep -q '^CHECK PASS clock_tree' "$log" || fail "$corner corner, see $log"
+done
+echo "CHECK PASS clock_tree"

@@ -2,8 +2,13 @@ set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(CHECK_OUT)
+set corner slow
+if {[info exists ::env(CHECK_CORNER)]} { set corner $::env(CHECK_CORNER) }
+set corner_files [dict create slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}]
+if {![dict exists $corner_files $corner]} { error "unknown corner $corner" }
+lassign [dict get $corner_files $corner] cell_corner sram_corner
 
-# targets at the slow corner, in ns
+# targets at the slow corner, in ns. The fast corner is reported only.
 set core_window {2.0 2.7}
 set receive_latest 2.7
 set skew_limit 0.6
@@ -16,7 +21,7 @@ set modes {func_full func_half}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $pdk/sg13g2_sram/lef/$sram.lef
-set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $pdk/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+set libs [list $platform/lib/sg13g2_stdcell_$cell_corner.lib $pdk/sg13g2_sram/lib/${sram}_$sram_corner.lib]
 foreach lib $libs { read_liberty $lib }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
@@ -66,6 +71,13 @@ foreach mode $modes {
         lassign $found earliest latest
         set skew [format %.3f [expr {$latest - $earliest}]]
         set target "skew $skew_limit"
+        if {$corner ne "slow"} {
+            lappend lines [format "%-10s %-8s %8.3f %8.3f %6.3f   %s" $mode $domain $earliest $latest $skew "reported"]
+            puts "FIGURE insertion_${domain}_${mode}_${corner}_ns [format %.3f $latest]"
+            puts "FIGURE insertion_earliest_${domain}_${mode}_${corner}_ns [format %.3f $earliest]"
+            puts "FIGURE skew_${domain}_${mode}_${corner}_ns [format %.3f $skew]"
+            continue
+        }
         if {$skew > $skew_limit} { lappend faults "$mode: $domain skew $skew ns over $skew_limit" }
         switch $domain {
             core {
@@ -88,12 +100,12 @@ foreach mode $modes {
     }
 }
 
-set report [open $out/clock_report.txt w]
-puts $report "slow corner, [expr {$routed ? {extracted} : {estimated}}] wires, nominal arrivals from the clock pins (ns)"
+set report [open $out/clock_report_$corner.txt w]
+puts $report "$corner corner, [expr {$routed ? {extracted} : {estimated}}] wires, nominal arrivals from the clock pins (ns)"
 puts $report [format "%-10s %-8s %8s %8s %6s   %s" mode domain earliest latest skew target]
 foreach line $lines { puts $report $line }
 close $report
-puts [exec cat $out/clock_report.txt]
+puts [exec cat $out/clock_report_$corner.txt]
 
 foreach fault $faults { puts "not met: $fault" }
 puts [expr {[llength $faults] ? "CHECK FAIL clock_tree" : "CHECK PASS clock_tree"}]
