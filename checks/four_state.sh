@@ -6,7 +6,7 @@ level=${1:-rtl}
 cases=tests/cases/four_state
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/checks/four_state/$level
+out=${CHECK_OUT:-build/checks/four_state/$level}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -32,6 +32,7 @@ case $level in
     design=$(echo "$sources" | tr ' ' '\n' | sed "s#^rtl/#$rtl/#")
     ;;
   netlist)
+    [ -z "${CHECK_PATCH:-}" ] || fail "a netlist takes no source patch"
     design=${CHECK_NETLIST:-build/flow/1_synth.v}
     ;;
   *)
@@ -42,13 +43,28 @@ for file in $design; do
   [ -f "$file" ] || fail "no source $file"
 done
 
-timeout 900 $SIMULATE --top reset_x_tb --untimed $cases/reset_x_tb.v $design \
-  "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-  "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/sim.log" 2>&1 \
-  || { tail -n 20 "$out/sim.log"; fail "simulation ended with an error, see $out/sim.log"; }
+# each case is a run of its own from the unknown start
+failed=""
+for name in ${CHECK_CASES:-running stopped_all stopped_each half_all half_core}; do
+  log=$out/$name.log
+  start=$(date +%s)
+  status=0
+  timeout 900 $SIMULATE --top reset_x_tb --untimed $cases/reset_x_tb.v $cases/mux_probe_$level.v $design \
+    "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" +case=$name > "$log" 2>&1 || status=$?
+  seconds=$(( $(date +%s) - start ))
 
-grep -E '^(FIGURE|CHECK|  )' "$out/sim.log" | head -n 40 || true
-grep -q '^CHECK FAIL' "$out/sim.log" && fail "see $out/sim.log"
-tail -n 5 "$out/sim.log" | grep -q '^CHECK PASS' || fail "no pass line, see $out/sim.log"
+  echo "case $name ($seconds s)"
+  if [ $status -ne 0 ]; then
+    tail -n 20 "$log"
+    failed="$failed $name"
+    continue
+  fi
+  grep -E '^(FIGURE|CHECK|  )' "$log" | head -n 40 || true
+  if grep -q '^CHECK FAIL' "$log" || ! tail -n 5 "$log" | grep -q '^CHECK PASS'; then
+    failed="$failed $name"
+  fi
+done
 
+[ -z "$failed" ] || fail "cases$failed, see $out"
 echo "CHECK PASS four_state $level"
