@@ -525,6 +525,11 @@ during it. A stopped clock delays only the release of its own copy, and the
 receive FIFO reads empty and bus transfers to that domain wait until the copy
 is released.
 
+The unselected PLL or CDR output of each mux may be stopped while a reset is
+asserted, as long as it is held low, because the mux synchronizers are cleared
+without a clock. A clock gate's latch has no reset, so an input held high from
+power-up leaves the mux output unknown.
+
 Floorplan
 ---------
 
