@@ -2,16 +2,17 @@
 set -eu
 
 level=${1:-unit}
+corner=${CHECK_CORNER:-slow}
 : "${SYNTHESIZE:?}" "${LAYOUT:?}" "${SIMULATE:?}"
 cases=tests/cases/clock_switch
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/checks/clock_switch/$level
+out=${CHECK_OUT:-build/checks/clock_switch/$level-$corner}
 rm -rf "$out"
 mkdir -p "$out"
 
 fail() {
-  echo "CHECK FAIL clock_switch $level: $*"
+  echo "CHECK FAIL clock_switch $level $corner: $*"
   exit 1
 }
 
@@ -37,6 +38,11 @@ if [ -n "${CHECK_PATCH:-}" ]; then
   patch -s -d "$out/patched" -p1 < "$CHECK_PATCH" || fail "patch $CHECK_PATCH does not apply"
 fi
 
+case $corner in
+  slow|typ|fast) ;;
+  *) fail "unknown corner $corner" ;;
+esac
+
 case $level in
   unit)
     top=xcvr_clocking
@@ -61,22 +67,26 @@ case $level in
     ;;
 esac
 
-# slow-corner delays
-CHECK_NETLIST=$netlist CHECK_TOP=$top CHECK_SDC=$sdc CHECK_SDF=$out/slow.sdf \
+# delays at the corner
+[ -z "${CHECK_SPEF:-}" ] || [ -f "$CHECK_SPEF" ] || fail "no parasitics $CHECK_SPEF"
+sdf=$out/$corner.sdf
+CHECK_NETLIST=$netlist CHECK_TOP=$top CHECK_SDC=$sdc CHECK_SDF=$sdf CHECK_CORNER=$corner \
   timeout 600 $LAYOUT checks/write_sdf.tcl > "$out/sdf.log" 2>&1 || fail "delay file, see $out/sdf.log"
-[ -s "$out/slow.sdf" ] || fail "no delay file"
+[ -s "$sdf" ] || fail "no delay file"
 
-# The testbench samples a routed layout's ports later by each tree's insertion, since the neighbours'
-# trees match ours. Before the clock tree there is nothing to add.
+# The testbench samples and drives each port 1 ns after the pin clock edge, which suits the RTL alone. On a
+# routed layout it waits until 0.5 ns after the latest output of the domain has changed, by the timer at the
+# corner. At the midpoint of the tree the sample point fell inside the change of the core outputs at the slow
+# corner, and the far end read bits of two cycles.
 skews=""
 if [ -n "${CHECK_SPEF:-}" ]; then
-  skews=$(awk '$1 == "insertion" { printf "+%s_skew_ns=%s ", ($2 == "receive") ? "rx" : $2, $5 }' "$out/sdf.log")
-  [ "$(echo $skews | wc -w)" -eq 3 ] || fail "no tree insertion from the timer, see $out/sdf.log"
-  grep '^insertion' "$out/sdf.log"
+  skews=$(awk '$1 == "outputs" { printf "+%s_skew_ns=%.3f ", ($2 == "receive") ? "rx" : $2, $3 - 0.5 }' "$out/sdf.log")
+  [ "$(echo $skews | wc -w)" -eq 3 ] || fail "no output arrivals from the timer, see $out/sdf.log"
+  grep -E '^(insertion|outputs)' "$out/sdf.log"
 fi
 
 # switching simulation
-timeout 1800 $SIMULATE --top $harness --sdf $harness.dut=$out/slow.sdf --violations "$out/violations.txt" \
+timeout 1800 $SIMULATE --top $harness --sdf $harness.dut=$sdf --violations "$out/violations.txt" \
   $cases/$harness.v $cases/clock_phase_monitor.v "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   > "$out/sim.log" 2>&1 || fail "simulation ended with an error, see $out/sim.log"
@@ -98,10 +108,11 @@ if [ $level = top ]; then
     bench="tb/tb_protocol.sv tb/tb_clocks.sv tb/tb_ahb_master.sv tb/tb_packetizer.sv tb/tb_stream_monitor.sv
       tb/tb_channel.sv tb/tb_link_partner.sv tb/ocotillo_tb.sv"
   fi
-  timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --sdf ocotillo_tb.dut=$out/slow.sdf \
-    --violations "$out/relock_violations.txt" $cases/clock_phase_monitor.v $cases/relock_probe.sv "$netlist" \
+  timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --sdf ocotillo_tb.dut=$sdf \
+    --violations "$out/relock_violations.txt" "$netlist" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench $run $skews +period_ns=7.142 \
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench $cases/clock_phase_monitor.v $cases/relock_probe.sv \
+    $run $skews +period_ns=7.142 \
     > "$out/relock.log" 2>&1 || { tail -n 20 "$out/relock.log"; fail "relock run ended with an error, see $out/relock.log"; }
 
   grep -E '^(BENCH|FIGURE|CHECK)' "$out/relock.log" || true
@@ -114,4 +125,4 @@ if [ $level = top ]; then
   judge_violations relock "$out/relock_violations.txt" 81000
 fi
 
-echo "CHECK PASS clock_switch $level"
+echo "CHECK PASS clock_switch $level $corner"
