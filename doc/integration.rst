@@ -73,6 +73,89 @@ and output delays are 0 ns. fe_rate_half is the exception to the port
 budgets. It is a level that changes only with the link down, and the front end
 must pass it through a synchronizer of its own.
 
+Constraints
+-----------
+
+``make views`` writes one constraint file for each mode into ``build/views/``:
+``ocotillo_xcvr_func_full.sdc``, ``ocotillo_xcvr_func_half.sdc`` and
+``ocotillo_xcvr_scan_shift.sdc``. Each file holds the clocks, case analysis,
+margins, drivers and loads, the port delays and every timing exception with its
+reason as a comment, and reads no other file. It is written from the routed
+layout after the clock tree, with the extraction of each corner that a sign-off
+run leaves in ``build/signoff/ocotillo_xcvr/parasitics/``. The views hold a copy
+of each (``ocotillo_xcvr_slow.spef`` and ``ocotillo_xcvr_fast.spef``).
+
+The chip must define the clocks under the same names. The pin clocks are
+pll_full, pll_half, cdr_full, cdr_half and hclk. In func_full and func_half,
+core_clk is a combinational generated clock at
+``u_clocking.u_core_mux.u_or/X`` with pll_full or pll_half as its master, and
+rx_clk one at ``u_clocking.u_rx_mux.u_or/X`` with cdr_full or cdr_half. In
+scan_shift every pin has a 40 ns clock and every register is timed from
+pll_full. All clocks are propagated.
+
+The port budgets count from the mean clock arrival at the port registers, and
+that arrival differs by corner. Each port delay is therefore written as a plain
+number from the edge of its clock at the source pin (``-source_latency_included``),
+with the insertion of the register nearest the mean added in, and each file
+holds one set of port delays for the slow corner and one for the fast corner.
+The Tcl variable ``corner`` selects the set, and a file read without it stops
+with an error::
+
+   set corner fast
+   read_sdc ocotillo_xcvr_func_full.sdc
+
+An input's -max delay is its budget plus the late arrival, and its -min delay
+the early arrival. An output's -max delay is its budget less the early arrival,
+and its -min delay less the late arrival. Each output delay also takes in the
+timer's common path credit for the part of the tree that its flop shares with
+the reference register, 0.02 to 0.25 ns in these files. fe_rate_half keeps a
+-max delay of 0 ns, because its bound ignores the clock arrival.
+
+The budgets assume this insertion at the reference register, early and late,
+with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - func_full
+     - core_clk
+     - 2.391 to 2.671
+     - 0.998 to 1.117
+   * - func_full
+     - rx_clk
+     - 1.615 to 1.785
+     - 0.684 to 0.756
+   * - func_half
+     - core_clk
+     - 2.364 to 2.613
+     - 0.986 to 1.089
+   * - func_half
+     - rx_clk
+     - 1.584 to 1.750
+     - 0.674 to 0.745
+   * - func_full, func_half
+     - hclk
+     - 0.781 to 0.863
+     - 0.338 to 0.374
+   * - scan_shift
+     - pll_full
+     - 2.072 to 2.290
+     - 0.879 to 0.971
+
+Read with the netlist and the SPEF of its corner, each file gives the slack of
+the block's own constraints at every endpoint within 4e-6 ns in the router's
+timer (``make check-view-constraints``). The insertion is the router's, and
+OpenROAD computes the tree a few ps later (6.4 ps at the scan_shift reference
+register at the slow corner). OpenROAD also reads the reference register of
+an output budget on the side of the data rather than as a capturing clock, so
+these files are stricter at the outputs than sign-off's own figures. At the
+slow corner in scan_shift, fe_tx_bits[1] has 0.306 ns of hold slack here and
+0.482 ns in sign-off.
+
 Resets
 ------
 
