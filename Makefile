@@ -53,8 +53,9 @@ place: $(FLOW)/3_3_detail_place.odb
 timing-placed: $(FLOW)/timing_placed.rpt
 	head -30 $<
 
-# checks
-check-flow: $(FLOW)/3_3_detail_place.odb
+# checks. A check reads the built files as they stand and fails if one is missing; the targets that run
+# them in the flow build those files first.
+check-flow:
 	FLOW_DEF=$(FLOW)/3_3_detail_place.def openroad -no_splash -exit checks/flow_check.tcl
 
 equivalence: $(FLOW)/3_3_detail_place.odb
@@ -63,7 +64,8 @@ equivalence: $(FLOW)/3_3_detail_place.odb
 early: $(FLOW)/3_3_detail_place.odb
 	signoff run $(SIGNOFF) --early $(FLOW)/3_3_detail_place.def
 
-ci-flow: check-flow equivalence early
+ci-flow: $(FLOW)/3_3_detail_place.odb
+	$(MAKE) --no-print-directory check-flow equivalence early
 
 PICTURE ?= $(FLOW)/3_3_detail_place.def
 picture: $(PICTURE)
@@ -99,9 +101,11 @@ model:
 # landing check
 ci: bench coverage mutants ci-flow
 
-# whole sign-off: the command on the routed layout, then the project's own checks
+# whole sign-off: the command on the routed layout, the hand-off views from its extraction, then the
+# project's own checks
 signoff:
 	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # clock tree, routing and finishing, from the detailed placement on
@@ -141,7 +145,7 @@ clock-tree: $(ROUTE)/4_1_clock_tree.odb
 global-route: $(ROUTE)/5_1_global_route.odb
 route: $(ROUTE)/6_final.gds $(ROUTE)/6_final.png
 
-check-clock-tree: $(ROUTE)/6_final.odb
+check-clock-tree:
 	$(CHECK_TOOLS) checks/clock_report.sh $(ROUTE)/6_final.def
 
 signoff: $(ROUTE)/6_final.gds
@@ -156,15 +160,40 @@ check-clock-switch-top: $(FLOW)/1_synth.v
 check-clock-switch-routed: $(ROUTE)/6_final.odb
 	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
 		CHECK_SPEF=$(ROUTE)/6_final.spef checks/clock_switch.sh top
+# the fast and typical corners take sign-off's extraction of that corner, which a sign-off run leaves behind
+PARASITICS := build/signoff/$(TOP)/parasitics
+.PHONY: check-clock-switch-fast check-clock-switch-typ check-clock-phase
+check-clock-switch-fast:
+	$(CHECK_TOOLS) CHECK_CORNER=fast CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
+		CHECK_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef checks/clock_switch.sh top
+check-clock-switch-typ:
+	$(CHECK_TOOLS) CHECK_CORNER=typ CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
+		CHECK_SPEF=$(PARASITICS)/typ_1p20V_25C.spef checks/clock_switch.sh top
+# steady-state phases at the mux outputs by the timer, one session for each corner
+check-clock-phase:
+	@mkdir -p build/checks/clock_phase; status=0; \
+	for view in slow_1p08V_125C fast_1p32V_m40C; do corner=$${view%%_*}; \
+		$(CHECK_TOOLS) CHECK_CORNER=$$corner CHECK_ODB=$(ROUTE)/6_final.odb CHECK_SPEF=$(PARASITICS)/$$view.spef \
+			sh -c '$$LAYOUT checks/clock_phase.tcl' > build/checks/clock_phase/$$corner.log 2>&1 || status=1; \
+		grep -E '^(corner|mode|func|under|CHECK)' build/checks/clock_phase/$$corner.log \
+			|| echo "CHECK FAIL clock_phase: no result at the $$corner corner"; done; exit $$status
 check-four-state:
 	$(CHECK_TOOLS) checks/four_state.sh rtl
 check-four-state-netlist: $(ROUTE)/6_final.odb
 	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v checks/four_state.sh netlist
-check-scan: $(ROUTE)/6_final.odb
+# passes only when the four-state check fails on the unreset stage of the core mux
+.PHONY: check-four-state-fault
+check-four-state-fault:
+	! $(CHECK_TOOLS) CHECK_PATCH=tests/cases/four_state/core_mux_half_stage2_unreset.patch \
+		CHECK_OUT=build/checks/four_state/fault checks/four_state.sh rtl
+	grep -q '^CHECK FAIL core mux state' build/checks/four_state/fault/stopped_all.log
+	@echo "four-state check failed on the unreset core mux stage, as it must"
+check-scan:
 	$(CHECK_TOOLS) checks/scan_shift.sh $(ROUTE)/6_final.def $(ROUTE)/6_final.v
 
 # every own check runs, and the target fails if any of them failed
-OWN_CHECKS := check-clock-switch-routed check-four-state check-four-state-netlist check-scan check-clock-tree
+OWN_CHECKS := check-clock-switch-routed check-clock-switch-fast check-clock-phase check-four-state \
+	check-four-state-netlist check-scan check-clock-tree check-liberty-views check-abstract check-view-constraints
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -177,20 +206,62 @@ export VIEWS_BUILD := $(VIEWS)
 VIEW_MODES := func_full func_half scan_shift
 VIEW_CORNERS := slow fast
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 
-$(VIEWS)/$(TOP)_%.lib: $(ROUTE)/6_final.odb flow/views.tcl $(SDC_FILES)
+view_corner = $(word 3,$(subst _, ,$(1)))
+.SECONDEXPANSION:
+$(VIEWS)/$(TOP)_%.lib: $(ROUTE)/6_final.odb flow/views.tcl $(SDC_FILES) $(VIEWS)/$(TOP)_$$(call view_corner,$$*).spef
 	mkdir -p $(VIEWS)
-	VIEW_MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(word 3,$(subst _, ,$*)) \
-		$(call layout,flow/views.tcl,$(VIEWS)/$*.log)
+	VIEW_MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$*) \
+		VIEW_SPEF=$(VIEWS)/$(TOP)_$(call view_corner,$*).spef $(call layout,flow/views.tcl,$(VIEWS)/$*.log)
+
+# sign-off's extraction of each corner, from which the timing views and the hand-off constraints are written.
+# A sign-off run of the routed layout must come first.
+$(VIEWS)/$(TOP)_slow.spef: $(PARASITICS)/slow_1p08V_125C.spef
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(TOP)_fast.spef: $(PARASITICS)/fast_1p32V_m40C.spef
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# constraints of each mode with the port budgets resolved at both corners, one session a corner
+$(VIEWS)/$(TOP)_%.sdc: $(ROUTE)/6_final.odb flow/view_constraints.tcl $(SDC_FILES) $(VIEW_SPEFS)
+	rm -f $@.slow $@.fast
+	VIEW_MODE=$* VIEW_CORNER=fast VIEW_SPEF=$(VIEWS)/$(TOP)_fast.spef \
+		$(call layout,flow/view_constraints.tcl,$(VIEWS)/$*_constraints_fast.log)
+	VIEW_MODE=$* VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef \
+		$(call layout,flow/view_constraints.tcl,$(VIEWS)/$*_constraints_slow.log)
 
 $(VIEWS)/$(TOP).lef: $(ROUTE)/6_final.odb flow/abstract.tcl
 	mkdir -p $(VIEWS)
 	$(call layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
 
 .PHONY: views
-views: $(VIEW_LIBS) $(VIEWS)/$(TOP).lef $(ROUTE)/6_final.gds
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/$(TOP).lef $(ROUTE)/6_final.gds
 	cp $(ROUTE)/6_final.gds $(VIEWS)/$(TOP).gds
 	cp $(ROUTE)/6_final.v $(VIEWS)/$(TOP).v
-	cp $(ROUTE)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp constraints/*.sdc $(VIEWS)/
+	cp $(PARASITICS)/typ_1p20V_25C.spef $(VIEWS)/$(TOP)_typ.spef
 	ls -l $(VIEWS)
+
+# hand-off views against the routed layout, read as they stand in $(VIEWS)
+.PHONY: check-liberty-views check-abstract
+check-liberty-views:
+	$(CHECK_TOOLS) CHECK_VIEWS=$(VIEWS) CHECK_ROUTE=$(ROUTE) CHECK_PARASITICS=$(VIEWS) \
+		sh -c 'exec $$LAYOUT checks/liberty_views.tcl'
+check-abstract:
+	$(CHECK_TOOLS) CHECK_LEF=$(VIEWS)/$(TOP).lef CHECK_ROUTE=$(ROUTE) sh -c 'exec $$LAYOUT checks/abstract.tcl'
+
+# hand-off constraints against the project's on the routed layout, each mode and corner in sessions of their own
+VIEW_CHECK = $(CHECK_TOOLS) CHECK_VIEWS=$(VIEWS) CHECK_ROUTE=$(ROUTE) CHECK_MODE=$$mode CHECK_CORNER=$$corner
+.PHONY: check-view-constraints
+check-view-constraints:
+	@mkdir -p build/checks/view_constraints; status=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=build/checks/view_constraints/$${mode}_$$corner; rm -f $$log.log; \
+		$(VIEW_CHECK) CHECK_SIDE=project sh -c 'timeout 600 $$LAYOUT checks/view_constraints.tcl' > $$log.project.log 2>&1 \
+		&& $(VIEW_CHECK) CHECK_SIDE=hand-off sh -c 'timeout 600 $$LAYOUT checks/view_constraints.tcl' > $$log.log 2>&1 \
+		|| status=1; \
+		grep -hsE '^(hand-off|  |not met|CHECK)' $$log.project.log $$log.log \
+			|| echo "CHECK FAIL view_constraints $$mode $$corner: no result, see $$log.project.log"; \
+	done; done; exit $$status

@@ -167,7 +167,7 @@ if {$side eq "flat"} {
     rename budget_output_delay set_output_delay
     rename bound_max_delay set_max_delay
     if {[info exists ::env(CHECK_PARASITICS)]} {
-        read_spef [glob $::env(CHECK_PARASITICS)/${corner}_*.spef]
+        read_spef [glob $::env(CHECK_PARASITICS)/*${corner}*.spef]
     } else {
         read_spef $route/6_final.spef
     }
@@ -324,7 +324,7 @@ foreach mode $modes {
 }
 
 set table [open $out/liberty_views.txt w]
-set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? "$::env(CHECK_PARASITICS)/CORNER_*.spef" : "6_final.spef"}]
+set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] ? "$::env(CHECK_PARASITICS)/*CORNER*.spef" : "6_final.spef"}]
 puts $table "views $views against flat timing of $route/6_final.odb and $parasitics"
 puts $table "data inputs at $data_slew ns, clock pins ideal at 0 ns, outputs at [expr {$load * 1000}] fF, tolerance $tolerance ns"
 puts $table "worst value of each group, and the widest difference of one arc (view less flat), in ns"

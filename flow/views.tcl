@@ -20,7 +20,8 @@ proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
 read_sdc constraints/$view_mode.sdc
-read_spef $route_build/6_final.spef
+# the corner's own extraction, since the router's nominal one left the slow view's outputs up to 0.23 ns early
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${top}_${view_mode}_$view_corner \
     $views_build/${top}_${view_mode}_$view_corner.lib

@@ -99,3 +99,68 @@ top = "ocotillo_dsp_tb"
 files = ["tb/dsp_model.sv", "tb/dsp_line.sv", "tb/ocotillo_dsp_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +held_wander"]
 timescale = "1ns/1ps"
+
+# the project's own checks, each planted with a bad input that it must fail on
+[[fault]]
+name = "clock_mux_without_interlock"
+patch = "tests/cases/clock_switch/no_interlock.patch"
+command = "make check-clock-switch"
+says = "CHECK FAIL clock_switch unit"
+
+[[fault]]
+name = "bus_ready_without_reset"
+patch = "tests/cases/four_state/no_reset.patch"
+command = "make check-four-state"
+says = "CHECK FAIL unknown control output"
+
+[[fault]]
+name = "clock_mux_stage_without_reset"
+patch = "tests/cases/four_state/core_mux_half_stage2_unreset.patch"
+command = "make check-four-state"
+says = "CHECK FAIL core mux state"
+
+[[fault]]
+name = "placed_sram_turned"
+build = "sh tests/cases/flow_check/turned_sram.sh build/flow/3_3_detail_place.def"
+command = "make check-flow"
+says = "u_replay_buffer.u_sram_0.u_macro is turned MX"
+needs = ["build/flow/3_3_detail_place.def"]
+
+[[fault]]
+name = "scan_inputs_crossed"
+build = "sh tests/cases/scan_shift/crossed_inputs.sh build/route/6_final.v"
+command = "make check-scan"
+says = "CHECK FAIL chain 6 does not shift"
+needs = ["build/route/6_final.def", "build/route/6_final.v"]
+
+[[fault]]
+name = "clock_leaf_delayed"
+build = "sh tests/cases/clock_tree/slow_leaf.sh build/route/6_final.def"
+command = "make check-clock-tree"
+says = "not met: func_full: core insertion"
+needs = ["build/route/6_final.def"]
+release = true
+
+[[fault]]
+name = "view_arc_removed"
+build = "sh tests/cases/liberty_views/plant_drop_arc.sh build/views"
+command = "make check-liberty-views"
+says = "the view has no arc"
+needs = ["build/views/*", "build/route/6_final.odb"]
+release = true
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "sh tests/cases/abstract/plant_moved_pin.sh build/views/ocotillo_xcvr.lef"
+command = "make check-abstract"
+says = "pin pkt_data[0]"
+needs = ["build/views/ocotillo_xcvr.lef", "build/route/6_final.odb"]
+release = true
+
+[[fault]]
+name = "handoff_samples_late"
+build = "sh tests/cases/view_constraints/plant_late_samples.sh build/views/ocotillo_xcvr_func_full.sdc"
+command = "make check-view-constraints"
+says = "CHECK FAIL view_constraints func_full slow"
+needs = ["build/views/*", "build/route/6_final.odb"]
+release = true
