@@ -11,3 +11,6 @@ signoff-1,85406be,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.14
 signoff-2,cb6cd4d,whole sign-off,6,31821,-,1624.80 x 1016.82,52.9,-,-,-,-,0,0,second whole run with --record: SIGNOFF OPEN, mutants alone open (70 %) before the second bench landed
 route-3,f65632c,finish (GDS),6,38217,995052,1624.80 x 1016.82,52.9,60.3,0.300,0.000,0.120,0,0,trial: setup margin 0.4 before routing; sign-off slew misses on 2 pins; not kept
 signoff-3,ff544ab,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,SIGNOFF PASS and every own check passes; mutants 93.3 % with the second bench
+switching-1,cb34248,clock switch check on signoff-3's layout,6,-,-,1624.80 x 1016.82,-,-,-,-,-,-,-,shortest phase 3.523 ns (rx_clk low) at slow; delay file with propagated clock slews
+views-1,e36a679,hand-off view checks on signoff-3's layout,6,-,-,1624.80 x 1016.82,-,-,-,-,-,-,-,views agree with flat timing on the router's extraction but are up to 0.23 ns optimistic on sign-off's
+handoff-1,e3dd4fd,hand-off views and checks on signoff-3's layout,6,-,-,1624.80 x 1016.82,-,-,-,-,-,-,-,views from sign-off's extraction: 0 misses; stand-alone constraints equal to 4e-6 ns; faults fail their checks
