@@ -2,14 +2,55 @@ ocotillo-xcvr Integration Notes
 ===============================
 
 ocotillo-xcvr is delivered as a hard block, ``ocotillo_xcvr``, for IHP SG13G2.
-It is a 1.6:1 rectangle with the long edge south, estimated at 1,760 by
-1,100 um of core and 1,775.52 by 1,115.10 um of die until the first synthesis
-fixes it. The front end and the four
-PLL and CDR clock pins are on the south edge, the packetizer on the west, the
-receive stream on the east, and the bus, reset and test pins on the north edge
-east of the SRAMs. Pins on the south and north edges are on Metal2, those on
-the west and east edges on Metal3. The ports and registers are specified in *ocotillo-xcvr
-Interface*, and the design in *ocotillo-xcvr Specification*.
+The die is 1,640.16 by 1,031.94 um (1.59:1, long edge south) around a core of
+1,624.80 by 1,016.82 um. The ports and registers are specified in
+*ocotillo-xcvr Interface*, and the design in *ocotillo-xcvr Specification*.
+Figures below come from the routed layout of run signoff-3 (commit ff544ab,
+RTL 947d76c) and from the hand-off checks of run handoff-1 on that layout.
+
+Pins
+----
+
+Signal pins are 0.72 um deep on the die edge. Positions are the pin centres
+from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - fe_tx_bits[7:0], fe_rate_half
+     - south
+     - Metal2
+     - x 24.48 to 290.88
+   * - pll_full, pll_half, cdr_full, cdr_half
+     - south
+     - Metal2
+     - x 332.64, 382.56, 432.48, 482.88
+   * - fe_samples[47:0], fe_decisions[15:0], fe_errors[7:0], grouped by lane
+       from 0 to 7
+     - south
+     - Metal2
+     - x 553.92 to 1,586.40
+   * - pkt_data[31:0], pkt_valid, pkt_last, pkt_ready, pkt_rate_half
+     - west
+     - Metal3
+     - y 456.54 to 748.44
+   * - rx_data[31:0], rx_valid, rx_last, rx_error, rx_rate_half
+     - east
+     - Metal3
+     - y 406.14 to 648.90
+   * - hclk, hresetn and the bus, irq, rst_core_n, rst_rx_n, test_mode,
+       scan_en, scan_in[7:0], scan_out[7:0]
+     - north
+     - Metal2
+     - x 1,192.80 to 1,620.48
+   * - VDD, VSS
+     - vertical straps
+     - TopMetal1
+     - 3.28 um wide at a 75.6 um pitch over the whole die
 
 Clocks
 ------
@@ -32,7 +73,7 @@ Clocks
    * - cdr_full
      - front-end CDR
      - 7.142 ns
-     - must toggle during and after rst_rx_n and rst_core_n, locked or not
+     - toggles during and after rst_rx_n and rst_core_n, locked or not
    * - cdr_half
      - front-end CDR
      - 14.284 ns
@@ -44,15 +85,54 @@ Clocks
 
 The block makes its core clock from pll_full and pll_half and its receive clock
 from cdr_full and cdr_half, each through a glitch-free mux, and selects by its
-own held rate register. All four mux inputs keep running while the other input
-of their mux is selected, because the synchronizers of the unselected input are
-clocked by it. The block is timed with an sg13g2_buf_8 driving each clock
-pin, an sg13g2_buf_4 driving every other input, and 10 fF on every output.
+own held rate register. Each mux input clocks its own synchronizer, so a mux
+can leave an input only while that input runs. A PLL or CDR output that is not
+selected may stop, but it must stop low, because the latch of its clock gate
+has no reset. The block is timed with an sg13g2_buf_8 driving each clock pin,
+an sg13g2_buf_4 driving every other input, and 10 fF on every output.
 
-The core tree has 2.0 to 2.7 ns of insertion delay from the PLL pins through
-the mux, and the receive tree at most 2.7 ns from the CDR pins. Skew is at most
-0.6 ns in each domain. The eight SRAM clock pins hang on the core tree. The bus
-tree's insertion will be entered from the first clock tree run.
+The trees were measured from the clock pins to every register and SRAM clock
+pin, without derates, in ``make check-clock-tree`` (run handoff-1). The
+targets hold at the slow corner, and the fast corner is given for hold at the
+chip's side of the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Domain
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Target
+   * - func_full
+     - core, from pll_full
+     - 2.197 to 2.546
+     - 0.944 to 1.084
+     - 2.0 to 2.7, skew 0.6
+   * - func_full
+     - receive, from cdr_full
+     - 1.578 to 1.666
+     - 0.678 to 0.713
+     - at most 2.7, skew 0.6
+   * - func_half
+     - core, from pll_half
+     - 2.166 to 2.488
+     - 0.931 to 1.059
+     - 2.0 to 2.7, skew 0.6
+   * - func_half
+     - receive, from cdr_half
+     - 1.549 to 1.637
+     - 0.667 to 0.703
+     - at most 2.7, skew 0.6
+   * - both
+     - bus, from hclk
+     - 0.771 to 0.799
+     - 0.333 to 0.347
+     - skew 0.6
+
+The two mux outputs and the tree roots after them keep every high and low phase
+above 3.5 ns while the muxes switch, at the slow, typical and fast corners.
+*ocotillo-xcvr Clock Switching Result* gives the measurement.
 
 Port timing
 -----------
@@ -61,17 +141,24 @@ The port budgets are given in *ocotillo-xcvr Interface*. They count from the
 mean clock arrival at the block's port registers, and the synchronous ports
 hold only while the neighbour's registers are clocked at that same arrival.
 The packetizer and the stream consumer have their own muxed trees from
-pll_full and pll_half, and they must place their port registers 2.0 to 2.7 ns
-after the PLL pins, the window of the block's core tree. The front end's
-sample and decision registers must be clocked at most 2.7 ns after the CDR
-pins. Outside this window the chip must time the ports itself from the
-delivered Liberty and SPEF.
+pll_full and pll_half, and they must place their port registers inside the
+window of the block's core tree above. The front end's sample and decision
+registers must be clocked within the receive tree's window. Outside these
+windows the chip must time the ports itself from the delivered Liberty
+models and SPEF.
 
 Every input is captured by a flop at its pin and every output comes from a
 flop, so no path runs through the block from pin to pin. The minimum input
 and output delays are 0 ns. fe_rate_half is the exception to the port
 budgets. It is a level that changes only with the link down, and the front end
 must pass it through a synchronizer of its own.
+
+The Liberty models hold the port timing of the mode that they name, at the slow
+and fast corners, and must be read with propagated clocks. Their check arcs
+include the 5% derates and no clock uncertainty. Each was compared with flat
+timing of the routed layout, port group by port group, and agreed within 9 ps
+(``make check-liberty-views``, run handoff-1). A chip that uses only full rate
+needs func_full and scan_shift.
 
 Constraints
 -----------
@@ -201,8 +288,6 @@ configuration register, CTRL first with the link_enable and rate that it had.
 The first write sends the whole bank, and CTRL's reset value would take the
 link down.
 
-test_mode and scan_en are tied to 0 in the application. scan_out is then 0.
-
 Rate change
 -----------
 
@@ -227,58 +312,97 @@ clock (at least 457 ns) after the output changes. A core reset returns all
 three outputs to 0 (full rate) at once, and the neighbours then have the reset
 plus the same 64 cycles.
 
+Scan
+----
+
+test_mode and scan_en are tied to 0 in the application, and scan_out is then
+0. For shift, test_mode and scan_en are held at 1, every register is clocked
+from the pll_full pin at 40 ns (25 MHz), and the other clock pins may stay
+still. The scan ports have 16 ns input and output budgets at that period. Every
+functional register is on one of eight chains, each inside one clock domain.
+The SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length
+   * - scan_in[3:0] to scan_out[3:0]
+     - core
+     - 629, 630, 630, 630
+   * - scan_in[6:4] to scan_out[6:4]
+     - receive
+     - 457 each
+   * - scan_in[7] to scan_out[7]
+     - bus
+     - 465
+
+No chain inverts its data. ``make check-scan`` shifts a pattern through every
+chain of the routed netlist (run signoff-3).
+
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 1.2 V nominal (1.08 V at the
-slow corner). Its pins are the vertical TopMetal1 straps of its grid, which the
-chip reaches by vias from its TopMetal2 grid. TopMetal2 is left empty over the
-whole block. The SRAMs' VDD! and VDDARRAY! are joined to VDD inside the block.
+slow corner). Its grid has Metal1 rails, horizontal Metal5 straps 2.2 um wide
+at a 75.6 um pitch (24 um over the SRAMs, whose Metal4 supply pins they cross),
+and vertical TopMetal1 straps 3.28 um wide at a 75.6 um pitch. The TopMetal1
+straps are the block's supply pins, which the chip reaches by vias from its
+TopMetal2 grid. TopMetal2 is left empty over the whole block. The SRAMs' VDD!
+and VDDARRAY! are joined to VDD inside the block.
 
 The block holds its own static drop within 2.5% of the supply on each rail
 (30 mV at 1.2 V), measured from its TopMetal1 pins. The drop of the chip grid
 down to those pins adds to it, so the chip must keep its own share within
-what its total budget leaves after the block's 2.5%. The block's power and drop
-under the workload will be entered from the first routed run.
+what its total budget leaves after the block's 2.5%. On the workload at the
+typical corner the block draws 45.6 mW, and its worst static drop is 0.108%
+(1.30 mV), in run signoff-3.
 
 Hand-off
 --------
 
-``make views`` builds every view below in ``build/views/`` from the routed
-layout, and ``make check-clock-switch-routed`` gives the switching result. The
-views are rebuilt from a checkout and are not kept in the repository.
+Each view is built from a checkout by the make target in the table, and none
+is kept in the repository. The timing views and the hand-off constraints are
+written from the extraction that a sign-off run leaves, so ``make signoff``
+(or a sign-off run, then ``make views``) comes first.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-     - State
+     - File in ``build/views/``
+     - Target
+     - Checked by
    * - GDS
-     - full layout with the cells and SRAMs merged
-     - built, DRC and LVS clean in run signoff-1
+     - ``ocotillo_xcvr.gds``, with the cells and SRAMs merged
+     - ``make views``
+     - sign-off's DRC and LVS
    * - LEF
-     - abstract with pins, supply straps and obstructions
-     - built
+     - ``ocotillo_xcvr.lef``, pins, supply straps, obstructions on Metal1 to
+       TopMetal1, antenna areas
+     - ``make views``
+     - ``make check-abstract``
    * - Liberty
-     - one model for each of func_full, func_half and scan_shift, at the
-       slow and fast corners, each written in a session of its own and
-       without the port drivers
-     - built; not compared with the flat layout's timing
+     - ``ocotillo_xcvr_MODE_CORNER.lib`` for func_full, func_half and
+       scan_shift at the slow and fast corners
+     - ``make views``
+     - ``make check-liberty-views``
    * - SDC
-     - constraints for the three modes (``constraints/``)
-     - in the repository
+     - ``ocotillo_xcvr_MODE.sdc``, stand-alone, port delays for both corners
+     - ``make views``
+     - ``make check-view-constraints``
    * - netlist
-     - routed Verilog netlist with the scan chains
-     - built
+     - ``ocotillo_xcvr.v``, routed, with the scan chains
+     - ``make views``
+     - sign-off's equivalence and netlist checks
    * - SPEF
-     - parasitics extracted by the router's rules at the nominal corner;
-       sign-off extracts its own at each corner
-     - built
+     - ``ocotillo_xcvr_slow.spef``, ``_typ.spef`` and ``_fast.spef``, sign-off's
+       extraction of each corner
+     - ``make views``
+     - sign-off's parasitics check
    * - switching result
-     - netlist simulation of both muxes switching both ways, with every high
-       and low phase measured against 3.5 ns, then relock and frames
-     - passes on the routed layout, shortest phase 3.511 ns
-
-The Liberty models hold the port timing of the mode that they name. A chip
-that uses only full rate needs func_full and scan_shift.
+     - *ocotillo-xcvr Clock Switching Result*
+     - ``make check-clock-switch-routed``, ``check-clock-switch-typ``,
+       ``check-clock-switch-fast``
+     - the check itself
