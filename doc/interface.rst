@@ -437,7 +437,10 @@ A neighbour must have switched within RATE_SETTLE core cycles of the new clock
 after its rate output changes, at least 64 x 7.142 = 457 ns. The block keeps
 pkt_ready and rx_valid low over that time, so no word crosses either port while
 the two sides may run at different rates. After a core reset the neighbours get
-the reset itself plus the same 64 cycles.
+the reset itself plus the same 64 cycles. If the recovered clock that the
+receive mux is leaving has stopped, the rate change waits until that clock runs
+again, with pkt_ready and rx_valid low and the rate outputs already at the new
+rate.
 
 Bus
 ---
@@ -732,7 +735,9 @@ Snapshots
 3. Each domain's group of snapshot registers changes in the one hclk cycle in
    which its answer arrives: TX_FRAMES, RX_FRAMES, RX_ERRORS, REPLAYS and
    TX_TRUNCATED for the core, WANDER and COEFF0 to COEFF6 for the receive
-   domain. A read before that cycle returns the previous capture.
+   domain. A read before that cycle returns the previous capture. A reset of
+   the core or receive domain alone, with no capture requested, leaves both
+   groups as they are.
 4. A write to SNAPSHOT while a capture is in flight requests one more capture,
    which starts when the first has ended. Further writes in that time add
    nothing.

@@ -298,6 +298,25 @@ the mux whose domain it resets, so the output stops in reset and restarts on
 the selected input after release. Both enables of each mux are brought out as
 status, synchronized into the core clock, for the rate change sequence.
 
+A gate closes only at an edge of its own input, so a switch cannot leave an
+input that has stopped. If that input is held low, as a recovered clock can be
+before the CDR locks, its gate stays open, the other gate never opens and the
+mux output stays low. For the receive mux this holds the rate change sequence
+in its wait for the mux status. The link stays down, rate_change_busy stays 1
+and the receive domain gets no clock edge, so fe_decisions and fe_errors keep
+their values, while the rate outputs already show the new rate. Once the
+stopped clock runs again, the switch and the sequence complete and the link
+comes up at the new rate.
+
+Reset clears both enables without a clock edge, which also frees a mux whose
+selected input has stopped. After rst_core_n the core mux opens pll_full while
+pll_half is still stopped, and after rst_rx_n with the select at full rate the
+receive mux opens cdr_full while cdr_half is still stopped, so the block comes
+back at full rate. The reload after rst_core_n applies the bus copy of
+rate_half_request, which software must therefore set to 0 before or during
+such a reset. Otherwise the reload starts a change back to half rate that waits
+for the stopped clock.
+
 Each gated path takes its pin directly, so the full-rate and half-rate paths
 through a mux have the same cells and the same insertion delay. The requirement
 of no high or low phase under 3.5 ns leaves 71 ps of duty-cycle distortion at
