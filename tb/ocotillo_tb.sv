@@ -177,6 +177,61 @@ module ocotillo_tb;
       fail("a bus output is not at its reset value during hresetn");
   end
 
+  // receive DSP model: the configuration as the bus slave takes it, and a join after every receive reset
+  localparam logic [31:0] LMS_CFG_DEFAULT = 32'h0000_0508;
+  localparam logic [31:0] SLICER_CFG_DEFAULT = {6'd0, 10'd88, 6'd0, 10'd176};
+  logic [31:0] bus_ctrl = CTRL_DEFAULT;
+  logic [31:0] bus_lms_cfg = LMS_CFG_DEFAULT;
+  logic [31:0] bus_slicer_cfg = SLICER_CFG_DEFAULT;
+  bit write_pending = 0;
+  logic [11:0] write_address = '0;
+
+  function automatic logic [29:0] dsp_settings();
+    return {bus_ctrl[3:2], bus_lms_cfg[11:8], bus_lms_cfg[3:0], bus_slicer_cfg[25:16], bus_slicer_cfg[9:0]};
+  endfunction
+
+  function automatic void configure_model();
+    partner.channel.configure_model(bus_ctrl[CTRL_LMS_ENABLE], bus_ctrl[CTRL_WANDER_ENABLE], int'(bus_lms_cfg[3:0]),
+                                    int'(bus_lms_cfg[11:8]), int'(bus_slicer_cfg[9:0]), int'(bus_slicer_cfg[25:16]));
+  endfunction
+
+  // a setting changed under a running model takes effect in a receive cycle that the ports do not show
+  always @(posedge hclk) begin
+    logic [29:0] settings_before;
+    settings_before = dsp_settings();
+    if (!hresetn) begin
+      bus_ctrl = CTRL_DEFAULT;
+      bus_lms_cfg = LMS_CFG_DEFAULT;
+      bus_slicer_cfg = SLICER_CFG_DEFAULT;
+      write_pending = 1'b0;
+    end else if (hready) begin
+      if (write_pending)
+        case (write_address)
+          REG_CTRL: bus_ctrl = hwdata & 32'hF;
+          REG_LMS_CFG: bus_lms_cfg = hwdata & 32'h0F0F;
+          REG_SLICER_CFG: bus_slicer_cfg = hwdata & 32'h03FF_03FF;
+          default: ;
+        endcase
+      write_pending = hsel && htrans[1] && hwrite;
+      write_address = {haddr[11:2], 2'b00};
+    end
+    if (dsp_settings() != settings_before) begin
+      if (partner.channel.model_check) begin
+        note("receive DSP model stops at a change of its settings");
+        partner.channel.stop_model();
+      end
+      configure_model();
+      if (partner.channel.join_wait >= 0) partner.channel.join_model();
+    end
+  end
+
+  always @(negedge rst_rx_n) partner.channel.hold_model();
+
+  always @(posedge rst_rx_n) begin
+    configure_model();
+    partner.channel.join_model();
+  end
+
   // helpers
 
   task automatic microseconds(input real count);
@@ -251,14 +306,52 @@ module ocotillo_tb;
     start_decision_check();
   endtask
 
-  task automatic snapshot;
+  task automatic snapshot_within(input int reads);
     logic [31:0] value;
     ahb.write(REG_SNAPSHOT, 32'h1);
-    repeat (200) begin
+    repeat (reads) begin
       ahb.read(REG_SNAPSHOT, value);
       if (!value[0]) return;
     end
-    fail("snapshot stays busy");
+    fail($sformatf("snapshot still busy after %0d reads", reads));
+  endtask
+
+  task automatic snapshot;
+    snapshot_within(200);
+  endtask
+
+  // a capture falls on a receive edge between the request and the answer
+  task automatic check_dsp_snapshot(input string why);
+    longint first;
+    longint last;
+    logic [31:0] coefficient[7];
+    logic [31:0] wander;
+    bit found;
+    if (!partner.channel.model_check) fail($sformatf("receive DSP model not running %s", why));
+    first = partner.channel.model_edges;
+    snapshot();
+    last = partner.channel.model_edges;
+    for (int tap = 0; tap < 7; tap++) ahb.read(REG_COEFF0 + 12'(4 * tap), coefficient[tap]);
+    ahb.read(REG_WANDER, wander);
+    if (!partner.channel.model_check) fail($sformatf("receive DSP model stopped during the snapshot %s", why));
+    if (last - first + 2 > partner.channel.MODEL_HISTORY) fail("snapshot took too long to compare with the model");
+    found = 1'b0;
+    for (longint edge_index = first - 1; edge_index <= last && !found; edge_index++) begin
+      bit same;
+      same = wander === 32'(partner.channel.wander_history[edge_index % partner.channel.MODEL_HISTORY]);
+      for (int tap = 0; tap < 7; tap++)
+        if (coefficient[tap] !== ((tap < dsp_model::TAPS)
+            ? 32'(partner.channel.coefficient_history[edge_index % partner.channel.MODEL_HISTORY][tap]) : 32'h0))
+          same = 1'b0;
+      found = same;
+    end
+    if (!found)
+      fail($sformatf("snapshot %s: COEFF0 to COEFF6 %0d %0d %0d %0d %0d %0d %0d and WANDER %0d match no model state of the capture window",
+                     why, $signed(coefficient[0]), $signed(coefficient[1]), $signed(coefficient[2]),
+                     $signed(coefficient[3]), $signed(coefficient[4]), $signed(coefficient[5]),
+                     $signed(coefficient[6]), $signed(wander)));
+    note($sformatf("snapshot %s matches the receive DSP model (cursor %0d, wander %0d)", why,
+                   $signed(coefficient[1]), $signed(wander)));
   endtask
 
   task automatic check_counter(input logic [11:0] address, input int expected, input string name);
@@ -271,6 +364,7 @@ module ocotillo_tb;
     note($sformatf("outbound %0d delivered (%0d repeats), inbound %0d delivered (%0d repeats, %0d flagged), partner replays %0d, bus accesses %0d",
                    outbound_delivered, outbound_repeats, inbound_delivered, inbound_repeats, inbound_flagged,
                    partner.replays, ahb.accesses));
+    note($sformatf("receive DSP model checked %0d receive cycles", partner.channel.model_checked));
     if (partner.bad_acks > 0) fail($sformatf("far end sent %0d acknowledgements outside the window", partner.bad_acks));
     finished = 1;
     $display("BENCH PASS");
@@ -295,13 +389,16 @@ module ocotillo_tb;
   task automatic run_workload;
     real local_figure;
     real far_figure;
+    int nacks;
     power_up(1'b0);
     traffic(1, 1, MAX_FRAME_WORDS, MAX_FRAME_WORDS, 0);
     microseconds(8.0);
     @(posedge pll_full);
+    nacks = partner.nacks_seen;
     partner.measure = 1'b1;
     microseconds(40.0);
     partner.measure = 1'b0;
+    if (partner.nacks_seen != nacks) fail($sformatf("the block sent %0d NACKs on a line without errors", partner.nacks_seen - nacks));
     if (partner.receive_useful == 0 || partner.send_useful == 0) fail("no line words were counted in the workload");
     local_figure = partner.receive_cycles_per_word();
     far_figure = partner.send_cycles_per_word();
@@ -318,6 +415,7 @@ module ocotillo_tb;
     check_counter(REG_RX_ERRORS, 0, "RX_ERRORS");
     if (partner.channel.error_high_seen != 8'hFF || partner.channel.error_low_seen != 8'hFF)
       fail("an fe_errors lane never changed");
+    check_dsp_snapshot("after the workload");
   endtask
 
   task automatic run_half;
@@ -670,6 +768,22 @@ module ocotillo_tb;
       microseconds(4.0);
     end
     drain(120.0, "after receive resets");
+    check_dsp_snapshot("after receive resets");
+
+    // a capture requested while the receive domain is in reset is answered at once, with zeros
+    fork
+      rx_reset_alone(3000.0);
+      begin
+        logic [31:0] value;
+        microseconds(1.0);
+        snapshot_within(12);
+        for (int tap = 0; tap < 7; tap++) check_counter(REG_COEFF0 + 12'(4 * tap), 0, $sformatf("COEFF%0d during rst_rx_n", tap));
+        check_counter(REG_WANDER, 0, "WANDER during rst_rx_n");
+      end
+    join
+    microseconds(5.0);
+    check_dsp_snapshot("after a long receive reset");
+    drain(60.0, "after a long receive reset");
   endtask
 
   task automatic config_write_with_reset(input int delay_cycles, input bit link);
@@ -804,7 +918,7 @@ module ocotillo_tb;
   task automatic run_registers;
     logic [31:0] value;
     logic [31:0] status;
-    logic [31:0] held[7];
+    logic [31:0] held[13];
     partner.expect_restart = 1'b1;
     clocks.all_resets(RESET_NS);
     outputs_valid = 1'b1;
@@ -929,6 +1043,13 @@ module ocotillo_tb;
     microseconds(2.0);
     snapshot();
     check_counter(REG_WANDER, status, "WANDER with wander_enable at 0");
+
+    // the wander loop held from a receive reset, so the slicer keeps its start offsets
+    rx_reset_alone(RESET_NS);
+    traffic(1, 8, 1, 40, 10);
+    microseconds(6.0);
+    check_dsp_snapshot("with the wander loop held");
+    drain(60.0, "with the wander loop held");
     ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
 
     // link down by software
@@ -938,21 +1059,57 @@ module ocotillo_tb;
     ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_FELL, 32'h1 << IRQ_LINK_FELL);
     ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
     wait_link_up(60.0, "after link_enable was set again");
+
+    // a reset of one domain leaves the captured values in place, so the second round starts from one
+    // capture after a core reset
+    for (int round = 0; round < 2; round++) begin
+      traffic(1, 8, 1, 8, 10);
+      microseconds(5.0);
+      drain(60.0, "before the snapshot kept over resets");
+      snapshot();
+      read_snapshot_registers(held);
+      if (held[0] == 0 || held[7] == 0) fail("nothing captured ahead of the resets");
+      rx_reset_alone(RESET_NS);
+      compare_snapshot_registers(held, "after rst_rx_n alone");
+      core_reset_alone(RESET_NS);
+      compare_snapshot_registers(held, "after rst_core_n alone");
+    end
+  endtask
+
+  localparam logic [11:0] SNAPSHOT_REGISTERS[13] = '{REG_TX_FRAMES, REG_RX_FRAMES, REG_RX_ERRORS, REG_REPLAYS,
+                                                     REG_TX_TRUNCATED, REG_WANDER, REG_COEFF0, REG_COEFF0 + 12'h4,
+                                                     REG_COEFF0 + 12'h8, REG_COEFF0 + 12'hC, REG_COEFF0 + 12'h10,
+                                                     REG_COEFF0 + 12'h14, REG_COEFF0 + 12'h18};
+
+  task automatic read_snapshot_registers(output logic [31:0] values[13]);
+    foreach (SNAPSHOT_REGISTERS[i]) ahb.read(SNAPSHOT_REGISTERS[i], values[i]);
+  endtask
+
+  task automatic compare_snapshot_registers(input logic [31:0] held[13], input string why);
+    logic [31:0] value;
+    foreach (SNAPSHOT_REGISTERS[i]) begin
+      ahb.read(SNAPSHOT_REGISTERS[i], value);
+      if (value !== held[i])
+        fail($sformatf("snapshot register 0x%03h reads %08h %s, captured as %08h", SNAPSHOT_REGISTERS[i], value, why, held[i]));
+    end
   endtask
 
   // cases from tests/cases, each named after its file
 
   task automatic case_link_init_exchange;
     logic [31:0] value;
+    int nacks;
     note("case link_init_exchange");
     ahb.write(REG_IRQ_ENABLE, 32'h0);
     ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_FELL, 32'h0);
     snapshot();
     check_counter(REG_REPLAYS, 0, "REPLAYS after a clean link start");
+    nacks = partner.nacks_seen;
     traffic(1, 4, 1, 4, 0);
     microseconds(6.0);
     drain(40.0, "after the link start");
     if (partner.link_downs != 0) fail("the link went down after a clean start");
+    if (partner.nacks_seen != nacks) fail("the block sent a NACK on a clean link");
     ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_LINK_FELL, 32'h0);
     snapshot();
     check_counter(REG_REPLAYS, 0, "REPLAYS after traffic on a clean link");

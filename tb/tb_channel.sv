@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "dsp_model.sv"
+
 module tb_channel;
 
   import tb_protocol::*;
@@ -43,6 +45,22 @@ module tb_channel;
   longint signs_wrong = 0;
   localparam int SIGN_MARGIN = 48;
 
+  // bit-exact model of the receive DSP
+  // From a receive reset the samples are held at a row that keeps both loops still, whatever the
+  // configuration, so the model can join the block in its start state once the reload has acted.
+  localparam int JOIN_CYCLES = 200;
+  localparam int MODEL_HISTORY = 512;
+  dsp_model::receive_dsp model = new();
+  bit neutral = 0;
+  bit model_check = 0;
+  bit model_half = 0;
+  int join_wait = -1;
+  logic [47:0] driven = '0;
+  longint model_edges = 0;
+  longint model_checked = 0;
+  longint coefficient_history[MODEL_HISTORY][dsp_model::TAPS];
+  longint wander_history[MODEL_HISTORY];
+
   initial begin
     for (int k = 0; k < TAPS; k++) symbols[k] = -1.0;
     for (int n = 0; n < HISTORY; n++) ideal[n] = 2'sd0;
@@ -83,7 +101,100 @@ module tb_channel;
       ideal[symbol_count % HISTORY] = (symbols[1] == symbols[3]) ? 2'sd0 : (symbols[1] > 0.0 ? 2'sd1 : -2'sd1);
       symbol_count++;
     end
+    if (neutral) samples = neutral_row();
+    driven = samples;
     cycle++;
+  endtask
+
+  // model control
+
+  // every sample at or above 0 and four lanes erring high
+  function automatic logic [47:0] neutral_row();
+    logic [47:0] row;
+    for (int lane = 0; lane < 8; lane++) row[6 * lane +: 6] = (lane >= 4) ? 6'd1 : 6'd0;
+    return row;
+  endfunction
+
+  function automatic dsp_model::row_t unpack(input logic [47:0] samples);
+    dsp_model::row_t row;
+    for (int lane = 0; lane < 8; lane++) row[lane] = int'($signed(samples[6 * lane +: 6]));
+    return row;
+  endfunction
+
+  function automatic void hold_model();
+    neutral = 1'b1;
+    model_check = 1'b0;
+    join_wait = -1;
+  endfunction
+
+  function automatic void stop_model();
+    neutral = 1'b0;
+    model_check = 1'b0;
+    join_wait = -1;
+  endfunction
+
+  // the bus configuration that the receive domain reloads
+  function automatic void configure_model(input bit lms_enable, input bit wander_enable, input int lms_step,
+                                          input int wander_step, input int level, input int threshold);
+    model.lms_enable = lms_enable;
+    model.wander_enable = wander_enable;
+    model.lms_step = lms_step;
+    model.wander_step = wander_step;
+    model.level = level;
+    model.threshold = threshold;
+  endfunction
+
+  function automatic void join_model();
+    neutral = 1'b1;
+    model_check = 1'b0;
+    join_wait = JOIN_CYCLES;
+  endfunction
+
+  function automatic void record_model();
+    for (int k = 0; k < dsp_model::TAPS; k++) coefficient_history[model_edges % MODEL_HISTORY][k] = model.accumulator[k];
+    wander_history[model_edges % MODEL_HISTORY] = model.wander;
+  endfunction
+
+  // one receive edge of the model against the block, before the next samples are driven
+  task automatic model_step(input logic [15:0] decisions, input logic [7:0] errors, input bit half);
+    if (join_wait >= 0 && half != model_half) begin
+      model_half = half;
+      join_wait = JOIN_CYCLES;
+    end
+    if (model_check && half != model_half) begin
+      note("receive DSP model stops at the rate change");
+      stop_model();
+    end
+    if (join_wait > 0) begin
+      join_wait--;
+      return;
+    end
+    if (join_wait == 0) begin
+      bit lms;
+      bit wander;
+      join_wait = -1;
+      model.reset();
+      lms = model.lms_enable;
+      wander = model.wander_enable;
+      model.lms_enable = 1'b0;
+      model.wander_enable = 1'b0;
+      repeat (8) model.clock(unpack(neutral_row()));
+      model.lms_enable = lms;
+      model.wander_enable = wander;
+      neutral = 1'b0;
+      model_check = 1'b1;
+      detail("receive DSP model joins the block");
+    end else if (model_check) begin
+      model.clock(unpack(driven));
+    end else begin
+      return;
+    end
+    model_edges++;
+    record_model();
+    model_checked++;
+    if (decisions !== model.out_decisions || errors !== model.out_errors)
+      fail($sformatf("fe_decisions %04h fe_errors %02h, the receive DSP model gives %04h %02h (%0d cycles checked)",
+                     decisions, errors, model.out_decisions, model.out_errors, model_checked));
   endtask
 
   function automatic logic signed [1:0] decoded(input logic [1:0] code);
@@ -102,10 +213,11 @@ module tb_channel;
   endtask
 
   // the decisions seen in this cycle against those of the symbols already sent
-  task automatic observe(input logic [15:0] decisions, input logic [7:0] errors);
+  task automatic observe(input logic [15:0] decisions, input logic [7:0] errors, input bit half);
     longint position;
     longint index;
     int best;
+    model_step(decisions, errors, half);
     if (!check_enable) return;
     foreach (decisions[bit_index])
       if ($isunknown(decisions[bit_index])) begin

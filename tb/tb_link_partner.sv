@@ -461,7 +461,7 @@ module tb_link_partner (
     precode_state = 2'b00;
     forever begin
       transmit_tick();
-      channel.observe(fe_decisions, fe_errors);
+      channel.observe(fe_decisions, fe_errors, fe_rate_half);
       send_cycle(bits);
       sent_bits = bits;
       channel.send(bits, samples);

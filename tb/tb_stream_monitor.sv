@@ -36,8 +36,25 @@ module tb_stream_monitor (
     return 1;
   endfunction
 
+  // a flagged frame of full length differs from a far-end frame in at most the one word that the line
+  // corrupted; any other is a frame cut short, closed by one extra word of data 0
+  function automatic bit full_length_frame();
+    foreach (inbound[index]) begin
+      int differences;
+      if (inbound[index].length != length) continue;
+      differences = 0;
+      for (int k = 0; k < length && differences <= 1; k++)
+        if (words[k] !== payload_word(inbound[index].id, k)) differences++;
+      if (differences <= 1) return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic frame_end(input bit flagged);
     if (flagged) begin
+      if (words[length - 1] !== 32'h0 && !full_length_frame())
+        fail($sformatf("a frame cut short after %0d words is closed with data %08h, not 0", length - 1,
+                       words[length - 1]));
       inbound_flagged++;
       note($sformatf("rx stream frame of %0d words ends with rx_error", length));
       if (inbound_flagged > inbound_flag_allowed)
