@@ -465,6 +465,58 @@ module ocotillo_tb;
     start_decision_check();
     microseconds(10.0);
     drain(150.0, "half rate");
+
+    // rst_core_n alone with pll_half stopped, rate changes each way that wait for a stopped receive
+    // clock, and both domain resets with pll_half and cdr_half stopped
+    reset_half_stopped(1'b0);
+    clocks.stop_pll_half = 1'b0;
+    switch_rate_stopped(1'b1);
+    switch_rate_stopped(1'b0);
+    switch_rate(1'b1);
+    reset_half_stopped(1'b1);
+    clocks.stop_pll_half = 1'b0;
+    clocks.stop_cdr_half = 1'b0;
+    switch_rate(1'b1);
+    traffic(1, 40, 1, 120, 10);
+    microseconds(10.0);
+    drain(100.0, "at half rate after the stopped clocks started");
+  endtask
+
+  // a reset clears both enables of its mux, so the domain comes back on the full-rate input; the bus
+  // asks for full rate during the reset, because the reload would otherwise start a change to half rate
+  task automatic reset_half_stopped(input bit receive_too);
+    int cycles;
+    note($sformatf("%s with the half-rate clocks stopped", receive_too ? "rst_core_n and rst_rx_n" : "rst_core_n alone"));
+    partner.channel.check_enable = 1'b0;
+    clocks.stop_pll_half = 1'b1;
+    if (receive_too) clocks.stop_cdr_half = 1'b1;
+    microseconds(0.5);
+    partner.expect_restart = 1'b1;
+    inbound_flag_allowed++;
+    fork
+      clocks.core_reset(RESET_NS);
+      if (receive_too) clocks.rx_reset(RESET_NS);
+      begin
+        #1;
+        ahb.write(REG_CTRL, ctrl_value(1'b1, 1'b0));
+      end
+    join
+    cycles = 0;
+    while (pkt_ready !== 1'b1) begin
+      @(posedge pll_full);
+      #(core_port_ns);
+      cycles++;
+      if (cycles > RATE_SETTLE + 10) fail($sformatf("pkt_ready still low %0d pll_full cycles after a reset with pll_half stopped", cycles));
+    end
+    note($sformatf("pkt_ready rose %0d pll_full cycles after the reset", cycles));
+    if (pkt_rate_half !== 1'b0) fail("the rate outputs do not show full rate after a reset with pll_half stopped");
+    wait_link_up(80.0, "after a reset with the half-rate clocks stopped");
+    partner.expect_restart = 1'b0;
+    ahb.expect_read(REG_STATUS, 32'h1 << STATUS_RATE_HALF, 32'h0);
+    start_decision_check();
+    traffic(1, 40, 1, 120, 10);
+    microseconds(10.0);
+    drain(100.0, "with the half-rate clocks stopped");
   endtask
 
   task automatic switch_rate(input bit half);
@@ -481,6 +533,46 @@ module ocotillo_tb;
     ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_RATE_DONE, 32'h1 << IRQ_RATE_DONE);
     if (partner.link_downs == downs) fail("the link stayed up through a rate change");
     start_decision_check();
+  endtask
+
+  // the receive mux cannot close the gate of a stopped input, so the change waits for that clock
+  task automatic switch_rate_stopped(input bit half);
+    logic [31:0] status;
+    logic [15:0] decisions;
+    logic [7:0] errors;
+    realtime deadline;
+    note($sformatf("rate change to %s rate with %s stopped", half ? "half" : "full", half ? "cdr_full" : "cdr_half"));
+    ahb.write(REG_IRQ_STATUS, 32'hF);
+    partner.channel.check_enable = 1'b0;
+    if (half) clocks.stop_cdr_full = 1'b1;
+    else clocks.stop_cdr_half = 1'b1;
+    microseconds(0.1);
+    decisions = fe_decisions;
+    errors = fe_errors;
+    ahb.write(REG_CTRL, ctrl_value(1'b1, half));
+    deadline = $realtime + 5000.0;
+    while (pkt_rate_half !== half) begin
+      if ($realtime > deadline) fail("the rate outputs did not change with a receive clock stopped");
+      microseconds(0.1);
+    end
+    for (int step = 0; step < 16; step++) begin
+      microseconds(0.5);
+      if (fe_decisions !== decisions || fe_errors !== errors) fail("fe_decisions or fe_errors moved while the receive clock was stopped");
+      if (pkt_ready !== 1'b0) fail("pkt_ready is high while the rate change waits for a stopped clock");
+      read_status(status);
+      if (status[STATUS_LINK_UP] || !status[STATUS_RATE_BUSY] || status[STATUS_RATE_HALF] !== half)
+        fail($sformatf("STATUS %08h while the rate change waits for a stopped clock", status));
+    end
+    clocks.stop_cdr_full = 1'b0;
+    clocks.stop_cdr_half = 1'b0;
+    wait_link_up(80.0, "after the stopped receive clock started");
+    read_status(status);
+    if (status[STATUS_RATE_HALF] !== half || status[STATUS_RATE_BUSY]) fail($sformatf("STATUS %08h after the rate change", status));
+    ahb.expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_RATE_DONE, 32'h1 << IRQ_RATE_DONE);
+    start_decision_check();
+    traffic(1, 30, 1, 30, 20);
+    microseconds(10.0);
+    drain(80.0, "after a rate change that waited for a stopped clock");
   endtask
 
   task automatic run_rate_switch;

@@ -23,6 +23,11 @@ module tb_clocks (
   real cdr_half_phase = 5.871;
   real hclk_phase = 2.5;
 
+  // a stopped clock holds low from its next fall and restarts at a rise of its own grid
+  bit stop_pll_half = 0;
+  bit stop_cdr_full = 0;
+  bit stop_cdr_half = 0;
+
   initial begin
     real value;
     pll_full = 1'b0;
@@ -42,23 +47,31 @@ module tb_clocks (
   // pll_half rises with every other pll_full rise, both from time zero
   initial begin
     realtime next_edge;
+    bit half_phase;
     #0;
     next_edge = 0.0;
+    half_phase = 1'b0;
     forever begin
       next_edge = next_edge + pll_period / 2.0;
       #(next_edge - $realtime);
       pll_full = ~pll_full;
-      if (pll_full) pll_half = ~pll_half;
+      if (pll_full) begin
+        half_phase = ~half_phase;
+        pll_half = half_phase && !stop_pll_half;
+      end
     end
   end
 
   initial begin
     realtime next_edge;
+    bit phase;
     #0;
     next_edge = cdr_full_phase;
+    phase = 1'b0;
     #(next_edge);
     forever begin
-      cdr_full = ~cdr_full;
+      phase = ~phase;
+      cdr_full = phase && !stop_cdr_full;
       next_edge = next_edge + cdr_full_period / 2.0;
       #(next_edge - $realtime);
     end
@@ -66,11 +79,14 @@ module tb_clocks (
 
   initial begin
     realtime next_edge;
+    bit phase;
     #0;
     next_edge = cdr_half_phase;
+    phase = 1'b0;
     #(next_edge);
     forever begin
-      cdr_half = ~cdr_half;
+      phase = ~phase;
+      cdr_half = phase && !stop_cdr_half;
       next_edge = next_edge + cdr_half_period / 2.0;
       #(next_edge - $realtime);
     end

@@ -445,9 +445,14 @@ module tb_link_partner (
     end
   endtask
 
+  // a rate output that changes while its clock is stopped moves the wait to the other clock
   task automatic transmit_tick;
-    if (fe_rate_half) @(posedge cdr_half);
-    else @(posedge cdr_full);
+    bit half;
+    do begin
+      half = fe_rate_half;
+      if (half) @(posedge cdr_half or fe_rate_half);
+      else @(posedge cdr_full or fe_rate_half);
+    end while (fe_rate_half !== half);
     #(rx_port_ns);
   endtask
 
@@ -726,8 +731,12 @@ module tb_link_partner (
   endtask
 
   task automatic receive_tick;
-    if (fe_rate_half) @(posedge pll_half);
-    else @(posedge pll_full);
+    bit half;
+    do begin
+      half = fe_rate_half;
+      if (half) @(posedge pll_half or fe_rate_half);
+      else @(posedge pll_full or fe_rate_half);
+    end while (fe_rate_half !== half);
     #(core_port_ns);
   endtask
 

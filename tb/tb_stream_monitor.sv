@@ -23,8 +23,9 @@ module tb_stream_monitor (
 
   always @(posedge rst_core_n) settle_ticks = RATE_SETTLE;
 
+  // a core reset wakes the wait, since pll_half may be stopped
   task automatic tick;
-    if (rate_half) @(posedge pll_half);
+    if (rate_half) @(posedge pll_half or negedge rst_core_n);
     else @(posedge pll_full);
     #(core_port_ns);
   endtask
