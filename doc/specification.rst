@@ -298,8 +298,8 @@ the mux whose domain it resets, so the output stops in reset and restarts on
 the selected input after release. Both enables of each mux are brought out as
 status, synchronized into the core clock, for the rate change sequence.
 
-A gate closes only at an edge of its own input, so a switch cannot leave an
-input that has stopped. If that input is held low, as a recovered clock can be
+A gate's enable changes only on edges of its own input, so a switch cannot
+leave an input that has stopped. If that input is held low, as a recovered clock can be
 before the CDR locks, its gate stays open, the other gate never opens and the
 mux output stays low. For the receive mux this holds the rate change sequence
 in its wait for the mux status. The link stays down, rate_change_busy stays 1
