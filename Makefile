@@ -157,7 +157,7 @@ check-clock-switch:
 	$(CHECK_TOOLS) checks/clock_switch.sh unit
 check-clock-switch-top: $(FLOW)/1_synth.v
 	$(CHECK_TOOLS) CHECK_NETLIST=$(FLOW)/1_synth.v checks/clock_switch.sh top
-check-clock-switch-routed: $(ROUTE)/6_final.odb
+check-clock-switch-routed:
 	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
 		CHECK_SPEF=$(ROUTE)/6_final.spef checks/clock_switch.sh top
 # the fast and typical corners take sign-off's extraction of that corner, which a sign-off run leaves behind
@@ -179,7 +179,7 @@ check-clock-phase:
 			|| echo "CHECK FAIL clock_phase: no result at the $$corner corner"; done; exit $$status
 check-four-state:
 	$(CHECK_TOOLS) checks/four_state.sh rtl
-check-four-state-netlist: $(ROUTE)/6_final.odb
+check-four-state-netlist:
 	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v checks/four_state.sh netlist
 # passes only when the four-state check fails on the unreset stage of the core mux
 .PHONY: check-four-state-fault
