@@ -312,6 +312,14 @@ clock (at least 457 ns) after the output changes. A core reset returns all
 three outputs to 0 (full rate) at once, and the neighbours then have the reset
 plus the same 64 cycles.
 
+Both recovered clocks should run through a rate change. A mux can leave only
+an input that runs, so if the CDR output being left is stopped (held low), the
+change waits with the link down and STATUS.rate_change_busy at 1 until that
+clock runs again, while the rate outputs already show the new rate. After a
+core reset with the half-rate clocks stopped, the block returns at full rate on
+pll_full and cdr_full, provided CTRL.rate_half_request is 0 by the end of the
+reset.
+
 Scan
 ----
 
