@@ -364,8 +364,8 @@ The block holds its own static drop within 2.5% of the supply on each rail
 (30 mV at 1.2 V), measured from its TopMetal1 pins. The drop of the chip grid
 down to those pins adds to it, so the chip must keep its own share within
 what its total budget leaves after the block's 2.5%. On the workload at the
-typical corner the block draws 45.6 mW, and its worst static drop is 0.108%
-(1.30 mV), in run signoff-3.
+typical corner the block draws 45.4 mW, and its worst static drop is 0.108%
+(1.30 mV), in run signoff-5.
 
 Hand-off
 --------

@@ -16,3 +16,5 @@ views-1,e36a679,hand-off view checks on signoff-3's layout,6,-,-,1624.80 x 1016.
 handoff-1,e3dd4fd,hand-off views and checks on signoff-3's layout,6,-,-,1624.80 x 1016.82,-,-,-,-,-,-,-,views from sign-off's extraction: 0 misses; stand-alone constraints equal to 4e-6 ns; faults fail their checks
 signoff-4,0e4ff42,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,SIGNOFF PASS with LOCK PASS and the die-area goal; 5 planted faults fail their checks; 10 own checks pass
 bench-1,b378e2a,bench coverage and mutants,6,-,-,-,-,-,-,-,-,-,-,main bench alone catches 30 of 30 mutants and 19 of 20 in control logic
+signoff-5,01d4e17,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,release 1.0: SIGNOFF PASS with LOCK PASS; mutants 100 % / 95 % by the main bench alone; 10 own checks pass
+release-1,01d4e17,release run,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 9 planted faults fail their checks
