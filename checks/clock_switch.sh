@@ -30,11 +30,15 @@ judge_violations() {
 }
 
 # sources, or a patched copy of them
-rtl=rtl
+design=${CHECK_DESIGN:-design.json}
+[ -z "${CHECK_DESIGN:-}" ] || [ -f "$design" ] || fail "no design description $design"
+sources=rtl
+[ "$(dirname "$design")" = . ] || sources=$(dirname "$design")/rtl
+rtl=$sources
 if [ -n "${CHECK_PATCH:-}" ]; then
   rtl=$out/patched/rtl
   mkdir -p "$out/patched"
-  cp -r rtl "$rtl"
+  cp -r "$sources" "$rtl"
   patch -s -d "$out/patched" -p1 < "$CHECK_PATCH" || fail "patch $CHECK_PATCH does not apply"
 fi
 
@@ -101,9 +105,9 @@ judge_violations sweep "$out/violations.txt"
 # relock and frames after a switch each way, with the testbench's far end
 if [ $level = top ]; then
   run="+test=rate_switch"
-  if [ -f design.json ]; then
-    bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-    run=$(python3 -c 'import json; print(next((r for r in json.load(open("design.json"))["bench"]["plusargs"] if "test=rate_switch" in r), "+test=rate_switch"))')
+  if [ -f "$design" ]; then
+    bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+    run=$(python3 -c 'import json, sys; print(next((r for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=rate_switch" in r), "+test=rate_switch"))' "$design")
   else
     bench="tb/tb_protocol.sv tb/tb_clocks.sv tb/tb_ahb_master.sv tb/tb_packetizer.sv tb/tb_stream_monitor.sv
       tb/tb_channel.sv tb/tb_link_partner.sv tb/ocotillo_tb.sv"

@@ -17,19 +17,23 @@ fail() {
 
 case $level in
   rtl)
-    rtl=rtl
+    description=${CHECK_DESIGN:-design.json}
+    [ -z "${CHECK_DESIGN:-}" ] || [ -f "$description" ] || fail "no design description $description"
+    folder=rtl
+    [ "$(dirname "$description")" = . ] || folder=$(dirname "$description")/rtl
+    rtl=$folder
     if [ -n "${CHECK_PATCH:-}" ]; then
       rtl=$out/patched/rtl
       mkdir -p "$out/patched"
-      cp -r rtl "$rtl"
+      cp -r "$folder" "$rtl"
       patch -s -d "$out/patched" -p1 < "$CHECK_PATCH" || fail "patch $CHECK_PATCH does not apply"
     fi
-    if [ -f design.json ]; then
-      sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+    if [ -f "$description" ]; then
+      sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$description")
     else
       sources=$(ls rtl/*.v)
     fi
-    design=$(echo "$sources" | tr ' ' '\n' | sed "s#^rtl/#$rtl/#")
+    design=$(echo "$sources" | tr ' ' '\n' | sed "s#^$folder/#$rtl/#")
     ;;
   netlist)
     [ -z "${CHECK_PATCH:-}" ] || fail "a netlist takes no source patch"
