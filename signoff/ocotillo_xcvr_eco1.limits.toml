@@ -1,0 +1,1 @@
+include = "signoff/ocotillo_xcvr.limits.toml"
