@@ -473,8 +473,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x0C07_0100
-     - block identity
+     - 0x0C07_0101
+     - block code and revision (0x0C07_0100 in revision 1.0)
    * - 0x004
      - CTRL
      - RW, configuration
@@ -618,6 +618,9 @@ its release.
      - a header or CRC-32 error (the events counted in RX_ERRORS)
    * - 3
      - a rate change sequence ended
+   * - 4
+     - a frame cut at 256 words (the events counted in TX_TRUNCATED), from
+       revision 1.1; the bit reads 0 and ignores writes in revision 1.0
 
 .. list-table:: LMS_CFG (0x014)
    :header-rows: 1
@@ -757,6 +760,31 @@ at hresetn, so edges in the first three hclk cycles after hresetn is released
 set no bit. Every header or CRC-32 error reaches bit 2, also when errors come
 faster than they can cross into hclk.
 
+Bit 4 is set by every frame that the transmit frame engine cuts at 256 words,
+the same events that TX_TRUNCATED counts. The event is taken one core cycle
+after the frame's 256th word enters the replay buffer and crosses into hclk by
+a toggle handshake, like the header and CRC-32 errors. While the buffer has
+room, bit 4 is set within eight hclk cycles of the transfer of the 256th word
+at the packetizer port, and irq rises at the same edge if IRQ_ENABLE bit 4 is
+set. A frame of exactly 256 words with pkt_last on its last word is not cut
+and sets no bit. A truncation that arrives while the previous
+one is still crossing is held in the core domain and crosses after it, so none
+is lost. Both ends of the handshake are cleared by rst_core_n and by hresetn:
+
+* A truncation still crossing when rst_core_n alone is asserted sets bit 4 only
+  if it had reached hclk before the assertion. Bits already set stay set,
+  because rst_core_n does not reset IRQ_STATUS. TX_TRUNCATED is cleared to 0.
+* A truncation still crossing when hresetn alone is asserted is dropped, and
+  IRQ_STATUS and IRQ_ENABLE read 0 after the reset. TX_TRUNCATED keeps its
+  count.
+* A truncation while hresetn is asserted, or in the first three core cycles
+  after its release, sets no bit, because the core end of the handshake is
+  released through a synchronizer in core_clk. TX_TRUNCATED counts it.
+* No truncation can occur in the first cycles after rst_core_n ends, since
+  pkt_ready is low for RATE_SETTLE core cycles and a frame must then take 257
+  words.
+* rst_rx_n has no effect on bit 4.
+
 Requests that meet
 ------------------
 
@@ -801,6 +829,24 @@ Requests that meet
      - One more capture follows the one in flight.
    * - interrupt event and a write of 1 to its bit in one hclk cycle
      - The event wins and the bit stays set.
+   * - truncation reaching hclk and a write of 1 to IRQ_STATUS bit 4 in one
+       hclk cycle
+     - The truncation wins and bit 4 stays set. A write of 1 in any later
+       cycle clears it.
+   * - truncation still crossing at rst_core_n alone
+     - Bit 4 is set only if the truncation had reached hclk. TX_TRUNCATED is
+       cleared, and bits already set stay set.
+   * - truncation still crossing at hresetn alone
+     - The truncation is dropped, and IRQ_STATUS reads 0 after the reset.
+       TX_TRUNCATED keeps its count.
+   * - truncation in the first cycle after hresetn ends
+     - No bit is set for a truncation in the first three core cycles after the
+       release. An access in the first hclk cycle is taken, and IRQ_STATUS
+       reads 0.
+   * - truncation in the first cycle after rst_core_n ends
+     - Cannot occur. pkt_ready is low for RATE_SETTLE core cycles after the
+       release, and an access in the first hclk cycle is taken as at any
+       other time.
    * - STATUS read while a status bit changes
      - Either value may be read. The order is free.
    * - rate request changed during a rate change

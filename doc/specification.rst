@@ -22,6 +22,36 @@ given in *ocotillo-xcvr Interface*. The line format, framing and replay rules
 are given in *Line Protocol*, and the equalizer, adaptation and slicer
 arithmetic in *Receive DSP*. This document does not repeat them.
 
+Revisions
+---------
+
+The ID register tells the revisions apart. Its fields are given below, and
+software must compare the code and the major revision before it uses a
+register.
+
+.. list-table:: ID (0x000)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:16
+     - block code
+     - 0x0C07
+   * - 15:8
+     - major revision
+     - 0x01
+   * - 7:0
+     - minor revision
+     - 0x00 in revision 1.0, 0x01 in revision 1.1
+
+Revision 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 4, set by each frame that the
+transmit frame engine cuts at 256 words. Its event crosses from the core clock
+into hclk by a toggle handshake of its own, beside the one for header and
+CRC-32 errors. Ports, pins, clocks, memories and port budgets are those of
+revision 1.0. Revision 1.1 is made by an engineering change on the routed
+layout of revision 1.0, as described in *ocotillo-xcvr Integration Notes*.
+
 Clocks and domains
 ------------------
 
