@@ -47,12 +47,17 @@ def read_liberty(paths):
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhdo][0-9a-fA-FxzXZ_]+|\d+|\S")
 
 
+# an escaped name keeps its brackets escaped, as the layout database stores it, so that it is not a bus bit
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def tokens(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
     for match in TOKEN.finditer(text):
         token = match.group(0)
-        yield token[1:] if token.startswith("\\") else token
+        yield database_name(token[1:]) if token.startswith("\\") else token
 
 
 def read_netlist(path):
@@ -209,8 +214,7 @@ def read_positions(path):
     end = text.index("\nEND COMPONENTS", start)
     for match in re.finditer(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|FIRM|LOCKED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                              text[start:end]):
-        name = match.group(1).replace("\\", "")
-        positions[name] = (int(match.group(3)), int(match.group(4)))
+        positions[match.group(1)] = (int(match.group(3)), int(match.group(4)))
     return positions
 
 
@@ -241,6 +245,7 @@ def main():
         line = line.split("#")[0].strip()
         if not line:
             continue
+        line = database_name(line)
         matches = [name for name in new.instances if name == line or name.startswith(line + "$")]
         if len(matches) != 1:
             fail(f"endpoint {line} matches {len(matches)} registers of the new netlist")

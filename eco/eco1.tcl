@@ -5,6 +5,21 @@ set patch $::env(ECO_PATCH)
 open_built_stage $start/6_final.odb
 read_spef $start/6_final.spef
 report_scenes "release 1.0"
+proc worst_slack {scene side} {
+    with_output_to_variable table {report_checks -scenes $scene -path_delay $side -format slack_only -digits 4}
+    set slacks [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $table]
+    return [tcl::mathfunc::min {*}[lmap {line slack} $slacks {set slack}]]
+}
+proc scene_slacks {} {
+    set slacks {}
+    foreach mode $::modes {
+        foreach corner {slow fast} {
+            foreach side {max min} { dict set slacks "${mode}_$corner $side" [worst_slack ${mode}_$corner $side] }
+        }
+    }
+    return $slacks
+}
+set release_slacks [scene_slacks]
 set block [ord::get_db_block]
 
 # start cells locked
@@ -106,7 +121,14 @@ global_route -end_incremental
 
 detailed_route -output_drc $route_build/6_final_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -verbose 1
-check_antennas
+
+# antennas of the rerouted nets
+if {[check_antennas] > 0} {
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $route_build/6_final_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -verbose 1
+    if {[check_antennas] > 0} { error "eco: antenna violations left after repair" }
+}
 
 # fill and supplies
 filler_placement $fill_cells
@@ -125,3 +147,12 @@ write_spef $route_build/6_final.spef
 report_scenes "engineering change 1"
 report_trees
 report_phases
+
+# no mode and corner may lose more than 10 ps of worst slack against release 1.0
+set lost {}
+dict for {scene before} $release_slacks {
+    set after [worst_slack {*}$scene]
+    puts [format "  %-18s %-4s %8.3f %8.3f %+7.3f" {*}$scene $before $after [expr {$after - $before}]]
+    if {$after < $before - 0.010} { lappend lost "$scene [format %.3f [expr {$after - $before}]]" }
+}
+if {[llength $lost]} { error "eco: slack lost against release 1.0: [join $lost {, }]" }
