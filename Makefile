@@ -80,6 +80,12 @@ bench:
 mutants:
 	signoff run $(SIGNOFF) -j $(THREADS) --only mutants --out build/signoff/mutants
 
+# the same groups on the patched copy of engineering change 1
+ECO_SIGNOFF := signoff/$(TOP)_eco1.toml
+.PHONY: eco-bench
+eco-bench: eco-src
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/eco-bench
+
 coverage:
 	signoff run $(SIGNOFF) -j $(THREADS) --only coverage --out build/signoff/coverage
 
@@ -99,14 +105,17 @@ model:
 	$(MAKE) -C model/murphi
 
 # landing check
-ci: bench coverage mutants ci-flow
+ci: bench coverage mutants eco-bench ci-flow
 
-# whole sign-off: the command on the routed layout, the hand-off views from its extraction, then the
-# project's own checks
+# whole sign-off of release 1.0 and of engineering change 1: for each, the command on its routed layout, the
+# hand-off views from its extraction, then the project's own checks
 signoff:
 	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
 	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
 # clock tree, routing and finishing, from the detailed placement on
 ROUTE := build/route
@@ -146,11 +155,70 @@ global-route: $(ROUTE)/5_1_global_route.odb
 route: $(ROUTE)/6_final.gds $(ROUTE)/6_final.png
 
 check-clock-tree:
-	$(CHECK_TOOLS) checks/clock_report.sh $(ROUTE)/6_final.def
+	$(CHECK_TOOLS) checks/clock_report.sh $(CHECK_ROUTE)/6_final.def
 
 signoff: $(ROUTE)/6_final.gds
 
+# engineering change 1: the released sources with the patches in eco/, in a copy under build/
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+$(ECO)/src.sum: FORCE
+	@$(call stamp,$@,$(ECO_PATCHES) eco/design.py design.json $(RTL) $(wildcard tb/*.sv))
+$(ECO_SRC)/design.json: $(ECO)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/design.py $(ECO_SRC)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/design.json
+
+# synthesis of the patched copy, with the release's script and constraints
+ECO_FLOW := $(ECO)/flow
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+$(ECO_FLOW)/synth.sum: FORCE
+	@$(call stamp,$@,tools/synth.tcl tools/tools.mk $(SDC_FILES) eco/rtl.patch $(RTL))
+$(ECO_FLOW)/1_synth.v: $(ECO_FLOW)/synth.sum | $(ECO_SRC)/design.json
+	mkdir -p $(ECO_FLOW)/synth
+	$(call synthesize,$(TOP),$(ECO_FLOW)/synth,$(SDC),$(ECO_RTL))
+	cp $(ECO_FLOW)/synth/synth.v $@
+
+# the changed registers' cones, copied from that netlist into release 1.0's routed database
+ECO_ROUTE := $(ECO)/route
+$(ECO_ROUTE)/patch.tcl: $(ECO_FLOW)/1_synth.v $(ROUTE)/6_final.odb eco/cones.py eco/endpoints.txt
+	mkdir -p $(ECO_ROUTE)
+	python3 eco/cones.py --new $(ECO_FLOW)/1_synth.v --old $(ROUTE)/6_final.v --def $(ROUTE)/6_final.def \
+		--endpoints eco/endpoints.txt --liberty $(SLOW_LIBS) --tcl $@.new --summary $(ECO_ROUTE)/patch.json
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(ECO_ROUTE)/6_final.sum: $(ROUTE)/6_final.sum $(ECO_ROUTE)/patch.tcl FORCE
+	@$(call stamp,$@,$(ROUTE_SETTINGS) eco/eco1.tcl eco/resize.txt $(SDC_FILES) $(ROUTE)/6_final.sum $(ECO_ROUTE)/patch.tcl)
+$(ECO_ROUTE)/6_final.odb: $(ECO_ROUTE)/6_final.sum | $(ROUTE)/6_final.odb
+	ROUTE_BUILD=$(ECO_ROUTE) ECO_START=$(ROUTE) ECO_PATCH=$(ECO_ROUTE)/patch.tcl ECO_RESIZE=eco/resize.txt \
+		$(call layout,eco/eco1.tcl,$(ECO_ROUTE)/6_final.log)
+$(ECO_ROUTE)/6_final.gds: $(ECO_ROUTE)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(ECO_ROUTE)/6_final.def -rd top=$(TOP) -rd out=$@ \
+		-rd lefs="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+		-rd cells="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
+		-rd layer_map=$(KIT_VIEWS)/sg13g2.map
+$(ECO_ROUTE)/6_final.png: $(ECO_ROUTE)/6_final.odb flow/picture.tcl
+	FLOW_DEF=$(ECO_ROUTE)/6_final.def FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(ECO_ROUTE)/picture.log 2>&1
+
+signoff: $(ECO_ROUTE)/6_final.gds $(ECO_ROUTE)/6_final.png $(ECO_SRC)/design.json
+
+.PHONY: eco-synth eco-route eco-equivalence
+eco-synth: $(ECO_FLOW)/1_synth.v
+eco-route: $(ECO_ROUTE)/6_final.gds $(ECO_ROUTE)/6_final.png
+eco-equivalence: $(ECO_ROUTE)/6_final.odb
+	$(call equivalence,$(TOP),$(ECO_ROUTE)/6_final.v,$(ECO)/equivalence,$(ECO_FLOW)/synth/stages,$(ECO_RTL))
+
 # own checks: clock switching, four-state reset, scan shift, clock insertion and skew
+# The checks and the views read release 1.0's layout unless these name another one.
+CHECK_ROUTE := $(ROUTE)
+CHECK_DESIGN := design.json
+SWITCH_SLOW_SPEF := $(CHECK_ROUTE)/6_final.spef
 .PHONY: check-clock-switch check-clock-switch-top check-clock-switch-routed check-four-state \
 	check-four-state-netlist check-scan own-checks
 check-clock-switch:
@@ -158,29 +226,29 @@ check-clock-switch:
 check-clock-switch-top: $(FLOW)/1_synth.v
 	$(CHECK_TOOLS) CHECK_NETLIST=$(FLOW)/1_synth.v checks/clock_switch.sh top
 check-clock-switch-routed:
-	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
-		CHECK_SPEF=$(ROUTE)/6_final.spef checks/clock_switch.sh top
+	$(CHECK_TOOLS) CHECK_NETLIST=$(CHECK_ROUTE)/6_final.v CHECK_DEF=$(CHECK_ROUTE)/6_final.def \
+		CHECK_SPEF=$(SWITCH_SLOW_SPEF) CHECK_DESIGN=$(CHECK_DESIGN) checks/clock_switch.sh top
 # the fast and typical corners take sign-off's extraction of that corner, which a sign-off run leaves behind
 PARASITICS := build/signoff/$(TOP)/parasitics
 .PHONY: check-clock-switch-fast check-clock-switch-typ check-clock-phase
 check-clock-switch-fast:
-	$(CHECK_TOOLS) CHECK_CORNER=fast CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
-		CHECK_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef checks/clock_switch.sh top
+	$(CHECK_TOOLS) CHECK_CORNER=fast CHECK_NETLIST=$(CHECK_ROUTE)/6_final.v CHECK_DEF=$(CHECK_ROUTE)/6_final.def \
+		CHECK_SPEF=$(PARASITICS)/fast_1p32V_m40C.spef CHECK_DESIGN=$(CHECK_DESIGN) checks/clock_switch.sh top
 check-clock-switch-typ:
-	$(CHECK_TOOLS) CHECK_CORNER=typ CHECK_NETLIST=$(ROUTE)/6_final.v CHECK_DEF=$(ROUTE)/6_final.def \
-		CHECK_SPEF=$(PARASITICS)/typ_1p20V_25C.spef checks/clock_switch.sh top
+	$(CHECK_TOOLS) CHECK_CORNER=typ CHECK_NETLIST=$(CHECK_ROUTE)/6_final.v CHECK_DEF=$(CHECK_ROUTE)/6_final.def \
+		CHECK_SPEF=$(PARASITICS)/typ_1p20V_25C.spef CHECK_DESIGN=$(CHECK_DESIGN) checks/clock_switch.sh top
 # steady-state phases at the mux outputs by the timer, one session for each corner
 check-clock-phase:
 	@mkdir -p build/checks/clock_phase; status=0; \
 	for view in slow_1p08V_125C fast_1p32V_m40C; do corner=$${view%%_*}; \
-		$(CHECK_TOOLS) CHECK_CORNER=$$corner CHECK_ODB=$(ROUTE)/6_final.odb CHECK_SPEF=$(PARASITICS)/$$view.spef \
+		$(CHECK_TOOLS) CHECK_CORNER=$$corner CHECK_ODB=$(CHECK_ROUTE)/6_final.odb CHECK_SPEF=$(PARASITICS)/$$view.spef \
 			sh -c '$$LAYOUT checks/clock_phase.tcl' > build/checks/clock_phase/$$corner.log 2>&1 || status=1; \
 		grep -E '^(corner|mode|func|under|CHECK)' build/checks/clock_phase/$$corner.log \
 			|| echo "CHECK FAIL clock_phase: no result at the $$corner corner"; done; exit $$status
 check-four-state:
-	$(CHECK_TOOLS) checks/four_state.sh rtl
+	$(CHECK_TOOLS) CHECK_DESIGN=$(CHECK_DESIGN) checks/four_state.sh rtl
 check-four-state-netlist:
-	$(CHECK_TOOLS) CHECK_NETLIST=$(ROUTE)/6_final.v checks/four_state.sh netlist
+	$(CHECK_TOOLS) CHECK_NETLIST=$(CHECK_ROUTE)/6_final.v checks/four_state.sh netlist
 # passes only when the four-state check fails on the unreset stage of the core mux
 .PHONY: check-four-state-fault
 check-four-state-fault:
@@ -188,8 +256,9 @@ check-four-state-fault:
 		CHECK_OUT=build/checks/four_state/fault checks/four_state.sh rtl
 	grep -q '^CHECK FAIL core mux state' build/checks/four_state/fault/stopped_all.log
 	@echo "four-state check failed on the unreset core mux stage, as it must"
+CHECK_UNCHAINED :=
 check-scan:
-	$(CHECK_TOOLS) checks/scan_shift.sh $(ROUTE)/6_final.def $(ROUTE)/6_final.v
+	$(CHECK_TOOLS) CHECK_UNCHAINED=$(CHECK_UNCHAINED) checks/scan_shift.sh $(CHECK_ROUTE)/6_final.def $(CHECK_ROUTE)/6_final.v
 
 # every own check runs, and the target fails if any of them failed
 OWN_CHECKS := check-clock-switch-routed check-clock-switch-fast check-clock-phase check-four-state \
@@ -211,10 +280,10 @@ VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 
 view_corner = $(word 3,$(subst _, ,$(1)))
 .SECONDEXPANSION:
-$(VIEWS)/$(TOP)_%.lib: $(ROUTE)/6_final.odb flow/views.tcl $(SDC_FILES) $(VIEWS)/$(TOP)_$$(call view_corner,$$*).spef
+$(VIEWS)/$(TOP)_%.lib: $(CHECK_ROUTE)/6_final.odb flow/views.tcl $(SDC_FILES) $(VIEWS)/$(TOP)_$$(call view_corner,$$*).spef
 	mkdir -p $(VIEWS)
 	VIEW_MODE=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(call view_corner,$*) \
-		VIEW_SPEF=$(VIEWS)/$(TOP)_$(call view_corner,$*).spef $(call layout,flow/views.tcl,$(VIEWS)/$*.log)
+		ROUTE_BUILD=$(CHECK_ROUTE) VIEW_SPEF=$(VIEWS)/$(TOP)_$(call view_corner,$*).spef $(call layout,flow/views.tcl,$(VIEWS)/$*.log)
 
 # sign-off's extraction of each corner, from which the timing views and the hand-off constraints are written.
 # A sign-off run of the routed layout must come first.
@@ -226,34 +295,34 @@ $(VIEWS)/$(TOP)_fast.spef: $(PARASITICS)/fast_1p32V_m40C.spef
 	cp $< $@
 
 # constraints of each mode with the port budgets resolved at both corners, one session a corner
-$(VIEWS)/$(TOP)_%.sdc: $(ROUTE)/6_final.odb flow/view_constraints.tcl $(SDC_FILES) $(VIEW_SPEFS)
+$(VIEWS)/$(TOP)_%.sdc: $(CHECK_ROUTE)/6_final.odb flow/view_constraints.tcl $(SDC_FILES) $(VIEW_SPEFS)
 	rm -f $@.slow $@.fast
-	VIEW_MODE=$* VIEW_CORNER=fast VIEW_SPEF=$(VIEWS)/$(TOP)_fast.spef \
+	VIEW_MODE=$* VIEW_CORNER=fast VIEW_SPEF=$(VIEWS)/$(TOP)_fast.spef ROUTE_BUILD=$(CHECK_ROUTE) \
 		$(call layout,flow/view_constraints.tcl,$(VIEWS)/$*_constraints_fast.log)
-	VIEW_MODE=$* VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef \
+	VIEW_MODE=$* VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/$(TOP)_slow.spef ROUTE_BUILD=$(CHECK_ROUTE) \
 		$(call layout,flow/view_constraints.tcl,$(VIEWS)/$*_constraints_slow.log)
 
-$(VIEWS)/$(TOP).lef: $(ROUTE)/6_final.odb flow/abstract.tcl
+$(VIEWS)/$(TOP).lef: $(CHECK_ROUTE)/6_final.odb flow/abstract.tcl
 	mkdir -p $(VIEWS)
-	$(call layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
+	ROUTE_BUILD=$(CHECK_ROUTE) $(call layout,flow/abstract.tcl,$(VIEWS)/abstract.log)
 
 .PHONY: views
-views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/$(TOP).lef $(ROUTE)/6_final.gds
-	cp $(ROUTE)/6_final.gds $(VIEWS)/$(TOP).gds
-	cp $(ROUTE)/6_final.v $(VIEWS)/$(TOP).v
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS)/$(TOP).lef $(CHECK_ROUTE)/6_final.gds
+	cp $(CHECK_ROUTE)/6_final.gds $(VIEWS)/$(TOP).gds
+	cp $(CHECK_ROUTE)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(PARASITICS)/typ_1p20V_25C.spef $(VIEWS)/$(TOP)_typ.spef
 	ls -l $(VIEWS)
 
 # hand-off views against the routed layout, read as they stand in $(VIEWS)
 .PHONY: check-liberty-views check-abstract
 check-liberty-views:
-	$(CHECK_TOOLS) CHECK_VIEWS=$(VIEWS) CHECK_ROUTE=$(ROUTE) CHECK_PARASITICS=$(VIEWS) \
+	$(CHECK_TOOLS) CHECK_VIEWS=$(VIEWS) CHECK_ROUTE=$(CHECK_ROUTE) CHECK_PARASITICS=$(VIEWS) \
 		sh -c 'exec $$LAYOUT checks/liberty_views.tcl'
 check-abstract:
-	$(CHECK_TOOLS) CHECK_LEF=$(VIEWS)/$(TOP).lef CHECK_ROUTE=$(ROUTE) sh -c 'exec $$LAYOUT checks/abstract.tcl'
+	$(CHECK_TOOLS) CHECK_LEF=$(VIEWS)/$(TOP).lef CHECK_ROUTE=$(CHECK_ROUTE) sh -c 'exec $$LAYOUT checks/abstract.tcl'
 
 # hand-off constraints against the project's on the routed layout, each mode and corner in sessions of their own
-VIEW_CHECK = $(CHECK_TOOLS) CHECK_VIEWS=$(VIEWS) CHECK_ROUTE=$(ROUTE) CHECK_MODE=$$mode CHECK_CORNER=$$corner
+VIEW_CHECK = $(CHECK_TOOLS) CHECK_VIEWS=$(VIEWS) CHECK_ROUTE=$(CHECK_ROUTE) CHECK_MODE=$$mode CHECK_CORNER=$$corner
 .PHONY: check-view-constraints
 check-view-constraints:
 	@mkdir -p build/checks/view_constraints; status=0; \
@@ -265,3 +334,28 @@ check-view-constraints:
 		grep -hsE '^(hand-off|  |not met|CHECK)' $$log.project.log $$log.log \
 			|| echo "CHECK FAIL view_constraints $$mode $$corner: no result, see $$log.project.log"; \
 	done; done; exit $$status
+
+# the ECO's abstract against release 1.0's, which may differ only in the items that checks/abstract_eco1.txt
+# lists with a reason, and the hand-off files that differ, reported and not judged
+RELEASE_VIEWS := build/views
+ABSTRACT_CHANGES := checks/abstract_eco1.txt
+.PHONY: check-abstract-change views-changed
+check-abstract-change:
+	CHECK_LEF=$(VIEWS)/$(TOP).lef CHECK_RELEASE_LEF=$(RELEASE_VIEWS)/$(TOP).lef CHECK_CHANGES=$(ABSTRACT_CHANGES) \
+		tclsh checks/abstract_change.tcl
+views-changed:
+	@sh checks/views_changed.sh $(RELEASE_VIEWS) $(VIEWS)
+
+# views and own checks of engineering change 1, on its layout with sign-off's extraction of it and the patched
+# sources. The clock switch check runs at all three corners there, each on sign-off's extraction of the corner.
+ECO_PARASITICS := build/signoff/$(TOP)_eco1/parasitics
+ECO_CHECKS = CHECK_ROUTE=$(ECO_ROUTE) PARASITICS=$(ECO_PARASITICS) VIEWS=$(ECO)/views \
+	CHECK_DESIGN=$(ECO_SRC)/design.json SWITCH_SLOW_SPEF=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
+	CHECK_UNCHAINED=eco/unchained.txt
+ECO_OWN_CHECKS := $(OWN_CHECKS) check-clock-switch-typ check-abstract-change
+.PHONY: eco-views eco-own-checks
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_CHECKS)
+eco-own-checks: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) OWN_CHECKS="$(ECO_OWN_CHECKS)"; status=$$?; \
+	$(MAKE) --no-print-directory views-changed $(ECO_CHECKS); exit $$status

@@ -165,15 +165,34 @@ for {set index 0} {$index < 8} {incr index} {
     lappend chains [list $index $domain [llength $members] $inverted $first $last]
 }
 
-# every register on a chain
+# every register on a chain, but those that a list keeps out with its reason
+set kept_out {}
+if {[info exists ::env(CHECK_UNCHAINED)] && $::env(CHECK_UNCHAINED) ne ""} {
+    set list_file [open $::env(CHECK_UNCHAINED)]
+    foreach line [split [read $list_file] \n] {
+        set name [string trim [lindex [split $line #] 0]]
+        if {$name ne ""} { dict set kept_out $name 0 }
+    }
+    close $list_file
+}
 set unscanned 0
 foreach inst $registers {
+    set name [plain_name $inst]
+    if {[dict exists $kept_out $name]} {
+        dict set kept_out $name 1
+        if {[dict exists $on_chain $inst]} { lappend faults "$name is listed as kept out but is on a chain" }
+        continue
+    }
     if {![dict exists $on_chain $inst]} {
-        if {$unscanned < 5} { puts "not on a chain: [plain_name $inst]" }
+        if {$unscanned < 5} { puts "not on a chain: $name" }
         incr unscanned
     }
 }
 if {$unscanned} { lappend faults "$unscanned registers on no chain" }
+dict for {name found} $kept_out {
+    if {!$found} { lappend faults "$name is listed as kept out but is no register of the layout" }
+}
+if {[dict size $kept_out]} { puts "registers kept out of the chains by the list: [dict size $kept_out]" }
 dict for {domain count} $expected {
     set found [expr {[dict exists $domain_count $domain] ? [dict get $domain_count $domain] : 0}]
     if {$found != $count} { lappend faults "$found chains in the $domain domain, $count expected" }
