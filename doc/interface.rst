@@ -754,7 +754,8 @@ Interrupt
 
 Each IRQ_STATUS bit is set by its event and cleared by writing 1 to it. irq is
 the OR of IRQ_STATUS AND IRQ_ENABLE, driven from a flop that changes at the
-same hclk edge as the bits that set it. Bits 0, 1 and 3 are set on edges of the
+same hclk edge as the bits that set it, and at the end of a write to
+IRQ_ENABLE that changes it. Bits 0, 1 and 3 are set on edges of the
 synchronized link_up and rate_change_busy. Those synchronizers restart from 0
 at hresetn, so edges in the first three hclk cycles after hresetn is released
 set no bit. Every header or CRC-32 error reaches bit 2, also when errors come
@@ -767,9 +768,11 @@ a toggle handshake, like the header and CRC-32 errors. While the buffer has
 room, bit 4 is set within eight hclk cycles of the transfer of the 256th word
 at the packetizer port, and irq rises at the same edge if IRQ_ENABLE bit 4 is
 set. A frame of exactly 256 words with pkt_last on its last word is not cut
-and sets no bit. A truncation that arrives while the previous
-one is still crossing is held in the core domain and crosses after it, so none
-is lost. Both ends of the handshake are cleared by rst_core_n and by hresetn:
+and sets no bit. A truncation that arrives while the previous one is still
+crossing is held in the core domain and crosses after it, so none is lost. One
+truncation can be held. At the specified hclk, truncations are at least 256
+core cycles apart and none has to wait. Both ends of the handshake are cleared
+by rst_core_n and by hresetn:
 
 * A truncation still crossing when rst_core_n alone is asserted sets bit 4 only
   if it had reached hclk before the assertion. Bits already set stay set,
@@ -777,9 +780,12 @@ is lost. Both ends of the handshake are cleared by rst_core_n and by hresetn:
 * A truncation still crossing when hresetn alone is asserted is dropped, and
   IRQ_STATUS and IRQ_ENABLE read 0 after the reset. TX_TRUNCATED keeps its
   count.
-* A truncation while hresetn is asserted, or in the first three core cycles
-  after its release, sets no bit, because the core end of the handshake is
-  released through a synchronizer in core_clk. TX_TRUNCATED counts it.
+* The core end of the handshake is released through a synchronizer in
+  core_clk. A truncation whose 256th word is transferred at the packetizer port
+  more than three core cycles before hresetn is released therefore sets no bit.
+  One transferred within three core cycles of the release, on either side, may
+  set it, and one transferred later always does. TX_TRUNCATED counts every
+  one.
 * No truncation can occur in the first cycles after rst_core_n ends, since
   pkt_ready is low for RATE_SETTLE core cycles and a frame must then take 257
   words.
@@ -840,9 +846,10 @@ Requests that meet
      - The truncation is dropped, and IRQ_STATUS reads 0 after the reset.
        TX_TRUNCATED keeps its count.
    * - truncation in the first cycle after hresetn ends
-     - No bit is set for a truncation in the first three core cycles after the
-       release. An access in the first hclk cycle is taken, and IRQ_STATUS
-       reads 0.
+     - Bit 4 may or may not be set for a frame whose 256th word is transferred
+       within three core cycles of the release, and is set for one transferred
+       later. An access in the first hclk cycle is taken, and IRQ_STATUS reads
+       0.
    * - truncation in the first cycle after rst_core_n ends
      - Cannot occur. pkt_ready is low for RATE_SETTLE core cycles after the
        release, and an access in the first hclk cycle is taken as at any
