@@ -14,3 +14,18 @@ ocotillo_xcvr,setup_slack_ns,0.142281
 ocotillo_xcvr,synth_cells,31821
 ocotillo_xcvr,timed_endpoints,40531
 ocotillo_xcvr,wire_length_um,1.88019e+06
+ocotillo_xcvr_eco1,bench_line_cycles_per_word,4
+ocotillo_xcvr_eco1,bench_rx_latency_cycles,6
+ocotillo_xcvr_eco1,cell_area_um2,596700
+ocotillo_xcvr_eco1,core_area_um2,1.65213e+06
+ocotillo_xcvr_eco1,die_area_um2,1.69255e+06
+ocotillo_xcvr_eco1,excepted_endpoints,1950
+ocotillo_xcvr_eco1,exceptions,30
+ocotillo_xcvr_eco1,hold_slack_ns,0.102755
+ocotillo_xcvr_eco1,max_delays_ns,23.284
+ocotillo_xcvr_eco1,period_ns,7.142
+ocotillo_xcvr_eco1,power_mw,45.4689
+ocotillo_xcvr_eco1,setup_slack_ns,0.139986
+ocotillo_xcvr_eco1,synth_cells,32044
+ocotillo_xcvr_eco1,timed_endpoints,40585
+ocotillo_xcvr_eco1,wire_length_um,1.89324e+06
