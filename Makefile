@@ -208,9 +208,14 @@ $(ECO_ROUTE)/6_final.png: $(ECO_ROUTE)/6_final.odb flow/picture.tcl
 
 signoff: $(ECO_ROUTE)/6_final.gds $(ECO_ROUTE)/6_final.png $(ECO_SRC)/design.json
 
+# the new cells highlighted where they were placed
+$(ECO_ROUTE)/cells.png: $(ECO_ROUTE)/6_final.odb eco/picture.tcl
+	FLOW_DEF=$(ECO_ROUTE)/6_final.def FLOW_IMAGE=$(abspath $@) ECO_PATCH=$(ECO_ROUTE)/patch.tcl QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -exit eco/picture.tcl > $(ECO_ROUTE)/cells_picture.log 2>&1
+
 .PHONY: eco-synth eco-route eco-equivalence
 eco-synth: $(ECO_FLOW)/1_synth.v
-eco-route: $(ECO_ROUTE)/6_final.gds $(ECO_ROUTE)/6_final.png
+eco-route: $(ECO_ROUTE)/6_final.gds $(ECO_ROUTE)/6_final.png $(ECO_ROUTE)/cells.png
 eco-equivalence: $(ECO_ROUTE)/6_final.odb
 	$(call equivalence,$(TOP),$(ECO_ROUTE)/6_final.v,$(ECO)/equivalence,$(ECO_FLOW)/synth/stages,$(ECO_RTL))
 
