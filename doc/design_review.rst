@@ -209,3 +209,32 @@ Second review
      - The slave is reset directly by hresetn, whose release is synchronous to
        hclk and timed with the 9 ns input budget.
      - bench run half: an access in the first hclk cycle after hresetn
+
+Engineering change 1
+--------------------
+
+A request after release 1.0 added one crossing to the architecture. Its row
+takes the same form as those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Software learned that the packetizer handed over a frame longer than
+       256 words only by polling the TX_TRUNCATED snapshot, which needs a
+       capture request and misses no event but reports it late.
+     - moderate
+     - IRQ_STATUS and IRQ_ENABLE bit 4, set by each truncation. The event
+       crosses from core_clk into hclk by a toggle handshake of its own, with
+       one truncation held while another crosses, and both ends are cleared by
+       rst_core_n and by hresetn as in the other handshakes. ID reads
+       0x0C07_0101. Made as an engineering change on release 1.0's routed
+       database (revision 1.1).
+     - bench runs truncate_irq and truncate_reset, in the patched copy of the
+       testbench
