@@ -18,3 +18,9 @@ signoff-4,0e4ff42,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.14
 bench-1,b378e2a,bench coverage and mutants,6,-,-,-,-,-,-,-,-,-,-,main bench alone catches 30 of 30 mutants and 19 of 20 in control logic
 signoff-5,01d4e17,whole sign-off,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,release 1.0: SIGNOFF PASS with LOCK PASS; mutants 100 % / 95 % by the main bench alone; 10 own checks pass
 release-1,01d4e17,release run,6,31821,991227,1624.80 x 1016.82,52.9,60.0,0.142,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 9 planted faults fail their checks
+eco-1,f4bd804,engineering change stage (first try),6,-,-,1624.80 x 1016.82,-,-,0.22,0.000,0.08,0,0,router's extraction; a copied gate on an unrelated net and hold 0.076 ns on new synchronizer stages
+eco-2,f4bd804,engineering change stage,6,-,-,1624.80 x 1016.82,-,-,0.24,0.000,0.11,0,0,router's extraction; 8 nets over fanout 8 and recovery paths 38 ps slower from copied reset logic
+eco-3,f4bd804,engineering change stage and sign-off frozen and timing checks,6,-,-,1624.80 x 1016.82,-,-,0.139,0.000,0.103,0,-,name clash stops the frozen check; func_half 16.5 ps slower from coupling on the rst_core_n trunk
+eco-4,024213f,engineering change stage and sign-off frozen and timing checks,6,-,-,1624.80 x 1016.82,-,-,0.140,0.000,0.103,0,-,frozen passes: 154 added 33 removed 1 resized 0 moved 391 rerouted; all slacks within 2.8 ps
+eco-5,024213f,whole sign-off of the change,6,32044,-,1624.80 x 1016.82,-,-,0.140,0.000,0.103,0,0,27 checks pass; unescaped names break the extraction's fit; scan fault ran without the list of unchained registers
+eco-6,2a28990,whole sign-off of the change with --record,6,32044,596700,1624.80 x 1016.82,52.9,60.1,0.140,0.000,0.103,0,0,SIGNOFF PASS with LOCK PASS; 25 goals met; own checks pass but the abstract comparison (hwdata[10] antenna ratios)
