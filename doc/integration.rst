@@ -414,3 +414,51 @@ written from the extraction that a sign-off run leaves, so ``make signoff``
      - ``make check-clock-switch-routed``, ``check-clock-switch-typ``,
        ``check-clock-switch-fast``
      - the check itself
+
+Revision 1.1
+------------
+
+Revision 1.1 (ID 0x0C07_0101) adds IRQ_STATUS and IRQ_ENABLE bit 4, set by
+every frame that the transmit frame engine cuts at 256 words. It is release 1.0
+with engineering change 1, made on release 1.0's routed database, and its
+figures come from run signoff-6. For the chip it changes nothing of these
+notes but what the table gives: the outline, pins, supply straps, clocks, port
+budgets, resets, clock insertion and skew (to the ps, by ``make
+check-clock-tree``) and the switching result are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 1.1
+   * - registers
+     - IRQ_STATUS and IRQ_ENABLE bit 4, ID 0x0C07_0101 (*ocotillo-xcvr
+       Interface*). Software that enables irq by writing all ones to
+       IRQ_ENABLE now also enables bit 4.
+   * - layout
+     - 154 cells added (9 registers, 5 delay cells, 4 buffers that split full
+       nets, 136 gates copied from the synthesis of the changed RTL), 33
+       removed, 1 resized in place, none moved, 391 nets routed again
+   * - timing
+     - the worst setup and hold slack of every mode and corner within 3 ps of
+       release 1.0's (setup +0.140 ns, hold +0.103 ns)
+   * - scan
+     - the eight chains keep release 1.0's order and lengths. The nine new
+       registers are on no chain, so the test patterns of release 1.0 apply
+       unchanged and the new registers' faults are left to functional test.
+   * - power
+     - 45.47 mW on the workload at the typical corner, against 45.41 mW
+
+The change is not metal-only. Release 1.0 holds no spare cells, so the new
+cells were placed in free sites of the rows with every cell of release 1.0
+locked in its place, and the front-end layers change under them.
+
+Every hand-off view must be taken again, since ``make views-changed`` lists all
+15 files of ``build/views`` as different from release 1.0's (run signoff-6). The
+GDS, netlist and SPEF carry the new cells and wires. The Liberty views and the
+stand-alone constraints were written again from the change's layout and
+extraction, and their timing figures move with it. Their checks against the
+change's layout pass as they did on release 1.0. The LEF differs from release
+1.0's only in two antenna ratios of hwdata[10] on Metal4 (178.79 against
+178.46), whose net the router laid again beside the new cells. Its pins,
+shapes and obstructions are unchanged.

@@ -8,6 +8,73 @@ mux outputs and on the two tree roots after them was timed. No phase was under
 relocked and passed frames both ways after each switch. The limit leaves 71 ps of
 duty-cycle distortion at full rate, whose half period is 3.571 ns.
 
+Revision 1.1
+------------
+
+The same sweep and relock run were repeated on the routed layout of
+engineering change 1 (run signoff-6), at each corner on sign-off's extraction
+of that corner, the slow one included. Every switch completed with no unknown
+level and no timing check failed outside a synchronizer's first stage, the link
+relocked after each switch at every corner, and no phase was under 3.5 ns.
+Shortest high and low phase over the whole sweep, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core mux output
+     - core_clk
+     - receive mux output
+     - rx_clk
+   * - slow
+     - 3.580 / 3.562
+     - 3.587 / 3.555
+     - 3.587 / 3.555
+     - 3.618 / 3.524
+   * - typical
+     - 3.570 / 3.572
+     - 3.577 / 3.565
+     - 3.583 / 3.559
+     - 3.604 / 3.538
+   * - fast
+     - 3.575 / 3.567
+     - 3.582 / 3.560
+     - 3.575 / 3.567
+     - 3.588 / 3.554
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Switches
+     - Link up after the switch to half / full rate (cycles)
+     - Frames out / in, whole run
+     - Repeats
+     - Result
+   * - slow
+     - 16 of 16
+     - 1,799 / 1,805
+     - 158 / 80
+     - 0
+     - ``BENCH PASS``
+   * - typical
+     - 16 of 16
+     - 1,799 / 1,689
+     - 151 / 92
+     - 0
+     - ``BENCH PASS``
+   * - fast
+     - 16 of 16
+     - 1,799 / 1,685
+     - 150 / 92
+     - 0
+     - ``BENCH PASS``
+
+The change adds no cell to the clock paths. At the typical and fast corners
+every figure equals release 1.0's. At the slow corner they differ by at most
+2 ps, where release 1.0's run took the router's extraction. The sections below
+give release 1.0's run.
+
 Netlist and delays
 ------------------
 

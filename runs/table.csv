@@ -24,3 +24,5 @@ eco-3,f4bd804,engineering change stage and sign-off frozen and timing checks,6,-
 eco-4,024213f,engineering change stage and sign-off frozen and timing checks,6,-,-,1624.80 x 1016.82,-,-,0.140,0.000,0.103,0,-,frozen passes: 154 added 33 removed 1 resized 0 moved 391 rerouted; all slacks within 2.8 ps
 eco-5,024213f,whole sign-off of the change,6,32044,-,1624.80 x 1016.82,-,-,0.140,0.000,0.103,0,0,27 checks pass; unescaped names break the extraction's fit; scan fault ran without the list of unchained registers
 eco-6,2a28990,whole sign-off of the change with --record,6,32044,596700,1624.80 x 1016.82,52.9,60.1,0.140,0.000,0.103,0,0,SIGNOFF PASS with LOCK PASS; 25 goals met; own checks pass but the abstract comparison (hwdata[10] antenna ratios)
+signoff-6,8598851,whole sign-off of release 1.0 and the change,6,32044,596700,1624.80 x 1016.82,52.9,60.1,0.140,0.000,0.103,0,0,release 1.1: both configurations SIGNOFF PASS with LOCK PASS; every own check passes on both layouts
+release-2,8598851,release run of the change,6,32044,596700,1624.80 x 1016.82,52.9,60.1,0.140,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 10 planted faults fail their checks
