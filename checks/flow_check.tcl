@@ -12,7 +12,11 @@ proc fault {text} {
 proc um {value} { expr {$value / double($::units)} }
 
 # settings
-if {$utilization != 0.53} { fault "starting utilization is $utilization, not 0.53" }
+# the release and its compact derivative differ in utilization and in the turn of the SRAM rows
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "release"}]
+set wanted_utilization [dict get {release 0.53 compact 0.62} $variant]
+set row_turns [dict get {release {R0 R0 R0 R0} compact {R0 MX R0 MX}} $variant]
+if {$utilization != $wanted_utilization} { fault "starting utilization is $utilization, not $wanted_utilization" }
 if {$aspect != 1.6} { fault "aspect ratio is $aspect, not 1.6" }
 if {$signal_layers ne "Metal1-Metal5" || $clock_layers ne "Metal1-Metal5"} {
     fault "routing layers are $signal_layers and $clock_layers, not Metal1-Metal5"
@@ -44,7 +48,10 @@ set macro_area [expr {[llength $macros] * [um [[[lindex $macros 0] getMaster] ge
     * [um [[[lindex $macros 0] getMaster] getHeight]]}]
 set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "utilization %.1f%%" [expr {100 * $used}]]
-if {$used < 0.50 || $used > 0.70} { fault [format "utilization %.1f%% is outside 50 to 70%%" [expr {100 * $used}]] }
+lassign [dict get {release {0.50 0.70} compact {0.58 0.80}} $variant] least most
+if {$used < $least || $used > $most} {
+    fault [format "utilization %.1f%% is outside %.0f to %.0f%%" [expr {100 * $used}] [expr {100 * $least}] [expr {100 * $most}]]
+}
 
 # macros
 if {[llength $macros] != 8} { fault "[llength $macros] SRAMs, not 8" }
@@ -52,7 +59,6 @@ set tops {}
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
-    if {[$inst getOrient] ne "R0"} { fault "$name is turned [$inst getOrient], so its pins do not face south" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { fault "$name is not fixed" }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fault "$name lies outside the core"
@@ -80,6 +86,16 @@ foreach inst $macros {
 }
 if {[dict size $tops] != 4 || abs([lindex [lsort -integer [dict keys $tops]] end] - [$core yMax]) > 10} {
     fault "the SRAMs do not form four rows hanging from the north edge"
+}
+
+# pins face a channel: south in the release, and in the derivative each pair of rows faces the channel between
+set tops_down [lsort -integer -decreasing [dict keys $tops]]
+foreach inst $macros {
+    set row [lsearch $tops_down [[$inst getBBox] yMax]]
+    set turn [lindex $row_turns $row]
+    if {[$inst getOrient] ne $turn} {
+        fault "[$inst getName] is turned [$inst getOrient], not $turn, so its pins do not face its channel"
+    }
 }
 set block_east [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] xMax }]]
 set block_west [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] xMin }]]
@@ -134,6 +150,56 @@ foreach term [$block getBTerms] {
 for {set lane 1} {$lane < 8} {incr lane} {
     set previous [tcl::mathfunc::max {*}[dict get $lanes [expr {$lane - 1}]]]
     if {[tcl::mathfunc::min {*}[dict get $lanes $lane]] <= $previous} { fault "lane $lane pins are not east of lane [expr {$lane - 1}]" }
+}
+
+# pin order
+# each edge keeps the order of a reference layout, release 1.0's for the derivative
+proc edge_order {pins} {
+    set order {}
+    foreach edge {south north west east} {
+        set along [lsort -real -index 1 [lmap pin $pins {
+            lassign $pin name side x y
+            if {$side ne $edge} continue
+            list $name [expr {$edge in {south north} ? $x : $y}]
+        }]]
+        dict set order $edge [lmap pin $along { lindex $pin 0 }]
+    }
+    return $order
+}
+if {[info exists ::env(CHECK_ORDER_DEF)]} {
+    set reference {}
+    set file [open $::env(CHECK_ORDER_DEF)]
+    set text [read $file]
+    close $file
+    if {![regexp {\nDIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $text -> rx0 ry0 rx1 ry1]} {
+        fault "no die area in $::env(CHECK_ORDER_DEF)"
+    }
+    set name ""
+    set signal 0
+    foreach line [split $text \n] {
+        if {[regexp {^    - (\S+) \+ NET } $line -> name]} { set signal [string match {*USE SIGNAL*} $line] }
+        if {$signal && [regexp {\+ (?:FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> x y] && [string match {*;} $line]} {
+            set side [expr {$y <= $ry0 + 1000 ? "south" : $y >= $ry1 - 1000 ? "north" : $x <= $rx0 + 1000 ? "west" : "east"}]
+            lappend reference [list $name $side $x $y]
+            set signal 0
+        }
+        if {[string match "END PINS*" $line]} break
+    }
+    if {![llength $reference]} { fault "no signal pins in $::env(CHECK_ORDER_DEF)" }
+    set placed {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        lappend placed [list [$term getName] {*}[side $term]]
+    }
+    set wanted [edge_order $reference]
+    set found [edge_order $placed]
+    foreach edge {south north west east} {
+        if {[dict get $found $edge] ne [dict get $wanted $edge]} {
+            fault "the $edge edge's pins are not in the reference order"
+        } else {
+            puts "$edge edge: [llength [dict get $found $edge]] pins in the reference order"
+        }
+    }
 }
 
 # supply wires
@@ -264,10 +330,19 @@ foreach term [$block getBTerms] {
     puts "chain $index: [lindex [dict keys $domains] 0], $length flops, ends on [$last getName]"
 }
 if {$chain_count != 8} { fault "$chain_count scan chains, not 8" }
+# spare flops stay off the chains
 set flops 0
+set spares 0
 foreach inst $cells {
-    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] eq "NULL"} { incr flops }
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm GATE] ne "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        if {[$inst findITerm SCD] ne "NULL"} { fault "spare [$inst getName] is a scan flop" }
+        incr spares
+        continue
+    }
+    incr flops
 }
+if {$spares} { puts "$spares spare flops off the chains" }
 if {$scanned != $flops} { fault "$scanned of $flops flops are on a chain" }
 dict for {domain list} $lengths {
     set spread [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]

@@ -9,6 +9,6 @@ router_violations
 # the database is written ahead of extraction, which drops the router's patches.
 save_route_stage 5_2_detail_route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 report_scenes "routed"
 report_trees

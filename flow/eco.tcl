@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] route_settings.tcl]
 open_built_stage $route_build/5_2_detail_route.odb
-set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+extract_for_timing
 widen_sram_hold
 report_scenes "routed"
 
@@ -62,6 +61,6 @@ router_violations
 save_route_stage 5_3_eco
 
 if {[llength $misses]} {
-    extract_parasitics -ext_model_file $rules -for_timing
+    extract_for_timing
     report_scenes "after the repair"
 }

@@ -15,7 +15,7 @@ router_violations
 save_route_stage 6_final
 write_verilog $route_build/6_final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 write_spef $route_build/6_final.spef
 report_scenes "final"
 report_trees

@@ -75,7 +75,7 @@ proc open_route_stage {file} {
     global platform signal_layers clock_layers
     read_corners
     read_db $file
-    source $platform/setRC.tcl
+    source $::wire_rc
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_dont_use $::dont_use
 }
@@ -173,4 +173,13 @@ proc report_phases {} {
             [expr {min($high, $low) < $::phase_least ? "  under $::phase_least" : ""}]]
     }
     set_mode [lindex $::modes 0]
+}
+
+# extraction of the routed block for the flow's timing
+proc extract_for_timing {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+}
+
+if {[info exists ::env(FLOW_VARIANT)]} {
+    source [file join [file dirname [info script]] $::env(FLOW_VARIANT) route_settings.tcl]
 }

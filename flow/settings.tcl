@@ -41,6 +41,9 @@ set clock_layers Metal1-Metal5
 set place_density 0.62
 set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# wire estimates
+set wire_rc $platform/setRC.tcl
+
 # views
 # the cells come from the flow platform's copies, which sign-off reads too. Its technology LEF names the
 # TopVia1 rule differently from the kit's, and a DEF of the grid must use the names that sign-off knows.
@@ -57,7 +60,7 @@ proc open_stage {checkpoint} {
     read_views
     read_db $build/$checkpoint.odb
     read_constraints
-    source $platform/setRC.tcl
+    source $::wire_rc
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -97,4 +100,10 @@ proc save_stage {checkpoint} {
     global build
     write_db $build/$checkpoint.odb
     write_def $build/$checkpoint.def
+}
+
+# variant
+# a derivative of the release keeps these settings and replaces some of them in a file of its own.
+if {[info exists ::env(FLOW_VARIANT)]} {
+    source [file join [file dirname [info script]] $::env(FLOW_VARIANT) settings.tcl]
 }
