@@ -175,9 +175,27 @@ if {[info exists ::env(CHECK_UNCHAINED)] && $::env(CHECK_UNCHAINED) ne ""} {
     }
     close $list_file
 }
+
+# spare flops of a spare list stay off the chains too
+set spares {}
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+    set list_file [open $::env(CHECK_SPARES)]
+    foreach line [split [read $list_file] \n] {
+        set fields [split [string trim $line] ,]
+        if {[llength $fields] != 6} continue
+        set master [[ord::get_db] findMaster [lindex $fields 1]]
+        if {$master ne "NULL" && [$master findMTerm CLK] ne "NULL"} { dict set spares [lindex $fields 0] 0 }
+    }
+    close $list_file
+}
 set unscanned 0
 foreach inst $registers {
     set name [plain_name $inst]
+    if {[dict exists $spares $name]} {
+        dict set spares $name 1
+        if {[dict exists $on_chain $inst]} { lappend faults "spare flop $name is on a chain" }
+        continue
+    }
     if {[dict exists $kept_out $name]} {
         dict set kept_out $name 1
         if {[dict exists $on_chain $inst]} { lappend faults "$name is listed as kept out but is on a chain" }
@@ -193,6 +211,10 @@ dict for {name found} $kept_out {
     if {!$found} { lappend faults "$name is listed as kept out but is no register of the layout" }
 }
 if {[dict size $kept_out]} { puts "registers kept out of the chains by the list: [dict size $kept_out]" }
+dict for {name found} $spares {
+    if {!$found} { lappend faults "spare flop $name is listed but is no register of the layout" }
+}
+if {[dict size $spares]} { puts "spare flops off the chains: [dict size $spares]" }
 dict for {domain count} $expected {
     set found [expr {[dict exists $domain_count $domain] ? [dict get $domain_count $domain] : 0}]
     if {$found != $count} { lappend faults "$found chains in the $domain domain, $count expected" }

@@ -18,11 +18,12 @@ fail() {
 
 [ -f "$def" ] || fail "no stitched layout $def"
 [ -f "$netlist" ] || fail "no stitched netlist $netlist"
+[ -z "${CHECK_SPARES:-}" ] || [ -f "$CHECK_SPARES" ] || fail "no spare list $CHECK_SPARES"
 
 # chains, lengths and domains from the layout
 CHECK_DEF=$def CHECK_OUT=$out timeout 600 $LAYOUT checks/scan_chains.tcl > "$out/chains.log" 2>&1 \
   || fail "chain trace ended with an error, see $out/chains.log"
-grep -E '^(CHECK|not on|registers)' "$out/chains.log" || true
+grep -E '^(CHECK|not on|registers|spare)' "$out/chains.log" || true
 grep -q '^CHAINS PASS' "$out/chains.log" || fail "see $out/chains.log"
 
 echo "chain domain length inverted first last"
