@@ -105,9 +105,9 @@ model:
 	$(MAKE) -C model/murphi
 
 # landing check
-ci: bench coverage mutants eco-bench ci-flow
+ci: bench coverage mutants eco-bench ci-flow compact-bench compact-ci-flow
 
-# whole sign-off of release 1.0 and of engineering change 1: for each, the command on its routed layout, the
+# whole sign-off of release 1.0, of engineering change 1 and of the compact derivative: for each, the command on its routed layout, the
 # hand-off views from its extraction, then the project's own checks
 signoff:
 	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
@@ -115,7 +115,10 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(ECO_SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run $(COMPACT_SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory compact-views || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; exit $$status
 
 # clock tree, routing and finishing, from the detailed placement on
 ROUTE := build/route
@@ -262,8 +265,26 @@ check-four-state-fault:
 	grep -q '^CHECK FAIL core mux state' build/checks/four_state/fault/stopped_all.log
 	@echo "four-state check failed on the unreset core mux stage, as it must"
 CHECK_UNCHAINED :=
+CHECK_SPARES :=
 check-scan:
-	$(CHECK_TOOLS) CHECK_UNCHAINED=$(CHECK_UNCHAINED) checks/scan_shift.sh $(CHECK_ROUTE)/6_final.def $(CHECK_ROUTE)/6_final.v
+	$(CHECK_TOOLS) CHECK_UNCHAINED=$(CHECK_UNCHAINED) CHECK_SPARES=$(CHECK_SPARES) \
+		checks/scan_shift.sh $(CHECK_ROUTE)/6_final.def $(CHECK_ROUTE)/6_final.v
+
+# spare cells of the compact layout against their committed list. The fault target passes only when the
+# check fails on a copy of the layout with one spare input left open.
+CHECK_DEF := build/compact/route/6_final.def
+SPARE_LIST := flow/compact/spares.csv
+.PHONY: check-spares check-spares-fault
+check-spares:
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES=$(SPARE_LIST) openroad -no_splash -exit checks/spare_cells.tcl
+check-spares-fault:
+	mkdir -p build/checks/spares
+	cp $(CHECK_DEF) build/checks/spares/open_input.def
+	sh tests/cases/spares/open_input.sh build/checks/spares/open_input.def
+	! CHECK_DEF=build/checks/spares/open_input.def CHECK_SPARES=$(SPARE_LIST) \
+		openroad -no_splash -exit checks/spare_cells.tcl > build/checks/spares/open_input.log 2>&1
+	grep '^CHECK FAIL spare_cells: input A of spare_.*_nand2 is on no net' build/checks/spares/open_input.log
+	@echo "spare check failed on the open spare input, as it must"
 
 # every own check runs, and the target fails if any of them failed
 OWN_CHECKS := check-clock-switch-routed check-clock-switch-fast check-clock-phase check-four-state \
@@ -364,3 +385,100 @@ eco-views:
 eco-own-checks: $(ECO_SRC)/design.json
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) OWN_CHECKS="$(ECO_OWN_CHECKS)"; status=$$?; \
 	$(MAKE) --no-print-directory views-changed $(ECO_CHECKS); exit $$status
+
+# compact derivative, release 2.0: the patched copy of revision 1.1 synthesized again and laid out afresh in
+# a smaller outline, by the flow's compact variant in a build folder of its own
+COMPACT := build/compact
+COMPACT_FLOW := $(COMPACT)/flow
+COMPACT_ROUTE := $(COMPACT)/route
+COMPACT_SETTINGS := flow/settings.tcl flow/compact/settings.tcl
+COMPACT_ROUTE_SETTINGS := $(COMPACT_SETTINGS) flow/route_settings.tcl flow/compact/route_settings.tcl \
+	flow/compact/parasitics.tcl tools/extraction.tcl
+COMPACT_ENV := FLOW_VARIANT=compact FLOW_BUILD=$(COMPACT_FLOW) ROUTE_BUILD=$(COMPACT_ROUTE)
+
+$(COMPACT_FLOW)/synth.sum: $(ECO_FLOW)/synth.sum FORCE
+	@$(call stamp,$@,$(ECO_FLOW)/synth.sum)
+$(COMPACT_FLOW)/1_synth.v: $(COMPACT_FLOW)/synth.sum | $(ECO_FLOW)/1_synth.v
+	cp $(ECO_FLOW)/1_synth.v $@
+
+# compact stages: name, script, stage before, file of the stage before, scripts that it sources
+define compact_stage
+$(COMPACT_FLOW)/$(1).sum: $(COMPACT_FLOW)/$(3).sum FORCE
+	@$$(call stamp,$$@,$(COMPACT_SETTINGS) flow/$(2).tcl $(5) $(SDC_FILES) $(COMPACT_FLOW)/$(3).sum)
+$(COMPACT_FLOW)/$(1).odb: $(COMPACT_FLOW)/$(1).sum | $(COMPACT_FLOW)/$(4)
+	$(COMPACT_ENV) $$(call layout,flow/$(2).tcl,$(COMPACT_FLOW)/$(1).log)
+endef
+$(eval $(call compact_stage,2_1_floorplan,compact/floorplan,synth,1_synth.v))
+$(eval $(call compact_stage,2_2_scan_swap,compact/scan_swap,2_1_floorplan,2_1_floorplan.odb,flow/scan_swap.tcl flow/compact/spares.tcl))
+$(eval $(call compact_stage,2_3_grid,grid,2_2_scan_swap,2_2_scan_swap.odb))
+$(eval $(call compact_stage,3_1_global_place,global_place,2_3_grid,2_3_grid.odb))
+$(eval $(call compact_stage,3_2_scan_stitch,scan_stitch,3_1_global_place,3_1_global_place.odb))
+$(eval $(call compact_stage,3_3_detail_place,detail_place,3_2_scan_stitch,3_2_scan_stitch.odb))
+
+define compact_route_stage
+$(COMPACT_ROUTE)/$(1).sum: $(3).sum FORCE
+	@$$(call stamp,$$@,$(COMPACT_ROUTE_SETTINGS) flow/$(2).tcl $(SDC_FILES) $(3).sum)
+$(COMPACT_ROUTE)/$(1).odb: $(COMPACT_ROUTE)/$(1).sum | $(3).odb
+	$(COMPACT_ENV) $$(call layout,flow/$(2).tcl,$(COMPACT_ROUTE)/$(1).log)
+endef
+$(eval $(call compact_route_stage,4_1_clock_tree,clock_tree,$(COMPACT_FLOW)/3_3_detail_place))
+$(eval $(call compact_route_stage,5_1_global_route,global_route,$(COMPACT_ROUTE)/4_1_clock_tree))
+$(eval $(call compact_route_stage,5_2_detail_route,detail_route,$(COMPACT_ROUTE)/5_1_global_route))
+$(eval $(call compact_route_stage,5_3_eco,eco,$(COMPACT_ROUTE)/5_2_detail_route))
+$(eval $(call compact_route_stage,6_final,finish,$(COMPACT_ROUTE)/5_3_eco))
+
+.PHONY: compact-floorplan compact-place compact-clock-tree compact-global-route compact-route
+compact-floorplan: $(COMPACT_FLOW)/2_3_grid.odb
+compact-place: $(COMPACT_FLOW)/3_3_detail_place.odb
+compact-clock-tree: $(COMPACT_ROUTE)/4_1_clock_tree.odb
+compact-global-route: $(COMPACT_ROUTE)/5_1_global_route.odb
+compact-route: $(COMPACT_ROUTE)/6_final.odb
+
+$(COMPACT_ROUTE)/6_final.gds: $(COMPACT_ROUTE)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(COMPACT_ROUTE)/6_final.def -rd top=$(TOP) -rd out=$@ \
+		-rd lefs="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+		-rd cells="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
+		-rd layer_map=$(KIT_VIEWS)/sg13g2.map
+$(COMPACT_ROUTE)/6_final.png: $(COMPACT_ROUTE)/6_final.odb flow/picture.tcl
+	FLOW_DEF=$(COMPACT_ROUTE)/6_final.def FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(COMPACT_ROUTE)/picture.log 2>&1
+compact-route: $(COMPACT_ROUTE)/6_final.gds $(COMPACT_ROUTE)/6_final.png $(COMPACT_ROUTE)/corner_timing.txt
+
+# the routed layout's worst setup and hold of each mode and corner, one session each as sign-off times them
+$(COMPACT_ROUTE)/corner_timing.txt: $(COMPACT_ROUTE)/6_final.odb flow/compact/corner_timing.tcl
+	rm -rf $(COMPACT_ROUTE)/corner_timing
+	for mode in func_full func_half scan_shift; do for corner in slow typ fast; do \
+		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_BUILD=$(COMPACT_ROUTE)/corner_timing $(COMPACT_ENV) \
+			openroad -no_splash -exit flow/compact/corner_timing.tcl > $(COMPACT_ROUTE)/corner_timing_$${mode}_$$corner.log \
+			2>&1 || { tail -5 $(COMPACT_ROUTE)/corner_timing_$${mode}_$$corner.log; exit 1; }; done; done
+	cp $(COMPACT_ROUTE)/corner_timing/corner_timing.txt $@
+	cat $@
+
+# the derivative's flow check, on its placement and on its routed layout
+COMPACT_FLOW_DEF := $(COMPACT_FLOW)/3_3_detail_place.def
+.PHONY: compact-check-flow compact-ci-flow
+compact-check-flow:
+	FLOW_VARIANT=compact FLOW_DEF=$(COMPACT_FLOW_DEF) CHECK_ORDER_DEF=$(FLOW)/3_3_detail_place.def \
+		openroad -no_splash -exit checks/flow_check.tcl
+compact-ci-flow: $(COMPACT_FLOW)/3_3_detail_place.odb
+	$(MAKE) --no-print-directory compact-check-flow
+
+# views and own checks of the derivative, on its layout with sign-off's extraction of it and the patched
+# sources. The clock switch check runs at all three corners.
+COMPACT_SIGNOFF := signoff/$(TOP)_compact.toml
+COMPACT_PARASITICS := build/signoff/$(TOP)_compact/parasitics
+COMPACT_CHECKS = CHECK_ROUTE=$(COMPACT_ROUTE) PARASITICS=$(COMPACT_PARASITICS) VIEWS=$(COMPACT)/views \
+	CHECK_DESIGN=$(ECO_SRC)/design.json SWITCH_SLOW_SPEF=$(COMPACT_PARASITICS)/slow_1p08V_125C.spef \
+	CHECK_SPARES=flow/compact/spares.csv COMPACT_FLOW_DEF=$(COMPACT_ROUTE)/6_final.def
+COMPACT_OWN_CHECKS := $(OWN_CHECKS) check-clock-switch-typ compact-check-flow check-spares
+.PHONY: compact-bench compact-views compact-own-checks compact-check-scan
+compact-bench: eco-src
+	signoff run $(COMPACT_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/compact-bench
+compact-views:
+	$(MAKE) --no-print-directory views $(COMPACT_CHECKS)
+compact-own-checks: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory own-checks $(COMPACT_CHECKS) OWN_CHECKS="$(COMPACT_OWN_CHECKS)"
+compact-check-scan:
+	$(MAKE) --no-print-directory check-scan $(COMPACT_CHECKS)
+
+signoff: $(COMPACT_ROUTE)/6_final.gds $(COMPACT_ROUTE)/6_final.png

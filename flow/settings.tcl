@@ -75,8 +75,19 @@ proc read_constraints {} {
     }
 }
 
+# spare flops have their clocks tied low, so a list of unclocked pins that names only spares is left out.
 proc require_constrained {} {
     with_output_to_variable report {check_setup -verbose}
+    set sections [regexp -all -inline {Warning: [^\n]*(?:\n  [^\n]*)*} $report]
+    set rest [string trim [regsub -all {Warning: [^\n]*(?:\n  [^\n]*)*} $report ""]]
+    foreach section $sections {
+        set pins [lrange [split $section \n] 1 end]
+        if {![regexp {unclocked register/latch pins} $section]
+            || [llength [lsearch -all -inline -not -regexp $pins {^  spare_g[0-9]+_flop/CLK$}]]} {
+            append rest $section
+        }
+    }
+    set report $rest
     if {[string trim $report] ne ""} {
         puts $report
         error "constraints: check_setup is not clean"

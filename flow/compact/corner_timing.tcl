@@ -3,44 +3,42 @@ source [file join [file dirname [info script]] parasitics.tcl]
 set timing_mode $::env(TIMING_MODE)
 set timing_corner $::env(TIMING_CORNER)
 set timing_build $::env(TIMING_BUILD)
-set layout [expr {[info exists ::env(TIMING_ODB)] ? $::env(TIMING_ODB) : "$route_build/6_final.odb"}]
+set layout [expr {[info exists ::env(TIMING_DEF)] ? $::env(TIMING_DEF) : "$route_build/6_final.def"}]
 file mkdir $timing_build
 
 # one mode and corner a session, as sign-off times them
 # with other scenes loaded, the port budgets' reference register is chosen against their clock arrivals too.
+# The session runs in OpenROAD's own timer on the routed DEF and the flow's extraction, because the router's
+# timer gives an input or output delay set against a reference pin no credit for the clock path that it
+# shares with the register, which read the compact layout's func_full hold 76 ps under sign-off.
 set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $corner_names $timing_corner] cell_corner sram_corner
 set corner_libs [list $platform/lib/sg13g2_stdcell_$cell_corner.lib $pdk/sg13g2_sram/lib/${sram}_$sram_corner.lib]
 foreach lef $lefs { read_lef $lef }
 foreach lib $corner_libs { read_liberty $lib }
-read_db $layout
-
-set scene ${timing_mode}_$timing_corner
-set_mode $timing_mode
-define_scene $scene -mode $timing_mode -liberty $corner_libs
+read_def $layout
 
 # wires before constraints, so that the port budgets find the mean clock arrival of the routed tree
-extract_nominal $timing_build/${scene}_nominal.spef
-scale_spef $timing_build/${scene}_nominal.spef $timing_corner $timing_build/$scene.spef
-file delete $timing_build/${scene}_nominal.spef
-read_spef -corner $scene $timing_build/$scene.spef
+set scene ${timing_mode}_$timing_corner
+scale_spef $route_build/parasitics_nominal.spef $timing_corner $timing_build/$scene.spef
+read_spef $timing_build/$scene.spef
 
 set ::clock_tree_built 1
 utl::redirectStringBegin
-read_sdc -mode $timing_mode constraints/$timing_mode.sdc
+read_sdc constraints/$timing_mode.sdc
 set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 if {[regexp {WARNING STA-[0-9]+[^\n]*} $messages found]} { error "constraints, $timing_mode: $found" }
 
-set setup [scene_worst_slack $scene max]
-set hold [scene_worst_slack $scene min]
+set setup [worst_slack max]
+set hold [worst_slack min]
 set row [open $timing_build/$scene.txt w]
 puts $row "$timing_mode $timing_corner $setup $hold"
 close $row
 puts "$scene: setup $setup ns, hold $hold ns"
-report_checks -scenes $scene -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
-report_checks -scenes $scene -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
 # table of every mode and corner timed so far
 set table [open $timing_build/corner_timing.txt w]

@@ -1,12 +1,11 @@
 # extraction as sign-off reads it
-# the router's current extraction engine keeps about twice sign-off's coupling and 3 % more capacitance on this
-# layout, which cost 80 ps of slow-corner setup. Its engine of commit e6c046fa comes within 1 %, so extraction
-# runs on that one and the estimates go back to the current engine afterwards.
+# the router's own extraction differs from sign-off's, and tools/extraction.tcl says which of its engines comes
+# closest. The estimates keep the engine that the router starts with.
+source [file join [file dirname [info script]] .. .. tools extraction.tcl]
 set extraction_rules $platform/rcx_patterns.rules
-set extraction_version e6c046fa
 set extraction_corners {slow 1.12 typ 1.0 fast 0.88}
 
-# that engine still reads 1.0 % more capacitance in all than sign-off on release 1.0's routed layout (279.4
+# that extraction still reads 1.0 % more capacitance in all than sign-off on release 1.0's routed layout (279.4
 # against 276.6 pF), so every corner's unit is scaled down by the same ratio.
 set extraction_calibration 0.990
 
@@ -41,9 +40,7 @@ proc extract_nominal {spef} {
         set layer [$tech findLayer $via]
         if {$layer ne "NULL"} { $layer setResistance $ohms }
     }
-    set_extraction_version $::extraction_version
-    extract_parasitics -ext_model_file $::extraction_rules
-    set_extraction_version main
+    extract_like_signoff $::extraction_rules
     write_spef $spef
 }
 
@@ -81,15 +78,17 @@ proc extract_for_timing {} {
     read_modes
 }
 
-# worst slack of one scene, in ns to the ps
-proc scene_worst_slack {scene side} {
-    with_output_to_variable table {report_checks -scenes $scene -path_delay $side -format slack_only -digits 4}
+# worst slack of the session, in ns to the ps
+proc worst_slack {side} {
+    utl::redirectStringBegin
+    report_checks -path_delay $side -format slack_only -digits 4
+    set table [utl::redirectStringEnd]
     set worst ""
     foreach line [split $table \n] {
-        if {[regexp {^\S+\s+(-?[0-9.]+)$} [string trim $line] -> slack]} {
+        if {[regexp {^\S.*\s(-?[0-9.]+)$} [string trim $line] -> slack]} {
             if {$worst eq "" || $slack < $worst} { set worst $slack }
         }
     }
-    if {$worst eq ""} { error "timing: no constrained path in $scene" }
+    if {$worst eq ""} { error "timing: no constrained path" }
     return [format %.3f $worst]
 }
