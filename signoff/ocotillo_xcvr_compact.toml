@@ -132,6 +132,13 @@ says = "the west edge's pins are not in the reference order"
 needs = ["build/compact/flow/3_3_detail_place.def", "build/flow/3_3_detail_place.def"]
 
 [[fault]]
+name = "spare_input_open"
+build = "sh tests/cases/spares/open_input.sh build/compact/route/6_final.def"
+command = "make check-spares"
+says = "is on no net"
+needs = ["build/compact/route/6_final.def"]
+
+[[fault]]
 name = "scan_inputs_crossed"
 build = "sh tests/cases/scan_shift/crossed_inputs.sh build/compact/route/6_final.v"
 command = "make compact-check-scan"

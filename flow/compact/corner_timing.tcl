@@ -8,9 +8,10 @@ file mkdir $timing_build
 
 # one mode and corner a session, as sign-off times them
 # with other scenes loaded, the port budgets' reference register is chosen against their clock arrivals too.
-# The session runs in OpenROAD's own timer on the routed DEF and the flow's extraction, because the router's
-# timer gives an input or output delay set against a reference pin no credit for the clock path that it
-# shares with the register, which read the compact layout's func_full hold 76 ps under sign-off.
+# The session runs in OpenROAD, on the routed DEF with OpenROAD's own extraction, for two reasons seen on the
+# compact layout. The router's timer gives an input or output delay set against a reference pin no credit for
+# the clock path that it shares with the register, which read func_full hold 76 ps under sign-off. The
+# router's extraction, even calibrated, left slow-corner setup up to 34 ps off on single paths.
 set corner_names {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $corner_names $timing_corner] cell_corner sram_corner
@@ -19,9 +20,20 @@ foreach lef $lefs { read_lef $lef }
 foreach lib $corner_libs { read_liberty $lib }
 read_def $layout
 
+# nominal extraction, once for all sessions of a layout
+set nominal $timing_build/nominal.spef
+if {![file exists $nominal]} {
+    set tech [ord::get_db_tech]
+    dict for {via ohms} [lef_via_resistance] { [$tech findLayer $via] setResistance $ohms }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $nominal.new
+    file rename $nominal.new $nominal
+}
+
 # wires before constraints, so that the port budgets find the mean clock arrival of the routed tree
 set scene ${timing_mode}_$timing_corner
-scale_spef $route_build/parasitics_nominal.spef $timing_corner $timing_build/$scene.spef
+scale_spef $nominal $timing_corner $timing_build/$scene.spef 1.0
 read_spef $timing_build/$scene.spef
 
 set ::clock_tree_built 1

@@ -46,8 +46,9 @@ proc extract_nominal {spef} {
 
 # one corner's SPEF from the nominal one
 # sign-off extracts once and scales the capacitance unit of each corner's file, so the same is done here.
-proc scale_spef {nominal corner spef} {
-    set scale [format %.4f [expr {[dict get $::extraction_corners $corner] * $::extraction_calibration}]]
+proc scale_spef {nominal corner spef {calibration ""}} {
+    if {$calibration eq ""} { set calibration $::extraction_calibration }
+    set scale [format %.4f [expr {[dict get $::extraction_corners $corner] * $calibration}]]
     set in [open $nominal]
     set text [read $in]
     close $in
