@@ -481,4 +481,4 @@ compact-own-checks: $(ECO_SRC)/design.json
 compact-check-scan:
 	$(MAKE) --no-print-directory check-scan $(COMPACT_CHECKS)
 
-signoff: $(COMPACT_ROUTE)/6_final.gds $(COMPACT_ROUTE)/6_final.png
+signoff: $(COMPACT_ROUTE)/6_final.gds $(COMPACT_ROUTE)/6_final.png $(COMPACT_ROUTE)/corner_timing.txt

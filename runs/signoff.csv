@@ -14,6 +14,21 @@ ocotillo_xcvr,setup_slack_ns,0.142281
 ocotillo_xcvr,synth_cells,31821
 ocotillo_xcvr,timed_endpoints,40531
 ocotillo_xcvr,wire_length_um,1.88019e+06
+ocotillo_xcvr_compact,bench_line_cycles_per_word,4
+ocotillo_xcvr_compact,bench_rx_latency_cycles,6
+ocotillo_xcvr_compact,cell_area_um2,598300
+ocotillo_xcvr_compact,core_area_um2,1.4159e+06
+ocotillo_xcvr_compact,die_area_um2,1.45333e+06
+ocotillo_xcvr_compact,excepted_endpoints,1962
+ocotillo_xcvr_compact,exceptions,30
+ocotillo_xcvr_compact,hold_slack_ns,0.103462
+ocotillo_xcvr_compact,max_delays_ns,23.284
+ocotillo_xcvr_compact,period_ns,7.142
+ocotillo_xcvr_compact,power_mw,45.6757
+ocotillo_xcvr_compact,setup_slack_ns,0.200482
+ocotillo_xcvr_compact,synth_cells,32044
+ocotillo_xcvr_compact,timed_endpoints,40618
+ocotillo_xcvr_compact,wire_length_um,1.79279e+06
 ocotillo_xcvr_eco1,bench_line_cycles_per_word,4
 ocotillo_xcvr_eco1,bench_rx_latency_cycles,6
 ocotillo_xcvr_eco1,cell_area_um2,596700
