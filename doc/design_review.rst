@@ -238,3 +238,75 @@ takes the same form as those above.
        database (revision 1.1).
      - bench runs truncate_irq and truncate_reset, in the patched copy of the
        testbench
+
+Compact derivative
+------------------
+
+Release 2.0 lays the function of revision 1.1 out again in a 1.6:1 outline for
+62 % starting utilization. Its floorplan was reviewed in the same way before
+any placement, with the area, channel and pin counts of the patched netlist
+(480,756 um2 of cells and 395,908 um2 of SRAMs). Each row takes the same form
+as those above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The release's arrangement at 62 %: four rows of two SRAMs hang from
+       the north edge with a channel below each row and one more above the
+       band. With 40 um channels the band is 281 um, and the floorplan script
+       holds the core at the height that keeps 280 um, so the core grows to
+       1,530.24 by 956.34 um (59.9 %) and the die to 1,501,478 um2, over the
+       1,455,000 um2 limit.
+     - serious
+     - The rows face each other in pairs across a shared channel (the second
+       and fourth rows are turned MX), and the second and third rows stand
+       back to back 10 um apart. Two channels of 58 um then leave a 340 um
+       band in a 1,504.32 by 941.22 um core.
+     - run compact-0 (the release's script at 62 %), run compact-1
+   * - D2
+     - A shared channel carries the pins of four SRAMs instead of two, so the
+       capture registers and input drivers of both rows crowd one strip and
+       its mouths.
+     - moderate
+     - The channel is 58 um against 44 um in the release, and its cells
+       reach the west strip and the east region through the column gap and
+       the channel ends. Global routing is judged before detailed routing.
+     - run compact-1: no edge over the real track capacity, 77 edges over
+       the adjusted capacity of Metal2 and Metal4, router checker clean
+   * - D3
+     - The router spaced a Metal1 wire 0.2 um from the pin edge of a turned
+       SRAM. The SRAM's own Metal1 at that edge is wider than 0.15 um, so the
+       kit's rule M1.e wants 0.22 um, and sign-off's DRC found three markers.
+       The router's checker passed, because it reads the SRAM's obstruction
+       with the narrow-wire rule.
+     - serious
+     - A Metal1 obstruction 0.3 um wider than each SRAM keeps every wire off
+       its edges.
+     - runs compact-1 (3 markers) and compact-2
+   * - D4
+     - A spare flop with its clock tied low is an unclocked register, which
+       the flow's own constraint check refused at global placement.
+     - minor
+     - The spare flops are listed by name and left out of that check only.
+       Sign-off's constraint checks see them and pass.
+     - run compact-2, the spare-cell check
+   * - D5
+     - The release's flow read 12 % less wire capacitance than sign-off at the
+       slow corner and carried a setup margin for it. Its timer also gives an
+       input or output delay set against a reference register no credit for
+       the clock path that the two share, which read func_full hold 76 ps
+       under sign-off on the derivative's first layout.
+     - moderate
+     - The derivative's extraction uses the technology LEF's via resistance,
+       one nominal extraction scaled for each corner, and constraints read
+       again once the wires are known. The routed layout is then timed one
+       mode and corner a session, with OpenROAD's timer on that extraction.
+     - runs correlation-1 and signoff-7: flow against sign-off for every
+       mode and corner

@@ -52,6 +52,14 @@ CRC-32 errors. Ports, pins, clocks, memories and port budgets are those of
 revision 1.0. Revision 1.1 is made by an engineering change on the routed
 layout of revision 1.0, as described in *ocotillo-xcvr Integration Notes*.
 
+The compact derivative, released as 2.0, has the function, registers and ID of
+revision 1.1 (0x0C07_0101) and is laid out again in a smaller outline. Its RTL
+is revision 1.1's, synthesized again. The derivative holds spare cells for
+later metal-only changes, and the nine registers that revision 1.1 added are on
+the scan chains like every other register. Its outline, pins and views are
+given in *ocotillo-xcvr Integration Notes*, and its floorplan in the section
+"Compact floorplan" below.
+
 Clocks and domains
 ------------------
 
@@ -735,6 +743,97 @@ Metal3.
    * - north
      - 109 (89 bus, 20 reset and test)
      - about 580 um
+
+Compact floorplan
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 is sized at 62 % starting utilization in the same 1.6:1 form, with
+the same die margins. The patched netlist holds 480,756 um2 of standard cells,
+so the core is 1,504.32 by 941.22 um (249 rows of 3.78 um, 3,134 sites of
+0.48 um) and the die 1,519.68 by 956.34 um, 1,453,331 um2 against the limit of
+1,455,000 um2.
+
+The release's stack no longer fits in that height. Four rows with five
+channels of 40 um leave a 264 um band, and holding the band at 280 um would
+raise the core to 1,530.24 by 956.34 um and the die to 1,501,478 um2. The SRAM
+rows of the derivative therefore face each other in pairs:
+
+.. list-table:: SRAM rows of the compact floorplan, from the north edge
+   :header-rows: 1
+
+   * - Row
+     - SRAMs
+     - Turn
+     - Pins face
+     - y of the lower edge (um, die)
+   * - 1
+     - u_sram_0, u_sram_1
+     - R0
+     - south, channel 1
+     - 830.00
+   * - 2
+     - u_sram_2, u_sram_3
+     - MX
+     - north, channel 1
+     - 653.17
+   * - 3
+     - u_sram_4, u_sram_5
+     - R0
+     - south, channel 2
+     - 524.39
+   * - 4
+     - u_sram_6, u_sram_7
+     - MX
+     - north, channel 2
+     - 347.56
+
+Each channel is 58 um wide and carries the pins of four SRAMs, their capture
+registers and input drivers. The second and third rows stand back to back
+10 um apart, and the fourth row's back faces the receive band. The columns are
+40 um apart from x 300 um of the core, as in the release. The block is then
+601.2 um tall, and the band keeps 340 um, 20 um more than in the release, so
+the wander loop and the FFE's sample paths from the south edge have the room
+that they had. The band's eight lanes are 125.5 um wide each.
+
+The west strip, the clock roots beside the clock pins and the east region
+above the band keep their places and widths from the core's west edge. The
+east region is 331 um wide. The pins keep release 1.0's order on each edge,
+and their positions follow the same rules measured from the new band and SRAM
+block.
+
+A Metal1 obstruction 0.3 um wider than each SRAM keeps routed Metal1 off the
+SRAM edges. The kit's rule M1.e wants 0.22 um beside the SRAM's wide Metal1
+there, while the router spaces wires from an obstruction at the narrow rule.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 37 groups of spare cells for later metal-only changes,
+fixed on a grid of 9 by 4 with one more group where the grid left a gap, so
+that every point of the standard-cell rows lies within 150 um of a group
+centre, the SRAM channels included. Each group holds two inverters, NAND2,
+NOR2, AND2, OR2, XOR2, a two-input mux, a buffer and a flop with reset
+(sg13g2_dfrbp_1), and three tie-low cells that drive every spare input, the
+flop's clock and reset included. Spare outputs are left open, the spares are
+on no scan chain, and every cell of a group but the flop is held against
+repair. The list ``flow/compact/spares.csv``, written by the flow's spare
+stage, gives each spare's name, cell, group and place.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 37
+   * - spare cells, tie cells
+     - 370, 111
+   * - area with the tie cells
+     - 5,840.6 um2, 0.98 % of the routed standard-cell area
+   * - cost in utilization
+     - 0.41 % of the core
+   * - farthest row point from a group centre
+     - 147.0 um
 
 Power grid
 ----------
