@@ -462,3 +462,92 @@ change's layout pass as they did on release 1.0. The LEF differs from release
 1.0's only in two antenna ratios of hwdata[10] on Metal4 (178.79 against
 178.46), whose net the router laid again beside the new cells. Its pins,
 shapes and obstructions are unchanged.
+
+Release 2.0
+-----------
+
+Release 2.0 is the compact derivative: the function, registers and ID of
+revision 1.1 (0x0C07_0101), synthesized again and laid out afresh in a smaller
+outline. Its figures come from run signoff-7. Clocks, modes, port budgets,
+resets, the supply and the pin sides are those of release 1.0, and the views
+are built by the same targets with the build folder ``build/compact``
+(``make compact-views`` writes ``build/compact/views``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 1.1
+   * - die
+     - 1,519.68 by 956.34 um, 1,453,331 um2
+     - 1,640.16 by 1,031.94 um, 1,692,547 um2
+   * - core
+     - 1,504.32 by 941.22 um, 7.68 um in from the west and east edges and
+       7.56 um from the south and north edges
+     - 1,624.80 by 1,016.82 um, with the same margins
+   * - fe_tx_bits[7:0], fe_rate_half (south, Metal2)
+     - x 24.48 to 290.88
+     - x 24.48 to 290.88
+   * - pll_full, pll_half, cdr_full, cdr_half (south, Metal2)
+     - x 332.64, 382.56, 432.48, 482.88
+     - the same
+   * - lane pins, lanes 0 to 7 (south, Metal2)
+     - x 546.24 to 1,473.12
+     - x 553.92 to 1,586.40
+   * - pkt_* (west, Metal3)
+     - y 476.70 to 768.60
+     - y 456.54 to 748.44
+   * - rx_* (east, Metal3)
+     - y 425.88 to 669.06
+     - y 406.14 to 648.90
+   * - bus, reset and test pins (north, Metal2)
+     - x 1,192.32 to 1,500.48
+     - x 1,192.80 to 1,620.48
+   * - supply straps
+     - TopMetal1, 3.28 um wide at a 75.6 um pitch
+     - the same pitch over the larger die
+   * - core clock insertion, slow corner
+     - 2.262 to 2.482 ns (func_full), 2.170 to 2.363 ns (func_half)
+     - 2.197 to 2.546 ns, 2.166 to 2.488 ns
+   * - receive and bus insertion, slow corner
+     - 1.631 to 1.718 ns, 0.832 to 0.865 ns
+     - as release 1.0
+   * - scan chains
+     - core 630, 631, 631, 631; receive 457 each; bus 470
+     - core 629, 630, 630, 630; receive 457 each; bus 465, with nine
+       registers off the chains
+   * - spare cells
+     - 37 groups, 5,840.6 um2 (``flow/compact/spares.csv``)
+     - none
+   * - power on the workload, typical corner
+     - 45.68 mW
+     - 45.47 mW
+
+Every pin keeps release 1.0's side, layer and order along its edge, and only
+positions move, so the chip's floorplan must take the new positions from the
+LEF. The port budgets count from the mean clock arrival at the port registers
+as before, and the stand-alone constraints give the derivative's own
+insertion. The nine registers that revision 1.1 added are on the chains, so
+the test patterns of release 1.0 and 1.1 do not apply, and patterns must be
+generated again from the derivative's netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 37 groups of spare cells for a later metal-only change.
+Each group holds two inverters, NAND2, NOR2, AND2, OR2, XOR2, a mux, a buffer
+and a flop with reset, whose inputs are tied low by three tie cells of the
+group and whose outputs are open. Every point of the standard-cell rows lies
+within 147 um of a group centre, the SRAM channels included. The spares are on
+no scan chain and are fixed in place. ``flow/compact/spares.csv`` lists each
+spare's name, cell, group and lower-left corner in um, and ``make
+check-spares`` holds a layout to that list.
+
+Views
+~~~~~
+
+The derivative's views have the names and forms of release 1.0's table above,
+in ``build/compact/views`` and with the GDS from ``build/compact/route``. None
+of them equals release 1.1's: the outline, the pin positions, the netlist and
+the timing all change, so every view must be taken again.

@@ -8,6 +8,70 @@ mux outputs and on the two tree roots after them was timed. No phase was under
 relocked and passed frames both ways after each switch. The limit leaves 71 ps of
 duty-cycle distortion at full rate, whose half period is 3.571 ns.
 
+Release 2.0
+-----------
+
+The sweep and the relock run were repeated on the routed layout of the compact
+derivative (run signoff-7), at each corner on sign-off's extraction of that
+corner. Every switch completed with no unknown level and no timing check
+failed outside a synchronizer's first stage, the link relocked after each
+switch at every corner, and no phase was under 3.5 ns. Shortest high and low
+phase over the sweep and the relock run, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core mux output
+     - core_clk
+     - receive mux output
+     - rx_clk
+   * - slow
+     - 3.578 / 3.564
+     - 3.603 / 3.539
+     - 3.587 / 3.555
+     - 3.614 / 3.524
+   * - typical
+     - 3.571 / 3.571
+     - 3.589 / 3.553
+     - 3.580 / 3.562
+     - 3.599 / 3.539
+   * - fast
+     - 3.574 / 3.568
+     - 3.585 / 3.557
+     - 3.577 / 3.565
+     - 3.589 / 3.552
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Switches
+     - Link up after the switch to half / full rate (cycles)
+     - Frames out / in after the switch to half rate, and to full rate
+     - Result
+   * - slow
+     - 16 of 16
+     - 1,799 / 1,805
+     - 55 / 20, 53 / 20
+     - ``CHECK PASS``
+   * - typical
+     - 16 of 16
+     - 1,799 / 1,689
+     - 48 / 28, 54 / 28
+     - ``CHECK PASS``
+   * - fast
+     - 16 of 16
+     - 1,799 / 1,685
+     - 48 / 28, 54 / 28
+     - ``CHECK PASS``
+
+The derivative's clock roots and mux cells are those of the release, placed
+in the same region beside the clock pins, and rx_clk's shortest low phase is
+3.524 ns at the slow corner as in revision 1.1. The core tree root's shortest
+low phase is 3.539 ns, 16 ps under revision 1.1's 3.555 ns, and its cause was
+not traced.
+
 Revision 1.1
 ------------
 
