@@ -30,3 +30,5 @@ compact-0,718127d,floorplan only,6,32044,876664,1530.24 x 956.34,59.9,-,-,-,-,-,
 compact-1,718127d,whole flow and sign-off without the bench,6,32044,876664,1504.32 x 941.22,61.9,69.7,0.364,0.000,0.077,0,3,trial from uncommitted compact scripts (861d074 without the keep-out and spares); facing SRAM row pairs; no edge over real capacity; 3 DRC markers M1.e on the turned SRAMs' pin edges
 compact-2,861d074,whole sign-off of the derivative with --record,6,32044,994208,1504.32 x 941.22,61.9,70.0,0.200,0.000,0.103,0,0,SIGNOFF PASS; Metal1 keep-out around the SRAMs; 37 spare groups; own checks pass; corner timing moved to OpenROAD's extraction
 correlation-1,e6547bc,flow timing against sign-off on release 1.0's layout,6,31821,-,1624.80 x 1016.82,-,-,0.125,0.000,0.104,-,-,every mode and corner within 18 ps of signoff-6 after extraction and constraint order were mended
+signoff-7,777c408,whole sign-off of releases 1.0 and 1.1 and the derivative,6,32044,994208,1504.32 x 941.22,61.9,70.2,0.200,0.000,0.103,0,0,release 2.0: three configurations SIGNOFF PASS with LOCK PASS; release 1.0 DEF unchanged; every own check passes on all three layouts; flow timing within 1 ps of sign-off
+release-3,777c408,release run of the derivative,6,32044,994208,1504.32 x 941.22,61.9,70.2,0.200,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 10 planted faults fail their checks
