@@ -482,3 +482,34 @@ compact-check-scan:
 	$(MAKE) --no-print-directory check-scan $(COMPACT_CHECKS)
 
 signoff: $(COMPACT_ROUTE)/6_final.gds $(COMPACT_ROUTE)/6_final.png $(COMPACT_ROUTE)/corner_timing.txt
+
+# metal-only change 2 on the derivative (revision 2.1): engineering change 1's sources with the patches in
+# eco2/ on top, in a copy under build/
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(ECO_PATCHES) eco2/rtl.patch eco2/tb.patch
+$(ECO2)/src.sum: FORCE
+	@$(call stamp,$@,$(ECO2_PATCHES) eco/design.py design.json $(RTL) $(wildcard tb/*.sv))
+$(ECO2_SRC)/design.json: $(ECO2)/src.sum
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb design.json $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/design.py $(ECO2_SRC)
+
+# synthesis of revision 2.1, the reference of sign-off's equivalence
+ECO2_FLOW := $(ECO2)/flow
+ECO2_RTL := $(addprefix $(ECO2_SRC)/,$(RTL))
+$(ECO2_FLOW)/synth.sum: FORCE
+	@$(call stamp,$@,tools/synth.tcl tools/tools.mk $(SDC_FILES) eco/rtl.patch eco2/rtl.patch $(RTL))
+$(ECO2_FLOW)/1_synth.v: $(ECO2_FLOW)/synth.sum | $(ECO2_SRC)/design.json
+	mkdir -p $(ECO2_FLOW)/synth
+	$(call synthesize,$(TOP),$(ECO2_FLOW)/synth,$(SDC),$(ECO2_RTL))
+	cp $(ECO2_FLOW)/synth/synth.v $@
+
+ECO2_SIGNOFF := signoff/$(TOP)_compact_eco2.toml
+.PHONY: eco2-src eco2-synth eco2-bench
+eco2-src: $(ECO2_SRC)/design.json
+eco2-synth: $(ECO2_FLOW)/1_synth.v
+eco2-bench: eco2-src
+	signoff run $(ECO2_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/eco2-bench

@@ -473,8 +473,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x0C07_0101
-     - block code and revision (0x0C07_0100 in revision 1.0)
+     - 0x0C07_0201
+     - block code and revision (0x0C07_0101 in revision 1.1, 0x0C07_0100 in
+       revision 1.0)
    * - 0x004
      - CTRL
      - RW, configuration
@@ -621,6 +622,9 @@ its release.
    * - 4
      - a frame cut at 256 words (the events counted in TX_TRUNCATED), from
        revision 1.1; the bit reads 0 and ignores writes in revision 1.0
+   * - 5
+     - word_lock fell (STATUS bit 1 went from 1 to 0), from revision 2.1; the
+       bit reads 0 and ignores writes in revisions 1.0 and 1.1
 
 .. list-table:: LMS_CFG (0x014)
    :header-rows: 1
@@ -790,6 +794,16 @@ by rst_core_n and by hresetn:
   pkt_ready is low for RATE_SETTLE core cycles and a frame must then take 257
   words.
 * rst_rx_n has no effect on bit 4.
+
+Bit 5 is set when word lock is lost. It is taken from STATUS bit 1 as that bit's
+synchronizer gives it in hclk, and follows the same rules as bits 0, 1 and 3.
+The bit is set one hclk edge after the synchronizer's output falls, which is the
+edge at which a STATUS read would first capture bit 1 as 0. Every loss sets it:
+line errors, a link disable, and a rst_rx_n or a rate change that takes word
+lock away. Falls in the first three hclk cycles after hresetn is released set no
+bit, since the synchronizer restarts from 0 then. A fall that meets a write of 1
+to bit 5 in the same hclk cycle wins, and the bit stays set. irq rises at the
+same edge as bit 5 if IRQ_ENABLE bit 5 is set.
 
 Requests that meet
 ------------------
