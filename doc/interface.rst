@@ -798,12 +798,14 @@ by rst_core_n and by hresetn:
 Bit 5 is set when word lock is lost. It is taken from STATUS bit 1 as that bit's
 synchronizer gives it in hclk, and follows the same rules as bits 0, 1 and 3.
 The bit is set one hclk edge after the synchronizer's output falls, which is the
-edge at which a STATUS read would first capture bit 1 as 0. Every loss sets it:
-line errors, a link disable, and a rst_rx_n or a rate change that takes word
-lock away. Falls in the first three hclk cycles after hresetn is released set no
-bit, since the synchronizer restarts from 0 then. A fall that meets a write of 1
-to bit 5 in the same hclk cycle wins, and the bit stays set. irq rises at the
-same edge as bit 5 if IRQ_ENABLE bit 5 is set.
+edge at which a STATUS read would first capture bit 1 as 0. Every loss sets it,
+whether four missing markers, rst_rx_n or a rate change took the lock away. A
+link disable alone does not, since the aligner keeps its lock while the far end
+sends markers. The synchronizer restarts from 0 at hresetn, so a loss that it
+never showed as a 1 sets no bit, and the earliest fall that it can show sets the
+bit at the fourth hclk edge after hresetn is released. A fall that meets a write
+of 1 to bit 5 in the same hclk cycle wins, and the bit stays set. irq rises at
+the same edge as bit 5 if IRQ_ENABLE bit 5 is set.
 
 Requests that meet
 ------------------
