@@ -105,9 +105,9 @@ model:
 	$(MAKE) -C model/murphi
 
 # landing check
-ci: bench coverage mutants eco-bench ci-flow compact-bench compact-ci-flow
+ci: bench coverage mutants eco-bench ci-flow compact-bench compact-ci-flow eco2-bench
 
-# whole sign-off of release 1.0, of engineering change 1 and of the compact derivative: for each, the command on its routed layout, the
+# whole sign-off of release 1.0, of engineering change 1, of the compact derivative and of its metal-only change: for each, the command on its routed layout, the
 # hand-off views from its extraction, then the project's own checks
 signoff:
 	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
@@ -118,7 +118,10 @@ signoff:
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run $(COMPACT_SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory compact-views || status=1; \
-	$(MAKE) --no-print-directory compact-own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	signoff run $(ECO2_SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco2-views || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; exit $$status
 
 # clock tree, routing and finishing, from the detailed placement on
 ROUTE := build/route
@@ -141,6 +144,7 @@ $(eval $(call route_stage,6_final,finish,$(ROUTE)/5_3_eco))
 
 KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
 $(ROUTE)/6_final.gds: $(ROUTE)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(ROUTE)/6_final.def -rd top=$(TOP) -rd out=$@ \
@@ -275,8 +279,10 @@ check-scan:
 CHECK_DEF := build/compact/route/6_final.def
 SPARE_LIST := flow/compact/spares.csv
 .PHONY: check-spares check-spares-fault
+SPARES_USED :=
 check-spares:
-	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES=$(SPARE_LIST) openroad -no_splash -exit checks/spare_cells.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_SPARES=$(SPARE_LIST) CHECK_SPARES_USED=$(SPARES_USED) \
+		openroad -no_splash -exit checks/spare_cells.tcl
 check-spares-fault:
 	mkdir -p build/checks/spares
 	cp $(CHECK_DEF) build/checks/spares/open_input.def
@@ -513,3 +519,101 @@ eco2-src: $(ECO2_SRC)/design.json
 eco2-synth: $(ECO2_FLOW)/1_synth.v
 eco2-bench: eco2-src
 	signoff run $(ECO2_SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff/eco2-bench
+
+# the metal-only stage on release 2.0's routed database: the change on the spares, a routing session that
+# holds every other net, the touched nets' wiring spliced into the patched layout, then its checks and timing.
+# A neighbour whose wire stands in the way of the touched nets is released for another round, at most three.
+ECO2_ROUTE := $(ECO2)/route
+ECO2_ENV := FLOW_VARIANT=compact FLOW_BUILD=$(COMPACT_FLOW) ROUTE_BUILD=$(ECO2_ROUTE)
+ECO2_SCRIPTS := eco2/eco2.tcl eco2/route.tcl eco2/splice.py eco2/finish.tcl
+# the stamp stays outside the route folder, which the stage empties
+$(ECO2)/route.sum: $(COMPACT_ROUTE)/6_final.sum FORCE
+	@$(call stamp,$@,$(COMPACT_ROUTE_SETTINGS) $(ECO2_SCRIPTS) flow/compact/spares.csv $(SDC_FILES) $(COMPACT_ROUTE)/6_final.sum)
+$(ECO2_ROUTE)/6_final.odb: $(ECO2)/route.sum | $(COMPACT_ROUTE)/6_final.odb
+	rm -rf $(ECO2_ROUTE)
+	mkdir -p $(ECO2_ROUTE)
+	$(ECO2_ENV) ECO_START=$(COMPACT_ROUTE) ECO_SPARES=flow/compact/spares.csv \
+		$(call layout,eco2/eco2.tcl,$(ECO2_ROUTE)/6_0_patched.log)
+	for round in 1 2 3; do \
+		$(ECO2_ENV) $(call layout,eco2/route.tcl,$(ECO2_ROUTE)/6_1_route_$$round.log) || exit 1; \
+		test -f $(ECO2_ROUTE)/6_1_touched.def && break; \
+	done; test -f $(ECO2_ROUTE)/6_1_touched.def || { echo "eco2: touched nets not routed in three rounds"; exit 1; }
+	python3 eco2/splice.py $(ECO2_ROUTE)/6_0_patched.def $(ECO2_ROUTE)/6_1_touched.def $(ECO2_ROUTE)/6_final.def \
+		$(ECO2_ROUTE)/nets_touched.txt $(ECO2_ROUTE)/nets_released.txt
+	$(ECO2_ENV) $(call layout,eco2/finish.tcl,$(ECO2_ROUTE)/6_final.log)
+$(ECO2_ROUTE)/6_final.gds: $(ECO2_ROUTE)/6_final.odb flow/stream.py
+	klayout -zz -r flow/stream.py -rd def_file=$(ECO2_ROUTE)/6_final.def -rd top=$(TOP) -rd out=$@ \
+		-rd lefs="$(KIT_VIEWS)/lef/sg13g2_tech.lef $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef" \
+		-rd cells="$(KIT_VIEWS)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
+		-rd layer_map=$(KIT_VIEWS)/sg13g2.map
+$(ECO2_ROUTE)/6_final.png: $(ECO2_ROUTE)/6_final.odb flow/picture.tcl
+	FLOW_DEF=$(ECO2_ROUTE)/6_final.def FLOW_IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(ECO2_ROUTE)/picture.log 2>&1
+
+# the corner timing of release 2.0's stage on the changed layout; no mode and corner may lose more than 10 ps
+# of worst setup or hold slack against release 2.0
+$(ECO2_ROUTE)/corner_timing.txt: $(ECO2_ROUTE)/6_final.odb flow/compact/corner_timing.tcl $(COMPACT_ROUTE)/corner_timing.txt \
+		eco2/slack_lost.tcl
+	rm -rf $(ECO2_ROUTE)/corner_timing
+	for mode in func_full func_half scan_shift; do for corner in slow typ fast; do \
+		TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_BUILD=$(ECO2_ROUTE)/corner_timing $(ECO2_ENV) \
+			TIMING_THROUGH=$(ECO2_ROUTE)/spares_used.csv \
+			openroad -no_splash -exit flow/compact/corner_timing.tcl > $(ECO2_ROUTE)/corner_timing_$${mode}_$$corner.log \
+			2>&1 || { tail -5 $(ECO2_ROUTE)/corner_timing_$${mode}_$$corner.log; exit 1; }; done; done
+	tclsh eco2/slack_lost.tcl $(COMPACT_ROUTE)/corner_timing.txt $(ECO2_ROUTE)/corner_timing/corner_timing.txt
+	for mode in func_full func_half scan_shift; do for corner in slow typ fast; do \
+		sed "s/^/$$mode $$corner /" $(ECO2_ROUTE)/corner_timing/$${mode}_$${corner}_through.txt; done; done \
+		> $(ECO2_ROUTE)/new_paths.txt
+	cp $(ECO2_ROUTE)/corner_timing/corner_timing.txt $@
+
+.PHONY: eco2-route eco2-equivalence
+eco2-route: $(ECO2_ROUTE)/6_final.gds $(ECO2_ROUTE)/6_final.png $(ECO2_ROUTE)/corner_timing.txt
+eco2-equivalence: $(ECO2_ROUTE)/6_final.odb $(ECO2_FLOW)/1_synth.v
+	$(call equivalence,$(TOP),$(ECO2_ROUTE)/6_final.v,$(ECO2)/equivalence,$(ECO2_FLOW)/synth/stages,$(ECO2_RTL))
+
+# the free and used spare lists are generated by the stage and committed; the committed copies must be the
+# ones that the stage wrote
+.PHONY: eco2-lists
+eco2-lists:
+	@cmp $(ECO2_ROUTE)/spares.csv eco2/spares.csv && cmp $(ECO2_ROUTE)/spares_used.csv eco2/spares_used.csv \
+		|| { echo "CHECK FAIL eco2 lists: eco2/spares.csv or eco2/spares_used.csv differs from the stage's"; exit 1; }
+	@echo "CHECK PASS eco2 lists"
+
+# views and own checks of revision 2.1, on its layout with sign-off's extraction of it and its patched
+# sources, with the views and abstract of release 2.0 as the reference
+ECO2_PARASITICS := build/signoff/$(TOP)_compact_eco2/parasitics
+ECO2_CHECKS = CHECK_ROUTE=$(ECO2_ROUTE) PARASITICS=$(ECO2_PARASITICS) VIEWS=$(ECO2)/views \
+	CHECK_DESIGN=$(ECO2_SRC)/design.json SWITCH_SLOW_SPEF=$(ECO2_PARASITICS)/slow_1p08V_125C.spef \
+	CHECK_SPARES=eco2/spares.csv CHECK_UNCHAINED=eco2/unchained.txt COMPACT_FLOW_DEF=$(ECO2_ROUTE)/6_final.def \
+	CHECK_DEF=$(ECO2_ROUTE)/6_final.def SPARE_LIST=eco2/spares.csv SPARES_USED=eco2/spares_used.csv \
+	RELEASE_VIEWS=$(COMPACT)/views ABSTRACT_CHANGES=eco2/abstract_changes.txt
+ECO2_OWN_CHECKS := $(COMPACT_OWN_CHECKS) check-abstract-change eco2-lists eco2-masks
+.PHONY: eco2-views eco2-own-checks eco2-check-scan eco2-masks
+eco2-views:
+	$(MAKE) --no-print-directory views $(ECO2_CHECKS)
+eco2-own-checks: $(ECO2_SRC)/design.json
+	@$(MAKE) --no-print-directory own-checks $(ECO2_CHECKS) OWN_CHECKS="$(ECO2_OWN_CHECKS)"; status=$$?; \
+	$(MAKE) --no-print-directory views-changed $(ECO2_CHECKS); exit $$status
+eco2-check-scan:
+	$(MAKE) --no-print-directory check-scan $(ECO2_CHECKS)
+
+# masks to make again: the layers whose GDS differs from release 2.0's
+eco2-masks: $(ECO2_ROUTE)/6_final.gds $(COMPACT_ROUTE)/6_final.gds
+	$(PYTHON_EXE) eco2/masks.py $(COMPACT_ROUTE)/6_final.gds $(ECO2_ROUTE)/6_final.gds $(KIT_TECH)/sg13g2.lyp \
+		| tee $(ECO2_ROUTE)/masks.txt
+
+signoff: $(ECO2_ROUTE)/6_final.gds $(ECO2_ROUTE)/6_final.png $(ECO2_ROUTE)/corner_timing.txt $(ECO2_SRC)/design.json \
+	$(ECO2_FLOW)/1_synth.v
+
+# the stage's slack rule on its committed table, for the planted fault
+.PHONY: eco2-check-slack
+eco2-check-slack:
+	tclsh eco2/slack_lost.tcl $(COMPACT_ROUTE)/corner_timing.txt $(ECO2_ROUTE)/corner_timing.txt
+
+# the spares in use and the nets routed again, highlighted where they lie
+$(ECO2_ROUTE)/cells.png: $(ECO2_ROUTE)/6_final.odb eco2/picture.tcl
+	cat $(ECO2_ROUTE)/nets_touched.txt $$(ls $(ECO2_ROUTE)/nets_released.txt 2>/dev/null) > $(ECO2_ROUTE)/nets_picture.txt
+	FLOW_DEF=$(ECO2_ROUTE)/6_final.def FLOW_IMAGE=$(abspath $@) ECO_USED=$(ECO2_ROUTE)/spares_used.csv \
+		ECO_NETS=$(ECO2_ROUTE)/nets_picture.txt QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash -exit eco2/picture.tcl > $(ECO2_ROUTE)/cells_picture.log 2>&1
+eco2-route: $(ECO2_ROUTE)/cells.png

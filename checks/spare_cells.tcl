@@ -45,6 +45,67 @@ foreach line [split [read $file] \n] {
 close $file
 if {![dict size $listed]} { stop "the list names no spare" }
 
+# spares taken by a change, and the inputs of older cells that it ties, when a list of them is given
+set used {}
+set tied {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    if {![file isfile $::env(CHECK_SPARES_USED)]} { stop "no file $::env(CHECK_SPARES_USED)" }
+    set header 0
+    set number 0
+    set file [open $::env(CHECK_SPARES_USED)]
+    foreach line [split [read $file] \n] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {!$header} {
+            if {$line ne "name,type,function"} { stop "line $number of the used list is not its header: $line" }
+            set header 1
+            continue
+        }
+        set fields [split $line ,]
+        lassign $fields name type function
+        if {[llength $fields] != 3 || $name eq "" || ![regexp {^sg13g2_\w+$} $type] || $function eq ""} {
+            stop "line $number of the used list is not understood: $line"
+        }
+        if {[regexp {^tied (\w+)$} $function -> pin]} {
+            dict lappend tied $name $pin
+            dict set used $name $type
+            continue
+        }
+        if {[dict exists $used $name]} { fault "$name is used twice" }
+        if {[dict exists $listed $name]} { fault "$name is both used and free" }
+        dict set used $name $type
+    }
+    close $file
+    if {![dict size $used]} { stop "the used list names no cell" }
+}
+
+# cells of the used list: every input on a net with a driver, and each tied input on a tie cell
+dict for {name type} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fault "$name is not in the layout"
+        continue
+    }
+    if {[[$inst getMaster] getName] ne $type} { fault "$name is a [[$inst getMaster] getName], listed as $type" }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fault "input $pin of $name is on no net"
+            continue
+        }
+        set drivers {}
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { lappend drivers [$other getInst] } }
+        if {![llength $drivers] && ![llength [$net getBTerms]]} { fault "input $pin of $name is open ([$net getName])" }
+        if {[dict exists $tied $name] && $pin in [dict get $tied $name]
+            && ([llength $drivers] != 1 || ![regexp {^sg13g2_tie(hi|lo)$} [[[lindex $drivers 0] getMaster] getName]])} {
+            fault "input $pin of $name is not tied"
+        }
+    }
+}
+
 proc is_tie {master} {
     regexp {^sg13g2_tie(hi|lo)$} [$master getName]
 }
@@ -85,6 +146,7 @@ dict for {name entry} $listed {
             foreach load [$net getITerms] {
                 if {$load eq $iterm} continue
                 set other [[$load getInst] getName]
+                if {[dict exists $tied $other]} continue
                 if {![dict exists $listed $other] || [lindex [dict get $listed $other] 1] ne $group} {
                     fault "tie cell $name also drives $other"
                 }
@@ -120,7 +182,9 @@ dict for {name entry} $listed {
 # spares that the list lacks
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match spare_* $name] && ![dict exists $listed $name]} { fault "$name is in the layout but not in the list" }
+    if {[string match spare_* $name] && ![dict exists $listed $name] && ![dict exists $used $name]} {
+        fault "$name is in the layout but not in the list"
+    }
 }
 
 # group contents
@@ -131,7 +195,7 @@ dict for {group members} $groups {
     foreach {kind pattern} $kinds {
         set found [llength [lsearch -all -regexp [lmap inst $members { [$inst getMaster] getName }] $pattern]]
         set wanted [expr {$kind eq "inverter" ? 2 : 1}]
-        if {$found < $wanted} { fault "group $group holds $found of $wanted $kind" }
+        if {$found < $wanted && ![dict size $used]} { fault "group $group holds $found of $wanted $kind" }
     }
     set x0 Inf
     set y0 Inf
@@ -199,6 +263,7 @@ foreach inst [$block getInsts] {
 puts "FIGURE spare_cells [expr {[dict size $listed] - $ties}]"
 puts "FIGURE spare_tie_cells $ties"
 puts "FIGURE spare_groups [dict size $groups]"
+if {[dict size $used]} { puts "FIGURE spare_cells_used [expr {[dict size $used] - [dict size $tied]}]" }
 puts [format "FIGURE spare_area_um2 %.1f" $area]
 puts [format "FIGURE spare_cell_fraction_pct %.2f" [expr {100 * $area / $cell_area}]]
 puts [format "FIGURE spare_core_fraction_pct %.2f" [expr {100 * $area / $core_area}]]

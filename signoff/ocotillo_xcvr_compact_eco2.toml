@@ -27,6 +27,109 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the scan flops and chains are put in by the layout flow after synthesis"
 
+# the layout of release 2.0 is the start. Kept: the ports and their pins, their order, the outline, every cell
+# in its place with the fill (base layers), and the layers that the change leaves alone.
+[frozen]
+start = "build/compact/route/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change: the new logic is made of spare cells already in place, so no cell is added, removed, moved or resized, and only the nets that join them are routed again"
+
+# size of the change: 15 spares joined, 41 nets touched and 5 neighbours moved by the router
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
+
+# worst slack of every mode and corner no more than 10 ps below release 2.0's, from its sign-off timing
+
+[[goal]]
+figure = "setup_slack_func_full_slow_1p08V_125C_ns"
+min = 0.190482
+
+[[goal]]
+figure = "hold_slack_func_full_slow_1p08V_125C_ns"
+min = 0.366984
+
+[[goal]]
+figure = "setup_slack_func_full_typ_1p20V_25C_ns"
+min = 2.241061
+
+[[goal]]
+figure = "hold_slack_func_full_typ_1p20V_25C_ns"
+min = 0.211019
+
+[[goal]]
+figure = "setup_slack_func_full_fast_1p32V_m40C_ns"
+min = 2.516566
+
+[[goal]]
+figure = "hold_slack_func_full_fast_1p32V_m40C_ns"
+min = 0.113578
+
+[[goal]]
+figure = "setup_slack_func_half_slow_1p08V_125C_ns"
+min = 2.285881
+
+[[goal]]
+figure = "hold_slack_func_half_slow_1p08V_125C_ns"
+min = 0.366984
+
+[[goal]]
+figure = "setup_slack_func_half_typ_1p20V_25C_ns"
+min = 4.162960
+
+[[goal]]
+figure = "hold_slack_func_half_typ_1p20V_25C_ns"
+min = 0.211019
+
+[[goal]]
+figure = "setup_slack_func_half_fast_1p32V_m40C_ns"
+min = 5.180333
+
+[[goal]]
+figure = "hold_slack_func_half_fast_1p32V_m40C_ns"
+min = 0.113579
+
+[[goal]]
+figure = "setup_slack_scan_shift_slow_1p08V_125C_ns"
+min = 18.516695
+
+[[goal]]
+figure = "hold_slack_scan_shift_slow_1p08V_125C_ns"
+min = 0.317278
+
+[[goal]]
+figure = "setup_slack_scan_shift_typ_1p20V_25C_ns"
+min = 20.538763
+
+[[goal]]
+figure = "hold_slack_scan_shift_typ_1p20V_25C_ns"
+min = 0.187817
+
+[[goal]]
+figure = "setup_slack_scan_shift_fast_1p32V_m40C_ns"
+min = 21.705747
+
+[[goal]]
+figure = "hold_slack_scan_shift_fast_1p32V_m40C_ns"
+min = 0.093462
+
 [[allow]]
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
@@ -101,3 +204,84 @@ files = ["build/eco2/src/tb/dsp_model.sv", "build/eco2/src/tb/dsp_line.sv", "bui
 plusargs = ["+seed=1", "+seed=2 +held_wander"]
 timescale = "1ns/1ps"
 
+
+# the project's own checks on revision 2.1, each planted with a bad input that it must fail on. A source fault
+# goes into the released RTL and reaches the checks through the patched copy.
+[[fault]]
+name = "lock_lost_edge_late"
+build = "make eco2-src && sh tests/cases/eco2/late_lock_edge.sh build/eco2/src/rtl/ahb_regs.v"
+fails = "bench"
+
+[[fault]]
+name = "spare_used_twice"
+build = "sh tests/cases/eco2/spare_used_twice.sh eco2/spares_used.csv"
+command = "make check-spares CHECK_DEF=build/eco2/route/6_final.def SPARE_LIST=eco2/spares.csv SPARES_USED=eco2/spares_used.csv"
+says = "is used twice"
+needs = ["build/eco2/route/6_final.def"]
+
+[[fault]]
+name = "bypassed_input_open"
+build = "sh tests/cases/eco2/open_tied_input.sh build/eco2/route/6_final.def eco2/spares_used.csv"
+command = "make check-spares CHECK_DEF=build/eco2/route/6_final.def SPARE_LIST=eco2/spares.csv SPARES_USED=eco2/spares_used.csv"
+says = "is on no net"
+needs = ["build/eco2/route/6_final.def"]
+
+[[fault]]
+name = "slack_lost_against_release"
+build = "sh tests/cases/eco2/slack_lost.sh build/eco2/route/corner_timing.txt build/compact/route/corner_timing.txt"
+command = "make eco2-check-slack"
+says = "CHECK FAIL slack_lost: more than 10 ps lost: func_full slow setup"
+needs = ["build/eco2/route/corner_timing.txt", "build/compact/route/corner_timing.txt"]
+
+[[fault]]
+name = "clock_mux_without_interlock"
+patch = "tests/cases/clock_switch/no_interlock.patch"
+build = "make eco2-src"
+command = "make check-clock-switch CHECK_DESIGN=build/eco2/src/design.json"
+says = "CHECK FAIL clock_switch unit"
+
+[[fault]]
+name = "bus_ready_without_reset"
+patch = "tests/cases/four_state/no_reset.patch"
+build = "make eco2-src"
+command = "make check-four-state CHECK_DESIGN=build/eco2/src/design.json"
+says = "CHECK FAIL unknown control output"
+
+[[fault]]
+name = "scan_inputs_crossed"
+build = "sh tests/cases/scan_shift/crossed_inputs.sh build/eco2/route/6_final.v"
+command = "make eco2-check-scan"
+says = "CHECK FAIL chain 6 does not shift"
+needs = ["build/eco2/route/6_final.def", "build/eco2/route/6_final.v"]
+
+[[fault]]
+name = "clock_leaf_delayed"
+build = "sh tests/cases/clock_tree/slow_leaf.sh build/eco2/route/6_final.def"
+command = "make check-clock-tree CHECK_ROUTE=build/eco2/route"
+says = "not met: func_full: core insertion"
+needs = ["build/eco2/route/6_final.def"]
+release = true
+
+[[fault]]
+name = "view_arc_removed"
+build = "sh tests/cases/liberty_views/plant_drop_arc.sh build/eco2/views"
+command = "make check-liberty-views CHECK_ROUTE=build/eco2/route VIEWS=build/eco2/views"
+says = "the view has no arc"
+needs = ["build/eco2/views/*", "build/eco2/route/6_final.odb"]
+release = true
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "sh tests/cases/abstract/plant_moved_pin.sh build/eco2/views/ocotillo_xcvr.lef"
+command = "make check-abstract CHECK_ROUTE=build/eco2/route VIEWS=build/eco2/views"
+says = "pin pkt_data[0]"
+needs = ["build/eco2/views/ocotillo_xcvr.lef", "build/eco2/route/6_final.odb"]
+release = true
+
+[[fault]]
+name = "handoff_samples_late"
+build = "sh tests/cases/view_constraints/plant_late_samples.sh build/eco2/views/ocotillo_xcvr_func_full.sdc"
+command = "make check-view-constraints CHECK_ROUTE=build/eco2/route VIEWS=build/eco2/views"
+says = "CHECK FAIL view_constraints func_full slow"
+needs = ["build/eco2/views/*", "build/eco2/route/6_final.odb"]
+release = true

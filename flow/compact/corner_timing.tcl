@@ -52,6 +52,27 @@ puts "$scene: setup $setup ns, hold $hold ns"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
+# worst setup and hold through each output of the cells of a list, for a change on the layout
+if {[info exists ::env(TIMING_THROUGH)]} {
+    set list [open $::env(TIMING_THROUGH)]
+    set through [open $timing_build/${scene}_through.txt w]
+    foreach line [split [read $list] \n] {
+        set name [lindex [split $line ,] 0]
+        if {![string match spare_* $name]} continue
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            if {[get_nets -quiet -of_objects $pin] eq ""} continue
+            set slacks {}
+            foreach side {max min} {
+                set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+                lappend slacks [expr {[llength $paths] ? [format %.3f [expr {[[lindex $paths 0] slack] * 1e9}]] : "untimed"}]
+            }
+            puts $through "[get_full_name $pin] [join $slacks { }]"
+        }
+    }
+    close $list
+    close $through
+}
+
 # table of every mode and corner timed so far
 set table [open $timing_build/corner_timing.txt w]
 puts $table [format "%-10s %-6s %8s %8s" mode corner setup hold]
