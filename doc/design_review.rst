@@ -310,3 +310,56 @@ as those above.
        mode and corner a session, with OpenROAD's timer on that extraction.
      - runs correlation-1 and signoff-7: flow against sign-off for every
        mode and corner
+
+Metal-only change 2
+-------------------
+
+Revision 2.1 adds IRQ_STATUS and IRQ_ENABLE bit 5 and ID 0x0C07_0201 on release
+2.0's routed layout with its spare cells and new metal alone. The change was
+worked through the routed database net by net before its stage was run, and
+the cases below were found by that and by the stage's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ID bit 8 falls from 1 to 0, and the ID decode of release 2.0 is merged
+       into the read gate of hrdata[8] (input C1 of _32512_). Left connected,
+       it reads bit 8 as 1.
+     - serious
+     - C1 is moved to the tie-low cell of the nearest spare group, and the
+       spare-cell check requires each input that a change ties to be driven
+       by a tie cell alone.
+     - the equivalence of the routed netlist with revision 2.1, the
+       spare-cell check and its planted open input
+   * - E2
+     - Wires of other nets cross the pins of the chosen spares, so the router,
+       told to keep every other wire, left four markers (run eco2-1).
+     - moderate
+     - A neighbour named in a marker, or passing within 1.5 um of a marker
+       against a cell, is released for one more round, clock nets never. Five
+       neighbours changed their wiring.
+     - sign-off's frozen check (nets rerouted) and the router's checker
+   * - E3
+     - A net laid again beside an unchanged path adds coupling to it. The
+       rst_rx_n path in scan_shift lost 14 ps, then 12 ps, against release
+       2.0 at the slow corner, beyond the 10 ps that the change may cost.
+     - moderate
+     - Nets that only gain a pin keep their wires and get a branch, and nets
+       laid whole get twice the spacing on Metal2 to Metal4.
+     - the stage's slack check against release 2.0's corner timing
+   * - E4
+     - The three new flops are spare flops without a scan input, so their
+       faults and those of the twelve gates in front of them are not reached by
+       the chains.
+     - minor
+     - None in metal. They are listed off the chains, and the coverage that
+       this costs is stated in the README.
+     - the scan check, which shifts every chain and accepts only the listed
+       flops off them

@@ -40,10 +40,10 @@ register.
      - 0x0C07
    * - 15:8
      - major revision
-     - 0x01
+     - 0x01 in revisions 1.0 and 1.1, 0x02 in revision 2.1
    * - 7:0
      - minor revision
-     - 0x00 in revision 1.0, 0x01 in revision 1.1
+     - 0x00 in revision 1.0, 0x01 in revisions 1.1 and 2.1
 
 Revision 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 4, set by each frame that the
 transmit frame engine cuts at 256 words. Its event crosses from the core clock
@@ -59,6 +59,13 @@ later metal-only changes, and the nine registers that revision 1.1 added are on
 the scan chains like every other register. Its outline, pins and views are
 given in *ocotillo-xcvr Integration Notes*, and its floorplan in the section
 "Compact floorplan" below.
+
+Revision 2.1, released as 2.1, adds IRQ_STATUS and IRQ_ENABLE bit 5, set when
+the synchronized word_lock falls, and reads ID 0x0C07_0201. It is made by a
+metal-only change on the routed layout of release 2.0: the new logic is built
+from that layout's spare cells, no cell is added, moved or resized, and only
+metal and via layers change. The change and the masks that it touches are
+described in *ocotillo-xcvr Integration Notes*.
 
 Clocks and domains
 ------------------
