@@ -82,6 +82,18 @@ proc loads {net} {
     foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
     return $count
 }
+proc on_metal5 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {[$layer getName] eq "Metal5"} { return 1 }
+    }
+    return 0
+}
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -196,13 +208,14 @@ foreach {function kind pins} $change {
     foreach {pin name} $pins { connect $inst $pin [net_named $name] }
 
     # new flops on the nearest bus-clock leaf with room under the fanout limit of 8, and the interrupt reset
-    # whose buffer is nearest
+    # whose buffer is nearest. A net with wires on Metal5 is passed over, because its new branch would be
+    # laid below Metal5 and the router then moves its Metal5 wires too.
     if {$kind eq "flop"} {
         set here [centre $inst]
         foreach {pin nets} [list CLK $clock_leaves RESET_B $resets] {
             set nearest ""
             foreach net $nets {
-                if {[loads $net] >= 8} continue
+                if {[loads $net] >= 8 || [on_metal5 $net]} continue
                 set far [distance [centre [driver $net]] $here]
                 if {$nearest eq "" || $far < $nearest_far} {
                     set nearest $net

@@ -73,7 +73,17 @@ foreach {- name} [regexp -all -inline {net:(\S+)} $markers] {
 }
 close $report
 
-# a marker against a cell alone releases the held wires that pass within 1.5 um of it
+# a marker against a cell alone releases the held wires that pass within 1.5 um of it, but none with wires on
+# Metal5, which the touched nets may not use
+proc on_metal5 {net} {
+    foreach special [$net getSWires] {
+        foreach box [$special getWires] {
+            set layer [expr {[$box isVia] ? [[$box getTechVia] getTopLayer] : [$box getTechLayer]}]
+            if {[$layer getName] eq "Metal5"} { return 1 }
+        }
+    }
+    return 0
+}
 set units [$block getDbUnitsPerMicron]
 set reach [expr {round(1.5 * $units)}]
 set boxes {}
@@ -84,6 +94,7 @@ foreach {- x0 y0 x1 y1} [regexp -all -inline {srcs: net:\S+ inst:\S+\s+bbox = \(
 if {[llength $boxes]} {
     foreach net [$block getNets] {
         if {![$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $touched [$net getName]]} continue
+        if {[on_metal5 $net]} continue
         foreach special [$net getSWires] {
             foreach box [$special getWires] {
                 foreach near $boxes {
