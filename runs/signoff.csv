@@ -29,6 +29,21 @@ ocotillo_xcvr_compact,setup_slack_ns,0.200482
 ocotillo_xcvr_compact,synth_cells,32044
 ocotillo_xcvr_compact,timed_endpoints,40618
 ocotillo_xcvr_compact,wire_length_um,1.79279e+06
+ocotillo_xcvr_compact_eco2,bench_line_cycles_per_word,4
+ocotillo_xcvr_compact_eco2,bench_rx_latency_cycles,6
+ocotillo_xcvr_compact_eco2,cell_area_um2,598300
+ocotillo_xcvr_compact_eco2,core_area_um2,1.4159e+06
+ocotillo_xcvr_compact_eco2,die_area_um2,1.45333e+06
+ocotillo_xcvr_compact_eco2,excepted_endpoints,1962
+ocotillo_xcvr_compact_eco2,exceptions,30
+ocotillo_xcvr_compact_eco2,hold_slack_ns,0.103501
+ocotillo_xcvr_compact_eco2,max_delays_ns,23.284
+ocotillo_xcvr_compact_eco2,period_ns,7.142
+ocotillo_xcvr_compact_eco2,power_mw,45.6884
+ocotillo_xcvr_compact_eco2,setup_slack_ns,0.200793
+ocotillo_xcvr_compact_eco2,synth_cells,31869
+ocotillo_xcvr_compact_eco2,timed_endpoints,40636
+ocotillo_xcvr_compact_eco2,wire_length_um,1.79648e+06
 ocotillo_xcvr_eco1,bench_line_cycles_per_word,4
 ocotillo_xcvr_eco1,bench_rx_latency_cycles,6
 ocotillo_xcvr_eco1,cell_area_um2,596700
