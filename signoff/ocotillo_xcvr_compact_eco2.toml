@@ -285,3 +285,10 @@ command = "make check-view-constraints CHECK_ROUTE=build/eco2/route VIEWS=build/
 says = "CHECK FAIL view_constraints func_full slow"
 needs = ["build/eco2/views/*", "build/eco2/route/6_final.odb"]
 release = true
+
+[[fault]]
+name = "spare_flop_without_reset"
+build = "sh tests/cases/four_state/spare_enable_unreset_netlist.sh build/eco2/route/6_final.v eco2/spares_used.csv"
+command = "make check-four-state-netlist CHECK_ROUTE=build/eco2/route"
+says = "CHECK FAIL unknown read data"
+needs = ["build/eco2/route/6_final.v"]

@@ -276,6 +276,38 @@ module reset_x_tb;
     end
   endtask
 
+  // bus read: the data is registered at the edge that ends the address phase, so hrdata holds it
+  // through the data phase
+  task bus_read(input [11:0] address);
+    begin
+      @(posedge hclk);
+      #1.0;
+      hsel = 1'b1;
+      haddr = address;
+      htrans = 2'b10;
+      hwrite = 1'b0;
+      @(posedge hclk);
+      #1.0;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      if (^hrdata === 1'bx) begin
+        $display("CHECK FAIL unknown read data %h at address %h at %0.3f ns after %0s", hrdata, address,
+          $realtime, sequence_name);
+        unknown = unknown + 1;
+      end
+      while (hreadyout !== 1'b1) @(posedge hclk);
+    end
+  endtask
+
+  // ID and the interrupt registers read right after a bus reset, whose flops start unknown
+  task read_interrupts;
+    begin
+      bus_read(12'h000);
+      bus_read(12'h00C);
+      bus_read(12'h010);
+    end
+  endtask
+
   // Each reset is held for its minimum length. Outputs must be known by its end and stay
   // known from then on.
   task core_reset;
@@ -376,8 +408,10 @@ module reset_x_tb;
       rx_reset;
       #2000.0;
       bus_reset;
+      read_interrupts;
       #2000.0;
       all_resets;
+      read_interrupts;
       #2000.0;
     end
   endtask
