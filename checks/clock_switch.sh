@@ -107,7 +107,9 @@ if [ $level = top ]; then
   run="+test=rate_switch"
   if [ -f "$design" ]; then
     bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
-    run=$(python3 -c 'import json, sys; print(next((r for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=rate_switch" in r), "+test=rate_switch"))' "$design")
+    # the relock run is the rate switch test alone, with its run's seed. A later test of the same run powers the
+    # design up again inside one simulation, which this run does not judge.
+    run=$(python3 -c 'import json, re, sys; print(re.sub(r"\+test=\S+", "+test=rate_switch", next((r for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=rate_switch" in r), "+test=rate_switch")))' "$design")
   else
     bench="tb/tb_protocol.sv tb/tb_clocks.sv tb/tb_ahb_master.sv tb/tb_packetizer.sv tb/tb_stream_monitor.sv
       tb/tb_channel.sv tb/tb_link_partner.sv tb/ocotillo_tb.sv"
