@@ -551,3 +551,65 @@ The derivative's views have the names and forms of release 1.0's table above,
 in ``build/compact/views`` and with the GDS from ``build/compact/route``. None
 of them equals release 1.1's: the outline, the pin positions, the netlist and
 the timing all change, so every view must be taken again.
+
+Release 2.1
+-----------
+
+Revision 2.1 (ID 0x0C07_0201) adds IRQ_STATUS and IRQ_ENABLE bit 5, set when
+word lock is lost (*ocotillo-xcvr Interface*). Release 2.1 is release 2.0 with
+a metal-only change, made on release 2.0's routed layout by ``make eco2-route``
+(scripts in ``eco2/``, build folder ``build/eco2``). The base layers are those
+of release 2.0, so the chip keeps its front-end masks. Its figures come from
+run signoff-8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - registers
+     - IRQ_STATUS and IRQ_ENABLE bit 5, ID 0x0C07_0201. Software that enables
+       irq by writing all ones to IRQ_ENABLE now also enables bit 5.
+   * - cells
+     - none added, removed, moved or resized. 15 spare cells of release 2.0
+       are joined to the logic: 3 flops, 4 AND2, 4 OR2, 2 muxes, a NAND2 and a
+       NOR2. Input C1 of the gate _32512_ is moved to a spare tie-low cell.
+   * - wiring
+     - 41 nets touched (15 new), 5 neighbouring nets moved by the router,
+       nothing on Metal5 and above
+   * - masks that differ from release 2.0's
+     - seven: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Every
+       other layer of the GDS, Metal5, Via4, TopVia1, TopMetal1 and the base
+       layers among them, is release 2.0's shape for shape (``make
+       eco2-masks``).
+   * - timing
+     - worst setup and hold of every mode and corner within 4 ps of release
+       2.0's on the corner timing stage
+   * - bus clock
+     - 0.832 to 0.873 ns insertion and 0.041 ns skew at the slow corner,
+       against 0.832 to 0.865 ns and 0.033 ns in release 2.0
+   * - scan
+     - the eight chains keep release 2.0's order and lengths. The three new
+       flops are spare flops without scan and stay off the chains.
+   * - spare cells left
+     - 355 spares and the 111 tie cells in 37 groups, 5,559.3 um2, 34 flops
+       among them; every row point within 147.0 um of a group
+       (``eco2/spares.csv``, written by the stage)
+   * - power on the workload, typical corner
+     - 45.69 mW, against 45.68 mW in release 2.0
+
+The outline, pins, supply straps, clocks, port budgets, resets and the clock
+insertion of the core and receive domains are release 2.0's, and the test
+patterns of release 2.0 apply unchanged. The new flops take hclk from existing
+leaves of the bus tree and hresetn from the buffers that reset the other
+interrupt flops.
+
+The views to take again are the GDS, the netlist, the SPEF and the Liberty
+views and stand-alone constraints, whose timing moves with the new wiring.
+``make eco2-views`` writes them to ``build/eco2/views``, and ``make
+views-changed`` lists the files that differ from release 2.0's. In run
+signoff-8 it listed all 15 files of the views as different. The LEF differs
+from release 2.0's only in its text: the abstract-change check found every
+pin, shape, obstruction and antenna figure equal, so the chip's floorplan and
+routing need not change. The masks to make again are the seven layers of the
+table above.

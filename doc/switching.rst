@@ -8,6 +8,43 @@ mux outputs and on the two tree roots after them was timed. No phase was under
 relocked and passed frames both ways after each switch. The limit leaves 71 ps of
 duty-cycle distortion at full rate, whose half period is 3.571 ns.
 
+Release 2.1
+-----------
+
+The sweep and the relock run were repeated on the routed layout of revision
+2.1 (run switching-2, on the build of run signoff-8), at each corner on
+sign-off's extraction of that corner. Every switch completed with no unknown
+level and no timing check failed outside a synchronizer's first stage, the
+link relocked after each switch at every corner, and no phase was under 3.5
+ns. Shortest high and low phase over the sweep and the relock run, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core mux output
+     - core_clk
+     - receive mux output
+     - rx_clk
+   * - slow
+     - 3.578 / 3.564
+     - 3.603 / 3.539
+     - 3.587 / 3.555
+     - 3.614 / 3.524
+   * - typical
+     - 3.571 / 3.571
+     - 3.589 / 3.553
+     - 3.580 / 3.562
+     - 3.599 / 3.539
+   * - fast
+     - 3.574 / 3.568
+     - 3.585 / 3.557
+     - 3.577 / 3.565
+     - 3.589 / 3.552
+
+The figures equal release 2.0's, as the change touches no clock tree but three
+leaves of the bus clock.
+
 Release 2.0
 -----------
 

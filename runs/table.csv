@@ -32,3 +32,7 @@ compact-2,861d074,whole sign-off of the derivative with --record,6,32044,994208,
 correlation-1,e6547bc,flow timing against sign-off on release 1.0's layout,6,31821,-,1624.80 x 1016.82,-,-,0.125,0.000,0.104,-,-,every mode and corner within 18 ps of signoff-6 after extraction and constraint order were mended
 signoff-7,777c408,whole sign-off of releases 1.0 and 1.1 and the derivative,6,32044,994208,1504.32 x 941.22,61.9,70.2,0.200,0.000,0.103,0,0,release 2.0: three configurations SIGNOFF PASS with LOCK PASS; release 1.0 DEF unchanged; every own check passes on all three layouts; flow timing within 1 ps of sign-off
 release-3,777c408,release run of the derivative,6,32044,994208,1504.32 x 941.22,61.9,70.2,0.200,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 10 planted faults fail their checks
+eco2-1,3520b80,metal-only change 2 on the derivative's routed layout,6,32044,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,six routing tries; try 6 committed: 15 spares joined; 46 nets routed again; worst slack lost 4 ps; Metal1 to Metal4 and Via1 to Via3 changed
+signoff-8,a0db1f1,whole sign-off of releases 1.0 1.1 2.0 and 2.1,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,four configurations SIGNOFF PASS with LOCK PASS and record equal; own checks pass but revision 2.1's clock switch relock run with a second bench test
+switching-2,7e1748b,clock switch check of revision 2.1 at three corners,6,31869,-,1504.32 x 941.22,-,-,-,-,-,-,-,relock run on the rate_switch test alone; all three corners pass; rx_clk low 3.524 ns slow
+release-4,a0db1f1,release run of revision 2.1,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 12 planted faults fail their checks
