@@ -9,7 +9,7 @@ derivative's corner timing stage against release 2.0 and, from the third on,
 held to the stage's rule of at most 10 ps lost in any mode and corner. The
 equivalence check proved the routed netlist of the third try equal to the
 synthesis of revision 2.1 (``make eco2-equivalence``, scan_en held at 0), and
-sign-off's equivalence check passed on every later try.
+sign-off's equivalence check passed on tries 5 and 6.
 
 The mapping was the same in every try: 15 spares in five groups (g16, g17,
 g24, g25 and g26, around the bus registers at x 1,240 to 1,410 um), chosen first
