@@ -473,6 +473,16 @@ copies, which it clears without a clock edge. Release follows the pin by two to
 three cycles of each domain's own clock. A port never accepts a transfer while
 the logic behind it is in reset.
 
+Assertion takes time to reach the outputs. Each output of a domain shows its
+reset value no later than one cycle of the domain's full-rate clock after the
+reset pin falls, which is 7.142 ns for rst_core_n and rst_rx_n and 20 ns for
+hresetn. Until then it may still show its value from before the reset, so a
+testbench judges the outputs in reset from that point on. On the routed
+layouts of releases 1.0 to 2.1 the last output clears at most 4.91 ns after
+rst_core_n, 4.48 ns after rst_rx_n and 2.83 ns after hresetn at the slow
+corner, and the first one changes no sooner than 0.58 ns after its pin at the
+fast corner (reset reach check, run signoff-9).
+
 .. list-table:: What each reset alone does
    :header-rows: 1
 
