@@ -292,9 +292,41 @@ check-spares-fault:
 	grep '^CHECK FAIL spare_cells: input A of spare_.*_nand2 is on no net' build/checks/spares/open_input.log
 	@echo "spare check failed on the open spare input, as it must"
 
+# gate-level simulation with delays: every run of the release's bench on its routed netlist, at the slow and
+# fast corners, with the bench patch for a layout's reset delays
+GATE_NAME := 1.0
+GATE_JOBS := 8
+GATE_CORNERS := slow fast
+GATE_RUNS :=
+GATE_SPEF :=
+.PHONY: check-gate-sim check-gate-sim-delays check-reset-reach
+check-gate-sim:
+	$(CHECK_TOOLS) CHECK_NETLIST=$(CHECK_ROUTE)/6_final.v CHECK_DEF=$(CHECK_ROUTE)/6_final.def \
+		PARASITICS=$(PARASITICS) CHECK_DESIGN=$(CHECK_DESIGN) CHECK_JOBS=$(GATE_JOBS) \
+		CHECK_CORNERS="$(GATE_CORNERS)" CHECK_RUNS="$(GATE_RUNS)" CHECK_SPEF=$(GATE_SPEF) checks/gate_sim.sh $(GATE_NAME)
+# delay files alone, for a planted fault to change
+check-gate-sim-delays:
+	$(CHECK_TOOLS) CHECK_NETLIST=$(CHECK_ROUTE)/6_final.v CHECK_DEF=$(CHECK_ROUTE)/6_final.def \
+		PARASITICS=$(PARASITICS) CHECK_DESIGN=$(CHECK_DESIGN) CHECK_CORNERS="$(GATE_CORNERS)" CHECK_DELAYS_ONLY=1 \
+		CHECK_SPEF=$(GATE_SPEF) checks/gate_sim.sh $(GATE_NAME)
+# latest arrival of each reset pin's assertion at its domain's outputs, against one cycle of the domain's clock
+REACH_SPEF :=
+.PHONY: check-reset-reach-slow
+check-reset-reach-slow:
+	$(CHECK_TOOLS) CHECK_CORNER=slow CHECK_DEF=$(CHECK_ROUTE)/6_final.def CHECK_SPEF=$(REACH_SPEF) \
+		sh -c '$$LAYOUT checks/reset_reach.tcl'
+check-reset-reach:
+	@mkdir -p build/checks/reset_reach; status=0; \
+	for view in slow_1p08V_125C fast_1p32V_m40C; do corner=$${view%%_*}; \
+		$(CHECK_TOOLS) CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_ROUTE)/6_final.def CHECK_SPEF=$(PARASITICS)/$$view.spef \
+			sh -c '$$LAYOUT checks/reset_reach.tcl' > build/checks/reset_reach/$$corner.log 2>&1 || status=1; \
+		grep -E '^(FIGURE|CHECK|rst|hresetn)' build/checks/reset_reach/$$corner.log \
+			|| echo "CHECK FAIL reset_reach: no result at the $$corner corner"; done; exit $$status
+
 # every own check runs, and the target fails if any of them failed
 OWN_CHECKS := check-clock-switch-routed check-clock-switch-fast check-clock-phase check-four-state \
-	check-four-state-netlist check-scan check-clock-tree check-liberty-views check-abstract check-view-constraints
+	check-four-state-netlist check-scan check-clock-tree check-liberty-views check-abstract check-view-constraints \
+	check-reset-reach check-gate-sim
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -381,7 +413,7 @@ views-changed:
 # views and own checks of engineering change 1, on its layout with sign-off's extraction of it and the patched
 # sources. The clock switch check runs at all three corners there, each on sign-off's extraction of the corner.
 ECO_PARASITICS := build/signoff/$(TOP)_eco1/parasitics
-ECO_CHECKS = CHECK_ROUTE=$(ECO_ROUTE) PARASITICS=$(ECO_PARASITICS) VIEWS=$(ECO)/views \
+ECO_CHECKS = CHECK_ROUTE=$(ECO_ROUTE) PARASITICS=$(ECO_PARASITICS) VIEWS=$(ECO)/views GATE_NAME=1.1 \
 	CHECK_DESIGN=$(ECO_SRC)/design.json SWITCH_SLOW_SPEF=$(ECO_PARASITICS)/slow_1p08V_125C.spef \
 	CHECK_UNCHAINED=eco/unchained.txt
 ECO_OWN_CHECKS := $(OWN_CHECKS) check-clock-switch-typ check-abstract-change
@@ -473,7 +505,7 @@ compact-ci-flow: $(COMPACT_FLOW)/3_3_detail_place.odb
 # sources. The clock switch check runs at all three corners.
 COMPACT_SIGNOFF := signoff/$(TOP)_compact.toml
 COMPACT_PARASITICS := build/signoff/$(TOP)_compact/parasitics
-COMPACT_CHECKS = CHECK_ROUTE=$(COMPACT_ROUTE) PARASITICS=$(COMPACT_PARASITICS) VIEWS=$(COMPACT)/views \
+COMPACT_CHECKS = CHECK_ROUTE=$(COMPACT_ROUTE) PARASITICS=$(COMPACT_PARASITICS) VIEWS=$(COMPACT)/views GATE_NAME=2.0 \
 	CHECK_DESIGN=$(ECO_SRC)/design.json SWITCH_SLOW_SPEF=$(COMPACT_PARASITICS)/slow_1p08V_125C.spef \
 	CHECK_SPARES=flow/compact/spares.csv COMPACT_FLOW_DEF=$(COMPACT_ROUTE)/6_final.def
 COMPACT_OWN_CHECKS := $(OWN_CHECKS) check-clock-switch-typ compact-check-flow check-spares
@@ -582,7 +614,7 @@ eco2-lists:
 # views and own checks of revision 2.1, on its layout with sign-off's extraction of it and its patched
 # sources, with the views and abstract of release 2.0 as the reference
 ECO2_PARASITICS := build/signoff/$(TOP)_compact_eco2/parasitics
-ECO2_CHECKS = CHECK_ROUTE=$(ECO2_ROUTE) PARASITICS=$(ECO2_PARASITICS) VIEWS=$(ECO2)/views \
+ECO2_CHECKS = CHECK_ROUTE=$(ECO2_ROUTE) PARASITICS=$(ECO2_PARASITICS) VIEWS=$(ECO2)/views GATE_NAME=2.1 \
 	CHECK_DESIGN=$(ECO2_SRC)/design.json SWITCH_SLOW_SPEF=$(ECO2_PARASITICS)/slow_1p08V_125C.spef \
 	CHECK_SPARES=eco2/spares.csv CHECK_UNCHAINED=eco2/unchained.txt COMPACT_FLOW_DEF=$(ECO2_ROUTE)/6_final.def \
 	CHECK_DEF=$(ECO2_ROUTE)/6_final.def SPARE_LIST=eco2/spares.csv SPARES_USED=eco2/spares_used.csv \

@@ -292,3 +292,26 @@ build = "sh tests/cases/four_state/spare_enable_unreset_netlist.sh build/eco2/ro
 command = "make check-four-state-netlist CHECK_ROUTE=build/eco2/route"
 says = "CHECK FAIL unknown read data"
 needs = ["build/eco2/route/6_final.v"]
+
+# gate-level simulation with delays: a bench that judges outputs in reset as soon as the pin falls, and a
+# data path longer than the period in the delay file
+[[fault]]
+name = "gate_sim_reset_judged_at_once"
+build = "make eco2-src && sh tests/cases/gate_sim/zero_reach.sh tb_delays.patch"
+command = "make check-gate-sim CHECK_ROUTE=build/eco2/route CHECK_DESIGN=build/eco2/src/design.json GATE_CORNERS=slow GATE_SPEF=build/eco2/route/6_final.spef GATE_NAME=2.1-bench GATE_RUNS=6"
+says = "during rst_core_n"
+needs = ["build/eco2/route/6_final.v", "build/eco2/route/6_final.def", "build/eco2/route/6_final.spef"]
+
+[[fault]]
+name = "gate_sim_data_path_late"
+build = "make eco2-src && make check-gate-sim-delays CHECK_ROUTE=build/eco2/route CHECK_DESIGN=build/eco2/src/design.json GATE_CORNERS=slow GATE_SPEF=build/eco2/route/6_final.spef GATE_NAME=2.1-late && sh tests/cases/gate_sim/late_path.sh build/checks/gate_sim/2.1-late build/eco2/route/6_final.v"
+command = "make check-gate-sim CHECK_ROUTE=build/eco2/route CHECK_DESIGN=build/eco2/src/design.json GATE_CORNERS=slow GATE_SPEF=build/eco2/route/6_final.spef GATE_NAME=2.1-late GATE_RUNS=3"
+says = "BENCH FAIL link not up"
+needs = ["build/eco2/route/6_final.v", "build/eco2/route/6_final.def", "build/eco2/route/6_final.spef"]
+
+[[fault]]
+name = "reset_net_heavy"
+build = "sh tests/cases/gate_sim/heavy_reset_net.sh build/eco2/route/6_final.spef build/eco2/route/6_final.v"
+command = "make check-reset-reach-slow CHECK_ROUTE=build/eco2/route REACH_SPEF=build/eco2/route/6_final.spef"
+says = "CHECK FAIL reset_reach: rst_core_n reaches pkt_ready"
+needs = ["build/eco2/route/6_final.v", "build/eco2/route/6_final.def", "build/eco2/route/6_final.spef"]

@@ -289,3 +289,26 @@ command = "make check-abstract-change VIEWS=build/eco/views"
 says = "not met: antenna hwdata[4]"
 needs = ["build/eco/views/ocotillo_xcvr.lef", "build/views/ocotillo_xcvr.lef"]
 release = true
+
+# gate-level simulation with delays: a bench that judges outputs in reset as soon as the pin falls, and a
+# data path longer than the period in the delay file
+[[fault]]
+name = "gate_sim_reset_judged_at_once"
+build = "make eco-src && sh tests/cases/gate_sim/zero_reach.sh tb_delays.patch"
+command = "make check-gate-sim CHECK_ROUTE=build/eco/route CHECK_DESIGN=build/eco/src/design.json GATE_CORNERS=slow GATE_SPEF=build/eco/route/6_final.spef GATE_NAME=1.1-bench GATE_RUNS=6"
+says = "during rst_core_n"
+needs = ["build/eco/route/6_final.v", "build/eco/route/6_final.def", "build/eco/route/6_final.spef"]
+
+[[fault]]
+name = "gate_sim_data_path_late"
+build = "make eco-src && make check-gate-sim-delays CHECK_ROUTE=build/eco/route CHECK_DESIGN=build/eco/src/design.json GATE_CORNERS=slow GATE_SPEF=build/eco/route/6_final.spef GATE_NAME=1.1-late && sh tests/cases/gate_sim/late_path.sh build/checks/gate_sim/1.1-late build/eco/route/6_final.v"
+command = "make check-gate-sim CHECK_ROUTE=build/eco/route CHECK_DESIGN=build/eco/src/design.json GATE_CORNERS=slow GATE_SPEF=build/eco/route/6_final.spef GATE_NAME=1.1-late GATE_RUNS=3"
+says = "BENCH FAIL link not up"
+needs = ["build/eco/route/6_final.v", "build/eco/route/6_final.def", "build/eco/route/6_final.spef"]
+
+[[fault]]
+name = "reset_net_heavy"
+build = "sh tests/cases/gate_sim/heavy_reset_net.sh build/eco/route/6_final.spef build/eco/route/6_final.v"
+command = "make check-reset-reach-slow CHECK_ROUTE=build/eco/route REACH_SPEF=build/eco/route/6_final.spef"
+says = "CHECK FAIL reset_reach: rst_core_n reaches pkt_ready"
+needs = ["build/eco/route/6_final.v", "build/eco/route/6_final.def", "build/eco/route/6_final.spef"]

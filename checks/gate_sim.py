@@ -1,0 +1,419 @@
+#!/usr/bin/env python3
+"""Netlist queries and the verdict of the gate-level simulation check.
+
+  gate_sim.py stages LIBERTY NETLIST          first stages of synchronizers, one a line
+  gate_sim.py probe NETLIST                   a probe module that prints every register's reset input
+  gate_sim.py functional SDF OUT              the delay file without the scan inputs' checks
+  gate_sim.py judge LOG VIOLATIONS STAGES RESETS KNOWN   verdict of one run
+"""
+
+import bisect
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+sys.setrecursionlimit(100000)
+
+TOP = "ocotillo_tb.dut"
+SHORTEST_PERIOD_PS = 7142
+
+
+def fail(message):
+    print(f"CHECK FAIL gate_sim: {message}")
+    sys.exit(1)
+
+
+# liberty and netlist
+
+def liberty_outputs(path):
+    outputs = defaultdict(set)
+    sequential = set()
+    cell = None
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r'\s*pin\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if match:
+                pin = match.group(1)
+                continue
+            if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+                outputs[cell].add(pin)
+            if cell and re.match(r"\s*(ff|latch)\s*\(", line):
+                sequential.add(cell)
+    return outputs, sequential
+
+
+def read_netlist(path):
+    text = open(path).read()
+    body = text[text.index(";", text.index("module ")) + 1:]
+    instances = []
+    inputs = set()
+    for match in re.finditer(r"^\s*input\s+(\[[^\]]*\]\s*)?([^;]+);", body, re.M):
+        for name in match.group(2).split(","):
+            inputs.add(name.strip())
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
+    for match in pattern.finditer(body):
+        cell, name, ports = match.group(1), match.group(2).strip(), match.group(3)
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for port in re.finditer(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", ports):
+            pins[port.group(1)] = port.group(2).strip()
+        instances.append((cell, name.lstrip("\\"), pins))
+    assigns = {}
+    for match in re.finditer(r"^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]']+)\s*;", body, re.M):
+        assigns[match.group(1).strip()] = match.group(2).strip()
+    return instances, inputs, assigns
+
+
+def bits(expression):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [part.strip() for part in expression[1:-1].split(",")]
+    return [expression]
+
+
+def port_name(net):
+    return re.sub(r"\[\d+\]$", "", net.lstrip("\\"))
+
+
+# first stages
+
+def stages(liberty, netlist):
+    outputs, sequential = liberty_outputs(liberty)
+    instances, inputs, assigns = read_netlist(netlist)
+    driver = {}
+    registers = []
+    macros = set()
+    for cell, name, pins in instances:
+        if cell not in outputs:
+            macros.add(cell)
+        for pin, expression in pins.items():
+            if cell in outputs and pin in outputs[cell]:
+                driver[expression] = (cell, name, pin, pins)
+            elif cell not in outputs and pin.endswith("DOUT"):
+                for net in bits(expression):
+                    driver[net] = (cell, name, pin, pins)
+        if cell in sequential and "D" in pins and "CLK" in pins:
+            registers.append((cell, name, pins))
+
+    def source(net):
+        while net in assigns:
+            net = assigns[net]
+        return net
+
+    def reaches_test_mode(net, depth=0):
+        net = source(net)
+        if port_name(net) == "test_mode":
+            return True
+        item = driver.get(net)
+        if item is None or depth > 64:
+            return False
+        cell, name, pin, pins = item
+        ins = [value for key, value in pins.items() if key not in outputs.get(cell, ())]
+        return len(ins) == 1 and reaches_test_mode(ins[0], depth + 1)
+
+    clock_memo = {}
+
+    def clock_ports(net):
+        net = source(net)
+        if net in clock_memo:
+            return clock_memo[net]
+        clock_memo[net] = frozenset()
+        if port_name(net) in inputs:
+            result = frozenset([port_name(net)])
+        elif net not in driver:
+            result = frozenset()
+        else:
+            cell, name, pin, pins = driver[net]
+            ins = {key: value for key, value in pins.items() if key not in outputs.get(cell, ())}
+            if "GATE" in ins and "CLK" in ins:
+                follow = [ins["CLK"]]
+            elif set(ins) == {"A0", "A1", "S"}:
+                follow = [ins["A0"]] if reaches_test_mode(ins["S"]) else [ins["A0"], ins["A1"]]
+            else:
+                follow = list(ins.values())
+            result = frozenset().union(*[clock_ports(value) for value in follow]) if follow else frozenset()
+        clock_memo[net] = result
+        return result
+
+    data_memo = {}
+
+    # each start of a data path: the clock ports of a register or memory, a port, or a constant
+    def data_starts(net):
+        net = source(net)
+        if net in data_memo:
+            return data_memo[net]
+        data_memo[net] = frozenset()
+        if port_name(net) in inputs:
+            result = frozenset([("port", port_name(net))])
+        elif net not in driver:
+            result = frozenset([("constant", net)])
+        else:
+            cell, name, pin, pins = driver[net]
+            if cell in sequential:
+                result = frozenset([("clock", clock_ports(pins["CLK"]))])
+            elif cell in macros:
+                clock_pin = pin.replace("DOUT", "CLK")
+                result = frozenset([("clock", clock_ports(pins[clock_pin]))])
+            else:
+                ins = [value for key, value in pins.items() if key not in outputs[cell]]
+                result = frozenset().union(*[data_starts(value) for value in ins]) if ins else frozenset([("constant", net)])
+        data_memo[net] = result
+        return result
+
+    # A first stage takes no data from a register of its own clock. Input ports count as the
+    # capturing register's own clock, since every data port is synchronous to one of the block's clocks.
+    found = []
+    unclocked = 0
+    for cell, name, pins in registers:
+        own = clock_ports(pins["CLK"])
+        if not own:
+            unclocked += 1
+            continue
+        starts = data_starts(pins["D"])
+        same = any(kind == "port" or (kind == "clock" and value == own) for kind, value in starts)
+        if not same:
+            found.append(name)
+    print(f"# {len(found)} first stages among {len(registers)} registers, {unclocked} with no clock port (spares)")
+    for name in sorted(found):
+        print(name)
+
+
+# reset probe
+
+def probe(netlist, module, table):
+    instances, inputs, assigns = read_netlist(netlist)
+    nets = defaultdict(list)
+    register_of = {}
+    for cell, name, pins in instances:
+        if "RESET_B" in pins:
+            nets[pins["RESET_B"]].append(name)
+            register_of[pins.get("Q")] = name
+    if not nets:
+        fail("no register with a reset input in the netlist")
+
+    # one monitor a reset net, since a monitor on each register's pin slowed the simulation sevenfold
+    with open(module, "w") as handle:
+        handle.write("`timescale 1ns/1ps\nmodule reset_probe;\n")
+        for index, net in enumerate(sorted(nets)):
+            reference = f"{TOP}.{net} " if net.startswith("\\") else f"{TOP}.{net}"
+            handle.write(f'  always @({reference}) $display("RESET %0.0f {index} %b", $realtime * 1000.0, {reference});\n')
+
+        # phases of both mux outputs and both clocks after the test muxes, against 3.5 ns
+        handle.write("\n  reg measure = 1'b0;\n  initial #200.0 measure = 1'b1;\n")
+        clocks = {"core_mux": "u_core_mux.u_or .X", "core_clk": "u_core_test_mux.u_mux .X",
+                  "rx_mux": "u_rx_mux.u_or .X", "rx_clk": "u_rx_test_mux.u_mux .X"}
+        for label, pin in clocks.items():
+            handle.write(f"  clock_phase_monitor #(.NAME(\"{label}\")) u_{label}_phase (\n"
+                         f"    .clk({TOP}.\\u_clocking.{pin}), .enable(measure));\n")
+        handle.write("  final begin\n")
+        for label in clocks:
+            handle.write(f'    $display("PHASE {label} %0.3f %0.3f %0d", u_{label}_phase.min_high, '
+                         f'u_{label}_phase.min_low, u_{label}_phase.faults);\n')
+        handle.write("  end\nendmodule\n")
+    data_of = {name: pins.get("D") for cell, name, pins in instances if "RESET_B" in pins}
+    with open(table, "w") as handle:
+        for index, net in enumerate(sorted(nets)):
+            for name in nets[net]:
+                handle.write(f"{name}\t{index}\t{register_of.get(data_of[name], '-')}\n")
+
+
+# delay file of a functional run
+
+def functional(source, target):
+    dropped = 0
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            if re.match(r"\s*\((SETUP|HOLD|SETUPHOLD)\s+\((posedge|negedge)\s+(SCD|SCE)\)", line):
+                dropped += 1
+                continue
+            out.write(line)
+    if dropped == 0:
+        fail(f"no scan input checks in {source}")
+    print(f"scan input checks taken out: {dropped}")
+
+
+# verdict of one run
+
+def judge(log, violations, stage_list, reset_table, known_list):
+    first = {line.strip() for line in open(stage_list) if line.strip() and not line.startswith("#")}
+    if not first:
+        fail(f"no first stages in {stage_list}")
+    reset_net = {}
+    data_register = {}
+    for line in open(reset_table):
+        name, net, driver = line.rstrip("\n").split("\t")
+        reset_net[name] = net
+        data_register[name] = driver
+    if not reset_net:
+        fail(f"no reset nets in {reset_table}")
+    known = []
+    known_bench = []
+    for line in open(known_list):
+        if line.strip() and not line.startswith("#"):
+            parts = line.split(None, 2)
+            if len(parts) == 3 and parts[1] == "bench":
+                known_bench.append((parts[0], parts[2].strip()))
+            elif len(parts) == 3 and parts[1] == "timing" and len(parts[2].split()) == 2:
+                pattern, window = parts[2].split()
+                known.append((parts[0], pattern, float(window) * 1000))
+            else:
+                fail(f"unparsed line in {known_list}: {line.strip()}")
+
+    resets = defaultdict(list)
+    bench = []
+    annotation = None
+    summary = None
+    phases = []
+    phase_faults = []
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("RESET "):
+                parts = line.split()
+                if len(parts) != 4:
+                    fail(f"unparsed probe line: {line.strip()}")
+                resets[parts[2]].append((int(float(parts[1])), parts[3]))
+            elif line.startswith("BENCH "):
+                bench.append(line.strip())
+            elif line.startswith("[sdf]"):
+                annotation = line.strip()
+            elif line.startswith("[tchk]"):
+                summary = line.strip()
+            elif line.startswith("PHASE "):
+                parts = line.split()
+                if len(parts) != 5:
+                    fail(f"unparsed phase line: {line.strip()}")
+                phases.append(parts[1:])
+            elif re.match(r"CHECK FAIL \S+ (low phase|high phase|is )", line):
+                phase_faults.append(line.strip())
+
+    problems = []
+    known_miss = None
+    if not bench:
+        problems.append("no bench result")
+    elif any(line.startswith("BENCH FAIL") for line in bench) or bench[-1] != "BENCH PASS":
+        failure = next((line for line in bench if line.startswith("BENCH FAIL")), bench[-1])
+        known_miss = next((erratum for erratum, text in known_bench if text in failure), None)
+        if known_miss:
+            print(f"known fault {known_miss}: the run ends early on {failure}")
+        else:
+            problems.append(failure)
+    if annotation is None:
+        problems.append("no annotation report")
+    else:
+        match = re.search(r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)", annotation)
+        cover = re.search(r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not, (\d+) path rows at default\)", annotation)
+        errors = re.search(r"parse errors (\d+)", annotation)
+        if not match or not cover or not errors:
+            problems.append("annotation report not understood")
+        else:
+            print(f"FIGURE annotated_cells {match.group(1)} of {match.group(2)}")
+            print(f"FIGURE fully_annotated {cover.group(1)} of {cover.group(2)}, partial {cover.group(3)}, not {cover.group(4)}")
+            if match.group(1) != match.group(2) or errors.group(1) != "0" or cover.group(4) != "0":
+                problems.append("delays not annotated to every instance")
+            # the memories' BIST clock has no arc in their timing view, so its output path keeps the model's delay
+            macros = int(cover.group(2)) - int(cover.group(1))
+            if int(cover.group(3)) != macros or int(cover.group(5)) != macros or macros > 8:
+                problems.append("partial annotation beyond the memories' BIST clock path")
+    if summary is None:
+        problems.append("no timing check summary")
+    if len(phases) != 4:
+        problems.append("no clock phases")
+    for label, high, low, faults in phases:
+        print(f"FIGURE phase_{label}_min_ns {min(float(high), float(low)):.3f}")
+    problems.extend(phase_faults)
+
+    rows = []
+    with open(violations) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:6] != ["t", "instance", "cell", "check", "t_ref", "t_event"]:
+            problems.append("violation report has no header")
+        for line in handle:
+            parts = line.rstrip("\n").split("\t")
+            if len(parts) != 8 or not all(re.fullmatch(r"-?\d+", parts[index]) for index in (0, 4, 5, 6)):
+                fail(f"unparsed violation line: {line.strip()}")
+            rows.append(parts)
+    match = re.search(r"(\d+) violation", summary or "")
+    if match and int(match.group(1)) != len(rows):
+        problems.append(f"summary gives {match.group(1)} violations, report {len(rows)}")
+
+    # The register's reset input is low at the edge, or falls before its next edge, so whatever the edge
+    # took is cleared before a register after it can take it. The shortest clock period bounds that edge.
+    def cleared(name, edge):
+        value = None
+        for time, level in resets.get(reset_net.get(name), []):
+            if time > edge + SHORTEST_PERIOD_PS:
+                break
+            value = level
+        return value == "0"
+
+    # A second stage released with its first stage takes the first stage's reset value whichever edge
+    # releases it.
+    def released_with_source(name, check):
+        source = data_register.get(name, "-")
+        return check in ("$recovery", "$removal") and source != "-" and reset_net.get(source) == reset_net.get(name)
+
+    falls = sorted(time for history in resets.values() for time, level in history if level == "0")
+
+    def known_fault(name, event):
+        index = bisect.bisect_right(falls, event)
+        since = event - falls[index - 1] if index else None
+        for erratum, pattern, window in known:
+            if fnmatch.fnmatchcase(name, pattern) and since is not None and since <= window:
+                return erratum
+        return None
+
+    counts = defaultdict(int)
+    outside = []
+    for row in rows:
+        name = row[1][len(TOP) + 1:]
+        reference, event = int(row[4]), int(row[5])
+        if name in first:
+            counts["first_stage"] += 1
+        elif cleared(name, reference):
+            counts["reset_assertion"] += 1
+        elif released_with_source(name, row[3]):
+            counts["released_with_source"] += 1
+        elif known_fault(name, event):
+            counts["known"] += 1
+            counts["known " + known_fault(name, event)] += 1
+        else:
+            counts["outside"] += 1
+            outside.append(row)
+    print(f"FIGURE violations {len(rows)}")
+    for kind in ("first_stage", "reset_assertion", "released_with_source", "known", "outside"):
+        print(f"FIGURE violations_{kind} {counts[kind]}")
+    for kind in sorted(counts):
+        if kind.startswith("known "):
+            print(f"known fault {kind.split()[1]}: {counts[kind]} violations")
+    for row in outside[:5]:
+        print("outside: " + " ".join(row))
+    if outside:
+        problems.append(f"{len(outside)} timing check violations outside synchronizer first stages")
+    for problem in problems:
+        print(f"CHECK FAIL gate_sim: {problem}")
+    if problems:
+        sys.exit(1)
+    if known_miss:
+        print(f"CHECK PASS gate_sim run, ended early by known fault {known_miss}")
+    else:
+        print("CHECK PASS gate_sim run")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 4 and sys.argv[1] == "stages":
+        stages(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 5 and sys.argv[1] == "probe":
+        probe(*sys.argv[2:])
+    elif len(sys.argv) == 4 and sys.argv[1] == "functional":
+        functional(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 7 and sys.argv[1] == "judge":
+        judge(*sys.argv[2:])
+    else:
+        fail("usage: stages LIBERTY NETLIST | probe NETLIST MODULE TABLE | functional SDF OUT | judge LOG VIOLATIONS STAGES RESETS KNOWN")

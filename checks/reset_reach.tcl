@@ -1,0 +1,67 @@
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram RM_IHPSG13_1P_256x32_c2_bm_bist
+
+proc fail {message} {
+    puts "CHECK FAIL reset_reach: $message"
+    exit 1
+}
+
+# cells at the corner
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+switch $corner {
+    slow { set cells slow_1p08V_125C; set macros slow_1p08V_125C }
+    fast { set cells fast_1p32V_m40C; set macros fast_1p32V_m55C }
+    default { fail "unknown corner $corner" }
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $pdk/sg13g2_sram/lib/${sram}_$macros.lib
+
+# routed layout and the corner's parasitics
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_SPEF)] {
+    if {![file exists $file]} { fail "no file '$file'" }
+}
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $pdk/sg13g2_sram/lef/$sram.lef
+read_def $::env(CHECK_DEF)
+read_spef $::env(CHECK_SPEF)
+
+# The clocks and the mode's case analysis without the port and crossing constraints, which cut the
+# reset pins' paths. Assertion reaches the ports through the registers' clear arcs, which the timer
+# follows only when asked.
+set mode func_full
+set rate full
+set ::clock_tree_built 1
+source constraints/clocks.sdc
+set_propagated_clock [all_clocks]
+set_load 0.010 [all_outputs]
+set sta_preset_clear_arcs_enabled 1
+
+# the latest output of each domain at the slow corner, the earliest at the fast one
+set kind [expr {$corner eq "slow" ? "max" : "min"}]
+set domains {
+    rst_core_n 7.142 {pkt_ready pkt_rate_half rx_data* rx_valid rx_last rx_error rx_rate_half fe_tx_bits* fe_rate_half}
+    rst_rx_n 7.142 {fe_decisions* fe_errors*}
+    hresetn 20.0 {hrdata* hreadyout hresp irq}
+}
+set status 0
+foreach {pin period names} $domains {
+    set found {}
+    foreach port [get_ports $names] {
+        foreach path [find_timing_paths -from [get_ports $pin] -to $port -path_delay $kind -unconstrained -group_path_count 1] {
+            lappend found [list [get_property $path arrival] [get_full_name $port]]
+        }
+    }
+    if {[llength $found] == 0} { fail "no path from $pin to its outputs" }
+    set found [lsort -real -index 0 $found]
+    set extreme [expr {$kind eq "max" ? [lindex $found end] : [lindex $found 0]}]
+    puts [format "FIGURE reset_reach_%s_%s_%s_ns %.3f" $pin $corner $kind [lindex $extreme 0]]
+    puts [format "%s: %d outputs, %s %.3f ns at %s" $pin [llength $found] $kind [lindex $extreme 0] [lindex $extreme 1]]
+    if {$kind eq "max" && [lindex $extreme 0] > $period} {
+        puts "CHECK FAIL reset_reach: $pin reaches [lindex $extreme 1] after [lindex $extreme 0] ns, over one cycle ($period ns)"
+        set status 1
+    }
+}
+if {$status} { exit 1 }
+puts "CHECK PASS reset_reach $corner"
