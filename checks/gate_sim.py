@@ -254,17 +254,12 @@ def judge(log, violations, stage_list, reset_table, known_list):
     if not reset_net:
         fail(f"no reset nets in {reset_table}")
     known = []
-    known_bench = []
     for line in open(known_list):
         if line.strip() and not line.startswith("#"):
-            parts = line.split(None, 2)
-            if len(parts) == 3 and parts[1] == "bench":
-                known_bench.append((parts[0], parts[2].strip()))
-            elif len(parts) == 3 and parts[1] == "timing" and len(parts[2].split()) == 2:
-                pattern, window = parts[2].split()
-                known.append((parts[0], pattern, float(window) * 1000))
-            else:
+            parts = line.split()
+            if len(parts) != 3:
                 fail(f"unparsed line in {known_list}: {line.strip()}")
+            known.append((parts[0], parts[1], float(parts[2]) * 1000))
 
     resets = defaultdict(list)
     bench = []
@@ -294,16 +289,10 @@ def judge(log, violations, stage_list, reset_table, known_list):
                 phase_faults.append(line.strip())
 
     problems = []
-    known_miss = None
     if not bench:
         problems.append("no bench result")
     elif any(line.startswith("BENCH FAIL") for line in bench) or bench[-1] != "BENCH PASS":
-        failure = next((line for line in bench if line.startswith("BENCH FAIL")), bench[-1])
-        known_miss = next((erratum for erratum, text in known_bench if text in failure), None)
-        if known_miss:
-            print(f"known fault {known_miss}: the run ends early on {failure}")
-        else:
-            problems.append(failure)
+        problems.append(next((line for line in bench if line.startswith("BENCH FAIL")), bench[-1]))
     if annotation is None:
         problems.append("no annotation report")
     else:
@@ -400,10 +389,7 @@ def judge(log, violations, stage_list, reset_table, known_list):
         print(f"CHECK FAIL gate_sim: {problem}")
     if problems:
         sys.exit(1)
-    if known_miss:
-        print(f"CHECK PASS gate_sim run, ended early by known fault {known_miss}")
-    else:
-        print("CHECK PASS gate_sim run")
+    print("CHECK PASS gate_sim run")
 
 
 if __name__ == "__main__":
