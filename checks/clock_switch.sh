@@ -129,6 +129,41 @@ if [ $level = top ]; then
   # The testbench asserts all three resets at 1 ns and holds them to 81 ns at least. The first hclk edge
   # comes while the bus reset is still spreading through its buffers, so checks before 81 ns are left out.
   judge_violations relock "$out/relock_violations.txt" 81000
+
+  # Resets at half rate in mid-traffic: rst_core_n alone, rst_rx_n alone and all three. The bench takes the
+  # patch for a layout's reset delays and the test of its own. Timing checks are judged as the gate-level
+  # check judges a run, since assertion moves data in front of edges that registers then take in reset.
+  if [ -n "${CHECK_SPEF:-}" ] && ! grep -q 'tests\[i\]' $(echo $bench | tr ' ' '\n' | grep 'ocotillo_tb.sv$'); then
+    echo "note: no half-rate reset run, since this release's bench runs one test a simulation"
+  elif [ -n "${CHECK_SPEF:-}" ]; then
+    half=$out/half_resets
+    mkdir -p "$half/tb"
+    for folder in $(echo $bench | tr ' ' '\n' | sed 's|/[^/]*$||' | sort -u); do
+      cp "$folder"/*.sv "$half/tb/"
+    done
+    patch -s -d "$half" -p1 < tb_delays.patch || fail "tb_delays.patch does not apply"
+    patch -s -d "$half" -p1 < $cases/half_resets.patch || fail "half_resets.patch does not apply"
+    python3 checks/gate_sim.py stages "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+      "$netlist" > "$half/first_stages.txt" || fail "no first stages"
+    python3 checks/gate_sim.py probe "$netlist" "$half/reset_probe.sv" "$half/reset_nets.txt" || fail "no reset probe"
+    python3 checks/gate_sim.py functional "$sdf" "$half/functional.sdf" > "$half/sdf.log" || fail "no functional delay file"
+    timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --top reset_probe --sdf ocotillo_tb.dut=$half/functional.sdf \
+      --violations "$half/violations.txt" "$netlist" \
+      "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+      "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $(for file in $bench; do echo "$half/tb/${file##*/}"; done) \
+      $cases/clock_phase_monitor.v $cases/relock_probe.sv "$half/reset_probe.sv" \
+      +test=half_resets +seed=21 $skews +period_ns=7.142 \
+      > "$half/sim.log" 2>&1 || { tail -n 20 "$half/sim.log"; fail "half-rate reset run ended with an error, see $half/sim.log"; }
+
+    # The probe's count of link ups against rate switches does not apply here, since a core reset switches
+    # twice before one link up. The test itself requires the link up and frames after each reset.
+    grep -E '^(BENCH|FIGURE half_reset_|FIGURE relock_.*_min_)' "$half/sim.log" | sed 's/FIGURE relock_/FIGURE half_resets_/' || true
+    grep -E '^CHECK FAIL (phases|a mux output never toggled)' "$half/sim.log" && fail "phases in the half-rate reset run, see $half/sim.log"
+    grep -q '^FIGURE relock_rx_clk_min_low_ns' "$half/sim.log" || fail "half-rate reset run has no phase result"
+    python3 checks/gate_sim.py judge "$half/sim.log" "$half/violations.txt" "$half/first_stages.txt" \
+      "$half/reset_nets.txt" checks/gate_sim_known.txt > "$half/verdict.txt" 2>&1 || { cat "$half/verdict.txt"; fail "half-rate reset run"; }
+    grep '^FIGURE' "$half/verdict.txt" | sed 's/FIGURE /FIGURE half_resets_/'
+  fi
 fi
 
 echo "CHECK PASS clock_switch $level $corner"
