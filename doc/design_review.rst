@@ -363,3 +363,74 @@ the cases below were found by that and by the stage's own runs.
        this costs is stated in the README.
      - the scan check, which shifts every chain and accepts only the listed
        flops off them
+
+Gate-level runs with delays
+---------------------------
+
+Every release's bench was run on its routed netlist with the delays of the slow
+and fast corners (runs gatesim-1 and signoff-9). The cases below were found by
+those runs and by the trace of the failure after a second power-up. G1 and G7 are
+faults of the bench; G3 to G6 are the errata E5 to E8 of the *ocotillo-xcvr
+Integration Notes*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench judges outputs in reset at the first port point after the pin
+       falls. Under delays the reset reaches pkt_ready after the sample
+       (0.635 ns after the pins at the fast corner), and four of release 1.1's
+       twelve runs fail at the slow corner.
+     - serious (bench)
+     - The specification bounds the reach to one cycle of the domain's
+       full-rate clock, and ``tb_delays.patch`` judges outputs in reset from
+       then on.
+     - the reset reach check and its planted heavy reset net, and the
+       gate-level check's planted bench with the bound set to zero
+   * - G2
+     - A reset at half rate switches both muxes while traffic runs: rst_core_n
+       alone, rst_rx_n alone and all three.
+     - moderate
+     - None needed: no phase under 3.5 ns, and the link relocks and passes
+       frames after each.
+     - the clock switch check's half-rate reset run at three corners on
+       releases 1.1, 2.0 and 2.1
+   * - G3
+     - A reset clears a mux enable inside its clock gate's setup window (E5).
+     - moderate
+     - Clear the enable only while its input is high; not made.
+     - the gate-level check, as a known fault
+   * - G4
+     - rst_rx_n clears the FIFO's read registers under a running frame
+       engine (E6).
+     - moderate
+     - Reset the engine's capturing registers with the read side; not made.
+     - the gate-level check, as a known fault
+   * - G5
+     - A core reset at half rate takes half-rate samples on cdr_full (E7).
+     - minor
+     - Hold the sample registers until the front end follows; not made.
+     - the gate-level check, as a known fault
+   * - G6
+     - hresetn in a transfer's capture cycle delivers the bus registers' reset
+       values to the core or receive end (E8).
+     - serious
+     - Transfer registers that hresetn does not clear mid-transfer; needs a
+       new revision.
+     - the gate-level check, run 12 at the slow corner, which fails
+   * - G7
+     - After the far end restarted inside a frame, releases 1.0 and 1.1 at the
+       fast corner streamed the frame to its length with whatever the line then
+       carried and flagged its last word for the failed CRC-32. The bench took
+       it for a frame cut short and wanted a closing word of data 0.
+     - moderate (bench)
+     - ``tb_delays.patch`` takes a flagged frame of a far-end frame's length
+       that starts with that frame's first word as a CRC-32 failure at full
+       length (*ocotillo-xcvr Interface*, receive stream rules 3 and 4).
+     - the gate-level check, run 9 at the fast corner

@@ -288,6 +288,12 @@ configuration register, CTRL first with the link_enable and rate that it had.
 The first write sends the whole bank, and CTRL's reset value would take the
 link down.
 
+An output shows its reset value within one cycle of its domain's full-rate
+clock after the pin falls (7.142 ns, 20 ns for hresetn). The chip must not take
+a transfer or a decision from an output within that time. On the released
+layouts the last output clears at most 4.91 ns after rst_core_n at the slow
+corner (run signoff-9).
+
 Rate change
 -----------
 
@@ -613,3 +619,68 @@ from release 2.0's only in its text: the abstract-change check found every
 pin, shape, obstruction and antenna figure equal, so the chip's floorplan and
 routing need not change. The masks to make again are the seven layers of the
 table above.
+
+Errata
+------
+
+The bench runs with the routed delays of every release at the slow and fast
+corners (``make check-gate-sim``, runs gatesim-1 and signoff-9) found these
+faults. They hold for releases 1.0 to 2.1 unless the table says otherwise, and
+none is fixed in a released layout. Each one has a pending row in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Case
+     - Effect and workaround
+   * - E5
+     - rst_core_n or rst_rx_n clears its clock mux's enable at once. An
+       assertion that reaches a clock gate inside its setup window before a
+       rising edge of the selected input leaves the gate's latch free to take
+       either value. Seen 2 ps inside the 202 ps window at the slow corner.
+     - The mux output can give a short high phase during the reset's first
+       nanoseconds. Only registers that the same reset does not clear are
+       exposed, by reasoning the receive clock's synchronizers of rst_core_n
+       and hresetn, which hold 1. No workaround.
+   * - E6
+     - rst_rx_n clears the receive FIFO's read registers at once, through the
+       FIFO's side reset, while the receive frame engine keeps running on
+       core_clk. The engine takes the change inside its setup window.
+     - The frame engine's descrambler history, held word and held_valid can go
+       metastable in the cycle after the assertion. The open frame ends with
+       rx_error as the specification gives, and the link restarts. No
+       workaround.
+   * - E7
+     - rst_core_n at half rate returns the receive mux to cdr_full while the
+       front end still sends half-rate samples timed to cdr_half. The sample
+       registers take them inside their setup window until the front end
+       follows fe_rate_half.
+     - Samples of that interval are wrong and can be metastable. The link is
+       down and restarts. The front end should follow fe_rate_half within a
+       few cycles.
+   * - E8
+     - hresetn in the capture cycle of a configuration transfer clears the bus
+       registers (1.7 ns at the slow corner) before the far end's handshake reset
+       stops the capture (3.0 ns). A core or receive edge in between takes the
+       bank's reset values.
+     - The core end can take link_enable 0, so the link drops, or the receive
+       end can take the reset values of LMS_CFG and SLICER_CFG. Workaround:
+       after every hresetn, write the whole configuration again, as the
+       Resets section asks, and expect one link restart.
+
+The fixes need RTL changes. E5: clear each mux enable only while its input
+is high, through a stage on the input's falling edge, and keep the clear at
+once for an input that is stopped. E6: reset the frame engine's registers that
+take the FIFO's outputs with the FIFO's read-side reset as well, and keep the
+close of an open frame in a flag that this reset sets. E7: hold the sample
+registers in reset from a change of the rate select until the front end has
+followed it. E8: send the bank from transfer registers that hresetn does not
+clear while a transfer is in flight. In release 2.1's spares, E8 needs 48 flops
+(18 for the core bank and 30 for the receive bank) and 48 multiplexers against
+34 flops and 35 multiplexers left (``eco2/spares.csv``), so it cannot be made
+in metal. E5 needs about four flops and four gates and E6 a buffered reset net to
+about 100 registers, both within the spares' count, but neither was laid out or
+timed. E7 is not sized.
+
