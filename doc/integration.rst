@@ -624,7 +624,7 @@ Errata
 ------
 
 The bench runs with the routed delays of every release at the slow and fast
-corners (``make check-gate-sim``, runs gatesim-1 and signoff-9) found these
+corners (``make check-gate-sim``, runs gatesim-1, signoff-9 and gatesim-2) found these
 faults. They hold for releases 1.0 to 2.1 unless the table says otherwise, and
 none is fixed in a released layout. Each one has a pending row in
 ``signoff/pending``.

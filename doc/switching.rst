@@ -8,6 +8,41 @@ mux outputs and on the two tree roots after them was timed. No phase was under
 relocked and passed frames both ways after each switch. The limit leaves 71 ps of
 duty-cycle distortion at full rate, whose half period is 3.571 ns.
 
+Resets at half rate
+-------------------
+
+A reset at half rate also switches the muxes, since it clears their enables and
+rst_core_n returns the rate select to full rate. The clock switch check runs the
+bench test ``half_resets`` (seed 21) on each routed layout whose bench runs
+several tests a simulation: at half rate with traffic both ways it asserts
+rst_core_n alone, then rst_rx_n alone, then all three resets, each for 80 ns
+inside a frame. No phase of the mux outputs or of core_clk and rx_clk was under
+3.5 ns, and after each reset the block returned to half rate and the link came up
+again and passed frames both ways (run signoff-9). Shortest phase of the four
+clocks over the run, and the time from release to link up after the core,
+receive and all-resets cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release, corner
+     - Shortest phase (ns)
+     - Link up after core / receive / all (us)
+   * - 1.1 slow, typical, fast
+     - 3.525, 3.539, 3.555
+     - 23.53 / 13.25 / 14.72 (slow), 23.47 / 13.80 / 18.32 to 18.38 (typical and fast)
+   * - 2.0 slow, typical, fast
+     - 3.525, 3.542, 3.553
+     - 23.53 / 13.25 / 14.72 (slow), 23.47 / 13.80 / 18.32 to 18.38 (typical and fast)
+   * - 2.1 slow, typical, fast
+     - 3.525, 3.542, 3.553
+     - 23.53 / 13.25 / 14.72 (slow), 23.47 / 13.80 / 18.32 to 18.38 (typical and fast)
+
+Release 1.0's bench runs one test a simulation, so the case was not run on its
+layout. A reset whose edge meets a clock gate inside its setup window can
+shorten a phase (erratum E5 in the *ocotillo-xcvr Integration Notes*). These
+runs place each reset once, and none met that window.
+
 Release 2.1
 -----------
 

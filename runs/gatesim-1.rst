@@ -84,25 +84,25 @@ reset inputs. ``checks/reset_reach.tcl`` times it with the clear arcs followed:
      - hresetn, slow
      - First output, fast
    * - 1.0
-     - 4.909 ns
-     - 4.343 ns
-     - 2.826 ns
-     - 0.666 ns (hresetn)
+     - 4.879 ns
+     - 4.483 ns
+     - 2.708 ns
+     - 0.580 ns (hresetn)
    * - 1.1
-     - 4.908 ns
-     - 4.341 ns
-     - 2.823 ns
-     - 0.666 ns
-   * - 2.0
      - 4.882 ns
      - 4.484 ns
      - 2.709 ns
      - 0.580 ns
+   * - 2.0
+     - 4.908 ns
+     - 4.341 ns
+     - 2.823 ns
+     - 0.666 ns
    * - 2.1
-     - 4.879 ns
-     - 4.483 ns
-     - 2.708 ns
-     - 0.580 ns
+     - 4.909 ns
+     - 4.343 ns
+     - 2.826 ns
+     - 0.666 ns
 
 Both muxes kept their phases through the reset. At the slow corner the core
 mux's full-rate enable cleared 1.798 ns after the pins. The pll_full edge at

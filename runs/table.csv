@@ -36,3 +36,6 @@ eco2-1,3520b80,metal-only change 2 on the derivative's routed layout,6,32044,994
 signoff-8,a0db1f1,whole sign-off of releases 1.0 1.1 2.0 and 2.1,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,four configurations SIGNOFF PASS with LOCK PASS and record equal; own checks pass but revision 2.1's clock switch relock run with a second bench test
 switching-2,7e1748b,clock switch check of revision 2.1 at three corners,6,31869,-,1504.32 x 941.22,-,-,-,-,-,-,-,relock run on the rate_switch test alone; all three corners pass; rx_clk low 3.524 ns slow
 release-4,a0db1f1,release run of revision 2.1,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 12 planted faults fail their checks
+gatesim-1,2ec1ebc,gate-level runs with delays on the build of release-4,6,31869,-,1504.32 x 941.22,-,-,-,-,-,-,-,trace of the failure after a second power-up: a bench fault; sets of releases 1.0 1.1 and 2.1 at slow and fast; errata E5 to E8 found
+signoff-9,9b4ecda,whole sign-off of releases 1.0 1.1 2.0 and 2.1 with the gate-level and reset reach checks,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,four configurations SIGNOFF PASS with LOCK PASS and record equal; every planted fault caught; own checks pass but the gate-level check (22 to 23 of 24 runs per release)
+gatesim-2,3ca5258,gate-level sets of the four releases on the build of signoff-9,6,31869,-,1504.32 x 941.22,-,-,-,-,-,-,-,23 of 24 runs pass on each release; slow run 12 fails on erratum E8
