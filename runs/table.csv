@@ -39,3 +39,4 @@ release-4,a0db1f1,release run of revision 2.1,6,31869,994208,1504.32 x 941.22,61
 gatesim-1,2ec1ebc,gate-level runs with delays on the build of release-4,6,31869,-,1504.32 x 941.22,-,-,-,-,-,-,-,trace of the failure after a second power-up: a bench fault; sets of releases 1.0 1.1 and 2.1 at slow and fast; errata E5 to E8 found
 signoff-9,9b4ecda,whole sign-off of releases 1.0 1.1 2.0 and 2.1 with the gate-level and reset reach checks,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,four configurations SIGNOFF PASS with LOCK PASS and record equal; every planted fault caught; own checks pass but the gate-level check (22 to 23 of 24 runs per release)
 gatesim-2,3ca5258,gate-level sets of the four releases on the build of signoff-9,6,31869,-,1504.32 x 941.22,-,-,-,-,-,-,-,23 of 24 runs pass on each release; slow run 12 fails on erratum E8
+release-5,9b4ecda,release run of revision 2.1 with the gate-level faults,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 15 planted faults fail their checks
