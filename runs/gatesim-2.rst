@@ -59,7 +59,7 @@ corners.
 
 Release 1.0 and 1.1's run 9 passed at the fast corner with the mended patch.
 Run 12 at the slow corner stops at erratum E8 on every release, so the rest of
-it, the later cycles of the configuration transfer and on releases 1.1 to 2.1
-the ``truncate_reset`` test, did not run with those delays.
+it, the later hresetn cases of the configuration-transfer loop and on releases
+1.1 to 2.1 the ``truncate_reset`` test, did not run with those delays.
 
 Not run: the typical corner.

@@ -11,6 +11,7 @@ the extraction).
 .. code-block:: text
 
    PASS  frozen       12 of 12 items passed, 126 s
+   PASS  goals        27 of 27 items passed, 0 s
    PASS  faults       15 of 15 items passed, 298 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS ocotillo_xcvr_compact_eco2: 32 passed; not applicable: rebuilt, levels
