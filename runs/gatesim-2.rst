@@ -57,7 +57,9 @@ all at the slow corner. The run that
 ``lock_sources`` follows ``rate_switch`` in (release 2.1, run 3) passed at both
 corners.
 
-Release 1.0 and 1.1's run 9 passed at the fast corner with the mended patch.
+Release 1.0's run 12 failed with the same message at the same time as release
+1.1's, whose trace in run gatesim-1 showed E8; release 1.0's was not traced on
+its own. Release 1.0 and 1.1's run 9 passed at the fast corner with the mended patch.
 Run 12 at the slow corner stops at erratum E8 on every release, so the rest of
 it, the later hresetn cases of the configuration-transfer loop and on releases
 1.1 to 2.1 the ``truncate_reset`` test, did not run with those delays.
