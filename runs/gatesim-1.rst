@@ -35,7 +35,7 @@ Releases 1.0 to 2.0 have no ``lock_sources``. Their benches allow a second
 power-up after ``rate_switch`` through the test list of revision 1.1's bench, so
 ``+test=rate_switch,truncate_irq +seed=3`` ran on releases 1.1 and 2.0 at the three
 corners. Release 1.0's bench runs one test a simulation and was not run.
-``rate_switch,workload``, which the issue of this work named, fails at zero
+``rate_switch,workload``, the first choice for this, fails at zero
 delay too (``TX_FRAMES reads 568, the bench counted 717``), since ``workload``
 counts frames from the first power-up; it was not used.
 
