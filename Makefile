@@ -649,3 +649,5 @@ $(ECO2_ROUTE)/cells.png: $(ECO2_ROUTE)/6_final.odb eco2/picture.tcl
 		ECO_NETS=$(ECO2_ROUTE)/nets_picture.txt QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash -exit eco2/picture.tcl > $(ECO2_ROUTE)/cells_picture.log 2>&1
 eco2-route: $(ECO2_ROUTE)/cells.png
+
+include rev3/rev3.mk rev3/layout.mk rev3/checks.mk

@@ -1,0 +1,1 @@
+# revision 3.0 checks

@@ -1,0 +1,102 @@
+include = "signoff/ocotillo_xcvr_rev3.limits.toml"
+design = "build/rev3/src/design.json"
+
+[files]
+synth = "build/rev3/flow/1_synth.v"
+def = "build/rev3/route/6_final.def"
+gds = "build/rev3/route/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func_full"
+sdc = ["constraints/func_full.sdc"]
+
+[[mode]]
+name = "func_half"
+sdc = ["constraints/func_half.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan flops and chains are put in by the layout flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]",
+         "hwdata[30]", "hwdata[31]"]
+reason = "registers are word aligned and every access acts as 32-bit, htrans[1] alone tells a transfer from idle, and no register field lies above bit 25"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n"]
+modes = ["func_full", "func_half"]
+reason = "outside pins, asserted at any time and released through a two-flop synchronizer in each clock they reach"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clocking.u_core_bus_reset.u_sync.*", "u_clocking.u_rx_bus_reset.u_sync.*"]
+modes = ["func_full", "func_half"]
+reason = "the bus reset is released on hclk and reaches the core and receive clocks only through their reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.entries"]
+gated_by = ["u_rx_fifo.u_wr_gray_sync.stage2"]
+reason = "an entry is read only after the write pointer that covers it has passed the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
+gated_by = ["u_link_ctrl.rate_half"]
+reason = "receive clock-mux interlock: each input's request waits for the other input's synchronized enable to fall"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_ctrl.rate_half"]
+gated_by = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
+reason = "the held rate select changes only with the link down and enters each receive-mux input through that input's own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.core_config_request", "u_cfg_cdc.core_config_ack", "u_cfg_cdc.rx_config_request",
+        "u_cfg_cdc.rx_config_ack", "u_cfg_cdc.core_snapshot_request", "u_cfg_cdc.core_snapshot_ack",
+        "u_cfg_cdc.rx_snapshot_request", "u_cfg_cdc.rx_snapshot_ack", "u_cfg_cdc.crc_toggle", "u_cfg_cdc.crc_seen",
+        "u_cfg_cdc.truncate_toggle", "u_cfg_cdc.truncate_seen",
+        "u_rx_aligner.word_lock", "core_status"]
+reason = "handshake toggles and held flags, each entering a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_cdc.core_alive", "u_cfg_cdc.rx_alive", "u_clocking.u_core_reset.u_sync.stage2",
+        "u_clocking.u_rx_reset.u_sync.stage2"]
+reason = "a domain's reset state reaches the other side of a handshake or of the FIFO only as the clear of a synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.config_*"]
+reason = "the configuration bank is held while its toggle crosses, and loaded only once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.core_tx_frames", "u_cfg_cdc.core_rx_frames", "u_cfg_cdc.core_rx_errors", "u_cfg_cdc.core_replays",
+        "u_cfg_cdc.core_tx_truncated", "u_cfg_cdc.rx_coeff", "u_cfg_cdc.rx_wander"]
+reason = "snapshot words are captured on a request and held, and the bus side loads them when the synchronized acknowledge arrives"
+
+[[extra_bench]]
+top = "ocotillo_dsp_tb"
+files = ["build/rev3/src/tb/dsp_model.sv", "build/rev3/src/tb/dsp_line.sv", "build/rev3/src/tb/ocotillo_dsp_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +held_wander"]
+timescale = "1ns/1ps"
