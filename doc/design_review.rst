@@ -434,3 +434,131 @@ Integration Notes*.
        that starts with that frame's first word as a CRC-32 failure at full
        length (*ocotillo-xcvr Interface*, receive stream rules 3 and 4).
      - the gate-level check, run 9 at the fast corner
+
+Revision 3.0
+------------
+
+The plan of revision 3.0, which fixes errata E5 to E8, was reviewed by one
+reviewer who had no part in it and read only the requirements and the changed
+specification, interface and switching documents. The reviewer worked by hand
+the cases of a reset at every phase of each clock gate's input at both rates,
+each reset alone and all three at minimum length in each cycle of each transfer
+between clocks, a core reset at half rate with the front end following
+fe_rate_half, and hresetn in each cycle of a configuration transfer. Nothing
+was simulated in the review. Each finding below was fixed in the plan before
+the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - rst_rx_n alone with cdr_full running. The clock monitor's counter was
+       held by the domain's reset pin, so a running input read as stopped and
+       its synchronizer was cleared at a random phase, which is E5 again, and
+       rx_clk stopped for the rest of the reset.
+     - serious
+     - The counter is cleared by hresetn alone and counts through the domain
+       resets, and the monitors clear nothing until 80 ns after hresetn's
+       release.
+     - the reset-phase sweep, the clock switch check's half-rate reset run
+   * - H2
+     - Power-up or a random start state. No reset sets the mux enables, so
+       both gates of a mux could be open together until the interlock
+       settles.
+     - serious
+     - A power-up sequence is a stated requirement: pll_half, cdr_full and
+       cdr_half stay low until 200 ns after hresetn's release, with pll_full
+       and hclk running, and the monitors then clear the held inputs'
+       synchronizers.
+     - the four-state check's power-up case of revision 3.0
+   * - H3
+     - rst_core_n at half rate near a pll_half edge at the pll_half
+       synchronizer, and at full rate near a pll_full edge at the monitor's
+       view of the core reset.
+     - none
+     - Both registers are first stages: the gate-level check compares sets of
+       clock ports, and core_clk's set {pll_full, pll_half} differs from the
+       pin roots'. The first stage can go metastable and the second resolves
+       it.
+     - the gate-level check's first-stage query
+   * - H4
+     - rst_core_n in the hclk cycle in which a CRC-32 or truncation event is
+       taken into IRQ_STATUS. The bus end was still cleared at once, so the
+       bit's register could take a changing input.
+     - serious
+     - Each end of the event handshakes stays on its own domain's reset and
+       the toggle crosses through first stages. An event taken less than eight
+       hclk cycles before rst_core_n may or may not set its bit (*ocotillo-xcvr
+       Interface*). Revision 3.0's bench takes that window where the released
+       benches drop the event.
+     - the bench's truncation reset runs on revision 3.0
+   * - H5
+     - rst_core_n or a rate change at half rate with cdr_half stopped. When
+       cdr_half runs again its still open gate passes edges to the sample
+       registers while the front end already sends at full rate.
+     - serious
+     - The front end's rule counts from the later of 60 ns after fe_rate_half
+       changes and the old clock's fourth rising edge, and the sample hold
+       lasts 40 receive edges.
+     - the E7 erratum test
+   * - H6
+     - hresetn with the core or receive clock stopped. The far end misses the
+       reset and could apply the bus registers' reset values when its clock
+       runs again.
+     - serious
+     - hresetn clears a ready flag for each domain, and the bus starts no
+       transfer to a domain until the domain's view has shown the flag. The
+       FIFO's write side keeps its reset flag until the read side has seen it.
+     - the E8 erratum test
+   * - H7
+     - Scan shift through the registers that drive the equalizer hold and the
+       snapshot clear. A shifted 1 would reset registers of the chains.
+     - serious
+     - Both are forced off while test_mode is 1, and the monitor counters are
+       clocked behind the pin-root test muxes.
+     - the scan shift check
+   * - H8
+     - The margins of the E6, E7 and E8 fixes rest on reset arrival
+       differences measured on other layouts.
+     - moderate
+     - Each is a limit with its corners in the specification (*ocotillo-xcvr
+       Specification*, Resets in revision 3.0).
+     - the reset reach check on revision 3.0's layout
+   * - H9
+     - A transfer can start to a domain in the first three hclk cycles after
+       its reset is asserted, against the promise that no transfer starts then.
+     - moderate
+     - The window is written into the interface document.
+     - the bench's reset runs
+   * - H10
+     - The window in which a snapshot is zeroed by the sending domain's reset
+       was not given against the pin.
+     - moderate
+     - A table gives it against the answer's hclk edge.
+     - the bench's snapshot reads across resets
+   * - H11
+     - Words that pass in the first core cycles after rst_rx_n were promised
+       dropped but can be streamed.
+     - moderate
+     - Words passed in the first three core cycles may be streamed or
+       dropped, and the error word closes the frame after them.
+     - the E6 erratum test
+   * - H12
+     - Two texts disagreed on hresetn just after a configuration capture.
+     - minor
+     - One rule: the old bank before the capture edge, old or new within one
+       cycle after it, new later, never reset values and never a mix.
+     - the E8 erratum test
+   * - H13
+     - The sample hold's count was ambiguous by one edge.
+     - minor
+     - Edge 1 is the first edge through the new gate or the first after the
+       receive reset synchronizer releases; the first sample used is at edge
+       41.
+     - the E7 erratum test

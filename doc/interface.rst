@@ -415,6 +415,13 @@ without a valid. While rst_rx_n is asserted fe_decisions and fe_errors are 0,
 and in the first six receive cycles after release they carry no meaning. The
 decision arithmetic is given in *Receive DSP*.
 
+In revision 3.0 the block takes nothing from fe_samples at the first 40
+receive clock edges after each switch of the receive mux and after the receive
+domain leaves reset. Edge 1 is the first edge through the newly opened gate, or
+the first after the receive reset synchronizer releases, and the first sample
+used is the one at edge 41. fe_decisions and fe_errors carry no meaning up to
+edge 46.
+
 While rst_core_n is asserted fe_tx_bits is 0. After release the transmit line
 starts with an alignment marker.
 
@@ -441,6 +448,31 @@ the reset itself plus the same 64 cycles. If the recovered clock that the
 receive mux is leaving has stopped, the rate change waits until that clock runs
 again, with pkt_ready and rx_valid low and the rate outputs already at the new
 rate.
+
+In revision 3.0 the front end's samples follow a tighter rule, because the
+block takes them without a valid. Let M be the later of 60 ns after fe_rate_half
+changes at its pin and the fourth rising edge of the recovered clock of the old
+rate (cdr_half when leaving half rate, cdr_full when leaving full rate) after
+that change. The front end must drive fe_samples at the old rate until M, and
+at the new rate from 200 ns after M. This holds for a rate change and for the
+change to 0 at rst_core_n. The first bound lets the receive mux close its old
+input before the samples change timing, also when that input was stopped and
+runs again, and the second ends before the block takes samples again
+(*ocotillo-xcvr Specification*, Receive mux switch in revision 3.0). The
+front end's sampling of fe_tx_bits, and pkt_rate_half and rx_rate_half, keep
+the rule above.
+
+.. list-table:: fe_samples after fe_rate_half changes, revision 3.0
+   :header-rows: 1
+
+   * - Time
+     - fe_samples
+   * - before M
+     - driven at the old rate
+   * - from M to 200 ns after M
+     - change to the new rate at a moment of the front end's choice
+   * - from 200 ns after M
+     - driven at the new rate
 
 Bus
 ---
@@ -473,9 +505,9 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x0C07_0201
-     - block code and revision (0x0C07_0101 in revision 1.1, 0x0C07_0100 in
-       revision 1.0)
+     - 0x0C07_0300
+     - block code and revision (0x0C07_0201 in revision 2.1, 0x0C07_0101 in
+       revision 1.1, 0x0C07_0100 in revision 1.0)
    * - 0x004
      - CTRL
      - RW, configuration
@@ -721,6 +753,25 @@ own copy, loaded by a toggle handshake.
    link_enable and rate, because CTRL's reset value would take the link down.
 6. Reads of the configuration registers return the bus copy and never wait.
 
+In revision 3.0 a domain takes the bank in one of its cycles as before and
+applies it three of its own cycles later, at most 43 ns at half rate. The
+write's completion and the 157 ns bound of item 3 are unchanged. hresetn in
+any cycle of a transfer leaves each domain with its old bank or the new one,
+never with the bus registers' reset values and never with a mix. Revision 3.0
+also changes items 4 and 5 as follows:
+
+* In the first three hclk cycles after rst_core_n or rst_rx_n falls, a
+  transfer can still start to that domain. A configuration write can then wait
+  up to four hclk cycles, until the bus drops the transfer, and the domain gets
+  the whole bank when it leaves reset.
+* After hresetn the bus starts no transfer to the core or the receive domain
+  until that domain has answered the reset, about four hclk cycles after
+  hresetn's release while its clock runs. A write in that time completes at
+  once and its transfer follows.
+* A transfer to a domain whose clock stops is held until the clock runs again.
+  Until then a further configuration write waits with hreadyout low, as in
+  earlier revisions, and SNAPSHOT reads 1.
+
 link_ctrl compares the rate_half_request of the core copy with the held rate
 select, and a difference starts a rate change. A request that changes during a
 rate change is served by a second change after the first ends. After a core
@@ -752,6 +803,28 @@ Snapshots
    to end. That domain's group of snapshot registers then reads 0, and a
    capture in flight when the domain enters reset also ends with zeros.
 6. hresetn clears the bus copies to 0 and drops a capture in flight.
+
+In revision 3.0 a group's outcome depends on when the sending domain's reset
+falls against the hclk edge at which the group's answer arrives:
+
+.. list-table:: Snapshot group and the sending domain's reset, revision 3.0
+   :header-rows: 1
+
+   * - Reset pin falls
+     - The group
+   * - more than three hclk cycles before the answer's edge
+     - reads 0, as rule 5 gives
+   * - up to three hclk cycles before the answer's edge, or at it
+     - reads 0 from at most three hclk cycles after the answer's edge, and any
+       value before that, an unknown level included in a simulation with
+       delays
+   * - less than 40 ns after the answer's edge
+     - keeps the captured values or reads 0 from at most three hclk cycles
+       after the answer's edge
+   * - 40 ns or more after the answer's edge
+     - keeps the captured values
+
+SNAPSHOT reads 0 from the answer's edge in every case.
 
 Interrupt
 ~~~~~~~~~
@@ -794,6 +867,18 @@ by rst_core_n and by hresetn:
   pkt_ready is low for RATE_SETTLE core cycles and a frame must then take 257
   words.
 * rst_rx_n has no effect on bit 4.
+
+Revision 3.0 keeps these rules except at rst_core_n, where an event still
+crossing is no longer dropped at once. Each end of the event handshakes is on
+its own domain's reset, and the bus drops an event that reaches it while its
+view of the core reset shows the core down (*ocotillo-xcvr Specification*,
+Resets in revision 3.0). A truncation whose 256th word is transferred at the
+packetizer port less than eight hclk cycles before rst_core_n falls may or may
+not set bit 4, and one transferred earlier sets it, since bit 4 is set within
+eight hclk cycles. A header or CRC-32 error that the core takes less than eight
+hclk cycles before rst_core_n falls may or may not set bit 2. irq follows the
+bits at every hclk edge. The rules at hresetn and after its release are those
+above.
 
 Bit 5 is set when word lock is lost. It is taken from STATUS bit 1 as that bit's
 synchronizer gives it in hclk, and follows the same rules as bits 0, 1 and 3.
@@ -843,8 +928,15 @@ Requests that meet
        transfer in flight to the other domain, and the domain gets the whole
        bank when it leaves reset.
    * - hresetn during a configuration transfer
-     - The transfer is dropped. Each domain holds either its old or the new
-       bank, never a mix, and the order is free.
+     - The transfer is dropped or completes. Each domain holds either its old
+       or the new bank, never a mix, and the order is free. In revision 3.0 a
+       domain also never takes the bus registers' reset values, whatever the
+       cycle of the transfer in which hresetn is asserted.
+   * - configuration write in the first three hclk cycles after rst_core_n or
+       rst_rx_n falls, revision 3.0
+     - The write completes at once. Its transfer can start to the domain in
+       reset, and a second configuration write then waits up to four hclk
+       cycles. The domain gets the whole bank when it leaves reset.
    * - snapshot register read during a capture
      - The read returns the previous capture.
    * - SNAPSHOT write during a capture
@@ -886,9 +978,67 @@ Requests that meet
    * - rst_rx_n in mid-frame
      - The receive FIFO is emptied and word lock is lost. The core closes the
        open frame on the stream with an error word, and the far end resends it
-       under its own number.
+       under its own number. In revision 3.0 a word that the FIFO passes in the
+       first three core cycles after rst_rx_n falls may be streamed or
+       dropped, and a word still held after that is dropped. The error word
+       closes the frame after any word streamed.
    * - hresetn in mid-frame
      - No effect on any frame.
    * - rst_core_n and rst_rx_n together
      - Each does what it does alone. The FIFO reads empty until both are out of
        reset, and the link restarts with INIT carrying RESTART.
+
+Resets at the ports in revision 3.0
+-----------------------------------
+
+Each output shows its reset value no later than one cycle of its domain's
+full-rate clock after its reset pin falls, as in earlier revisions. The table
+gives what each reset alone does at every port in revision 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - rst_core_n
+     - rst_rx_n
+     - hresetn
+   * - pkt_ready
+     - 0 in reset and for RATE_SETTLE core cycles after release
+     - unchanged
+     - unchanged
+   * - rx_data, rx_valid, rx_last, rx_error
+     - 0 in reset; an open frame is not closed
+     - words passed in the first three core cycles may be streamed, later
+       ones are dropped, and the open frame is closed by one error word
+     - unchanged
+   * - pkt_rate_half, rx_rate_half, fe_rate_half
+     - 0 in reset, then as the reload sets the rate
+     - unchanged
+     - unchanged
+   * - fe_tx_bits
+     - 0 in reset, an alignment marker first after release
+     - unchanged
+     - unchanged
+   * - fe_samples
+     - at half rate, not used at the first 40 receive edges after the receive
+       mux opens cdr_full
+     - not used at the first 40 receive edges after release
+     - used
+   * - fe_decisions, fe_errors
+     - at half rate, no meaning up to edge 46 after the receive mux opens
+       cdr_full
+     - 0 in reset, no meaning up to edge 46 after release
+     - unchanged
+   * - hrdata, hreadyout, hresp
+     - accesses are taken in every cycle; a transfer can start to the core in
+       the first three hclk cycles, and a configuration write can then wait
+       up to four
+     - as for rst_core_n, for the receive domain
+     - reset values in reset; an access in the first hclk cycle after release
+       is taken
+   * - irq
+     - follows IRQ_STATUS; an event taken less than eight hclk cycles before
+       the reset may be dropped
+     - unchanged
+     - 0 in reset

@@ -40,10 +40,11 @@ register.
      - 0x0C07
    * - 15:8
      - major revision
-     - 0x01 in revisions 1.0 and 1.1, 0x02 in revision 2.1
+     - 0x01 in revisions 1.0 and 1.1, 0x02 in revision 2.1, 0x03 in
+       revision 3.0
    * - 7:0
      - minor revision
-     - 0x00 in revision 1.0, 0x01 in revisions 1.1 and 2.1
+     - 0x00 in revisions 1.0 and 3.0, 0x01 in revisions 1.1 and 2.1
 
 Revision 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 4, set by each frame that the
 transmit frame engine cuts at 256 words. Its event crosses from the core clock
@@ -66,6 +67,16 @@ metal-only change on the routed layout of release 2.0: the new logic is built
 from that layout's spare cells, no cell is added, moved or resized, and only
 metal and via layers change. The change and the masks that it touches are
 described in *ocotillo-xcvr Integration Notes*.
+
+Revision 3.0 has the function and registers of revision 2.1 and reads ID
+0x0C07_0300. It changes how the resets and the clock switches reach the clock
+muxes, the receive FIFO, the register crossings and the sample registers, so
+that no register takes data that another domain's reset changes at once. These
+are the fixes of errata E5 to E8 (*ocotillo-xcvr Integration Notes*, Errata).
+Revision 3.0 is synthesized again and laid out afresh in the outline and pin
+places of release 1.1. Where a section below gives revision 3.0's behaviour on
+its own, revisions 1.0 to 2.1 keep the behaviour that the section gives for
+them.
 
 Clocks and domains
 ------------------
@@ -117,7 +128,8 @@ Units
    * - clocking
      - xcvr_clocking
      - all
-     - two glitch-free muxes, six test muxes, reset synchronizers
+     - two glitch-free muxes, six test muxes, reset synchronizers, and in
+       revision 3.0 a clock monitor on each mux input but pll_full
    * - bus registers
      - ahb_regs
      - bus
@@ -338,10 +350,11 @@ short as the offset between the two clocks.
 A switch from the half-rate input to the full-rate input takes up to three
 pll_half (or cdr_half) periods for the old gate to close and then up to three
 full-rate periods for the new gate to open, about 64 ns, during which the
-output is low. The reverse switch takes as long. Reset clears both enables of
-the mux whose domain it resets, so the output stops in reset and restarts on
-the selected input after release. Both enables of each mux are brought out as
-status, synchronized into the core clock, for the rate change sequence.
+output is low. The reverse switch takes as long. In revisions 1.0 to 2.1 a
+reset clears both enables of the mux whose domain it resets, so the output
+stops in reset and restarts on the selected input after release. Both enables
+of each mux are brought out as status, synchronized into the core clock, for
+the rate change sequence.
 
 A gate's enable changes only on edges of its own input, so a switch cannot
 leave an input that has stopped. If that input is held low, as a recovered clock can be
@@ -353,11 +366,11 @@ their values, while the rate outputs already show the new rate. Once the
 stopped clock runs again, the switch and the sequence complete and the link
 comes up at the new rate.
 
-Reset clears both enables without a clock edge, which also frees a mux whose
-selected input has stopped. After rst_core_n the core mux opens pll_full while
-pll_half is still stopped, and after rst_rx_n with the select at full rate the
-receive mux opens cdr_full while cdr_half is still stopped, so the block comes
-back at full rate. The reload after rst_core_n applies the bus copy of
+In revisions 1.0 to 2.1 a reset clears both enables without a clock edge,
+which also frees a mux whose selected input has stopped. After rst_core_n the
+core mux opens pll_full while pll_half is still stopped, and after rst_rx_n
+with the select at full rate the receive mux opens cdr_full while cdr_half is
+still stopped, so the block comes back at full rate. The reload after rst_core_n applies the bus copy of
 rate_half_request, which software must therefore set to 0 before or during
 such a reset. Otherwise the reload starts a change back to half rate that waits
 for the stopped clock.
@@ -367,6 +380,161 @@ through a mux have the same cells and the same insertion delay. The requirement
 of no high or low phase under 3.5 ns leaves 71 ps of duty-cycle distortion at
 full rate (half period 3.571 ns), so the gates are chosen for balanced rise and
 fall.
+
+Clock muxes in revision 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 3.0 no reset acts on a mux enable. Each enable changes only just
+after a rising edge of its own input, as the output of that input's
+synchronizer, so a gate's latch never sees its enable change inside its setup
+window (erratum E5). rst_core_n still returns the rate select to full rate, and
+both muxes then move to their full-rate input through the interlock, exactly
+as in a rate change. rst_rx_n leaves the receive mux as it is. The core and
+receive clocks therefore keep running through their resets, apart from the
+switch itself. At half rate the core mux has closed pll_half and opened
+pll_full within 64 ns of rst_core_n, inside the minimum reset length, so the
+core domain always leaves reset at full rate.
+
+The select reaches each input's synchronizer as data from a core_clk register.
+The gate-level check tells clocks apart by the set of clock pins that reach a
+register, through buffers, clock gates and each mux's OR, and a register is a
+first stage when no register with its own set feeds it. core_clk registers
+have the set {pll_full, pll_half}, the pll_half synchronizer {pll_half} and the
+pll_full synchronizer and monitor registers {pll_full}, so each synchronizer's
+first stage is a first stage in that sense. Physically, at half rate core_clk
+is pll_half, and the select's change at rst_core_n can meet a pll_half edge at
+the first stage, which may then go metastable. The second stage resolves it, as
+in any synchronizer, and the same holds for the monitor's view of the core
+reset on pll_full.
+
+A reset must still free a mux whose selected input has stopped, because a
+gate closes only at an edge of its own input. Each input other than pll_full
+has a clock monitor for this. A two-bit Gray counter on the input, behind the
+input's pin-root test mux, is sampled on pll_full through a two-flop
+synchronizer, and the input counts as stopped when the sample shows no change
+over three pll_full periods. A running input at either rate changes the
+counter at least once in that time, and the counter keeps counting while the
+mux's domain is in reset. While the input counts as stopped and a two-flop
+synchronizer on pll_full shows the reset synchronizer of the mux's domain low,
+a register on pll_full clears that input's synchronizer without a clock edge.
+No edge of a stopped input can meet this clear. The pll_half monitor answers
+rst_core_n, and the cdr_full and cdr_half monitors answer rst_rx_n.
+
+The counters are cleared by hresetn and released through a two-flop reset
+synchronizer on their own input, so that they start from a known value. While
+hresetn holds a counter, and for 80 ns after hresetn is released, the monitor
+could take a running input for a stopped one, so a chain of four hclk registers
+from the bus reset keeps every monitor from clearing until 80 to 100 ns after
+hresetn's release. In test mode the reset pins clear the mux synchronizers
+directly and the monitor clears are off, as in earlier revisions.
+
+.. list-table:: Clock monitor
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - input counts as stopped
+     - no change of its counter over 3 pll_full periods (21.4 ns)
+   * - clear after the reset pin falls, input already stopped
+     - at most 4 pll_full periods (28.6 ns)
+   * - clear after the last edge of an input that stops during its reset
+     - at most 7 pll_full periods (50 ns)
+   * - clear ends
+     - at most 4 pll_full periods after the input's first edge, or after the
+       domain's reset synchronizer releases
+   * - no clear
+     - from hresetn's assertion until 80 to 100 ns after its release
+   * - registers
+     - 13 for each monitored input, 2 for each mux's view of its reset, and 6
+       for the hresetn chain
+
+pll_full must run whenever any domain runs or is reset after power-up. An input
+other than pll_full may stop only by being held low. Once stopped it must stay
+low for at least 100 ns, and an input that is stopped while its domain's reset
+is asserted must stay low until at least 200 ns after the later of that reset's
+assertion and the release of hresetn, so that its first edge cannot meet the
+clear. Outside a reset a stopped input is never cleared, and a switch away
+from it waits for it as in earlier revisions.
+
+A mux's synchronizers start in an unknown state at power-up, and with both of
+its inputs running they could hold both gates open until the interlock
+resolves, giving short phases on the mux output. The power-up sequence
+therefore keeps every input but pll_full low until the monitors have cleared
+their synchronizers:
+
+1. Assert rst_core_n, rst_rx_n and hresetn. Hold pll_half, cdr_full and
+   cdr_half low from power-on.
+2. Start pll_full and hclk, and release hresetn no sooner than 80 ns later.
+3. Keep pll_half, cdr_full and cdr_half low, and rst_core_n and rst_rx_n
+   asserted, until at least 200 ns after hresetn's release. Then release
+   rst_core_n and rst_rx_n in any order, and start the other inputs.
+
+A gate whose input is low gives no edge, and the one gate on pll_full alone
+gives only full phases, so the mux outputs have no short phase at power-up. A
+recovered clock is low before the CDR locks in any case. Starting from an
+unknown state, the synchronizers of the held inputs are known within 200 ns of
+hresetn's release, and the pll_full synchronizer two pll_full edges after the
+pll_half one. The domain resets are held over that time because a four-state
+simulation lets unknown clock edges release a reset synchronizer, after which
+no monitor clears. A four-state simulation of power-up that follows this
+sequence finds every mux register known from 200 ns after hresetn's release,
+and a test from a random start state must apply the same sequence.
+
+After rst_core_n with pll_half stopped at half rate, the monitor clears the
+pll_half synchronizer, the interlock opens pll_full, and the block comes back at
+full rate. After rst_rx_n with cdr_half stopped and the select at full rate,
+the receive mux opens cdr_full the same way, and after rst_rx_n with cdr_full
+stopped and the select at half rate it opens cdr_half. The reload after
+rst_core_n applies the bus copy of rate_half_request, as described above.
+
+Receive mux switch in revision 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A switch of the receive mux, in a rate change or after rst_core_n at half rate,
+and the front end's change of its sample timing happen at independent moments.
+A sample register clocked by the new input before the front end has followed,
+or by the old input after it has, takes samples that change inside its setup
+window (erratum E7). In revision 3.0 the front end keeps its old timing until
+the old gate has closed and follows within a bounded time (*ocotillo-xcvr
+Interface*, Rate outputs), and the block takes no samples over that time.
+
+The equalizer's registers, R0 to R2, are held in reset at the first 40 rising
+edges of rx_clk after each opening of a receive mux gate and after the receive
+domain leaves reset, so the sample registers take nothing from fe_samples over
+that time and no logic is added ahead of R0. The edges are counted from the
+first one through the newly opened gate, or the first after the receive reset
+synchronizer releases, as edge 1, so the first sample used is taken at edge
+41.
+
+Two registers on rx_clk take the two enables, and two more take them again. An
+enable that is high while its second register is low marks an opening and
+holds the equalizer's reset. An enable rises only while both gates are closed,
+so this reset is in place before edge 1, at a time when the receive clock has
+no edges. A counter then keeps the reset to the end of edge 40 and releases it
+just after that edge. An enable falls just after the last edge of its own
+input, which marks nothing. LMS and wander updates stop from edge 1 through edge
+47, so adaptation never runs on held samples, and fe_decisions and fe_errors
+carry no meaning up to edge 46. The hold costs 18 registers and four gates on
+the equalizer's reset, whose release is timed as a recovery check.
+
+The front end's bounds follow from the switch times. Let M be the later of 60 ns
+after fe_rate_half changes at its pin and the fourth rising edge of the old
+input's clock after that change. Before M the front end drives the old timing,
+and from 200 ns after M the new one.
+
+* The old gate passes its last edge at or before the third edge of the old
+  input after the select changes. When the old input runs, that is at most
+  47.2 ns after the pin if rst_core_n reaches the select at most 4.3 ns after
+  it reaches fe_rate_half. The reset reach check holds each layout to 12 ns
+  for this, which still leaves the last edge before 60 ns. When the old input
+  has stopped, its synchronizer closes the gate at its second or third edge
+  after it runs again, before the fourth edge after the pin.
+* The first new edge comes at least one old and two new periods after the
+  select's change, so the sample taken at edge 41 was launched at least 225 ns
+  after M: in a rate change to full rate, fe_rate_half changes one core cycle
+  after the select, the 40th new edge is at least 285.7 ns after the pin and M
+  is 60 ns after it. After rst_core_n the margin is larger, and when the old
+  input restarts late the 40th new edge is at least 264 ns after M.
 
 Rate select
 ~~~~~~~~~~~
@@ -457,21 +625,86 @@ Crossings
      - rst_core_n, rst_rx_n, hresetn
      - ``sync_reset`` per clock, asserted asynchronously
 
+In revision 3.0 every crossing takes its data either in a first stage, a
+register that takes no data from a register of its own clock, or from
+registers that stay unchanged until the transfer is over, including when the
+sending domain is reset. Where a reset of the sending domain can still change
+the data, the receiving side checks afterwards that no such reset came and
+discards the data if one did. The table gives what revision 3.0 changes.
+
+.. list-table:: Crossings in revision 3.0
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - receive
+     - core
+     - line words and slot flags
+     - async_fifo, 8 entries, Gray-coded pointers; each entry copied on
+       core_clk every cycle by a first-stage register, reads taken from the
+       copies, and a word passed on two core cycles after it is read only if
+       the view of the write side's reset still shows it out of reset
+   * - bus
+     - core, receive
+     - configuration bank
+     - toggle handshake; the bank taken into a capture register through a
+       clock gate, and applied three destination cycles later only if the
+       destination's view of the bus reset still shows the bus out of reset;
+       after hresetn the bus starts no transfer to a domain until that
+       domain's view has shown the reset and the bus has seen it do so
+   * - core, receive
+     - bus
+     - snapshot values
+     - toggle handshake; the bus copy loaded through a clock gate, and read as
+       0 if the bus's view of the sending domain's reset falls within three
+       hclk cycles of the copy
+   * - core
+     - bus
+     - CRC-32 error and truncation events
+     - toggle handshake, each end on its own domain's reset; the toggle
+       crosses through four flops, and an event is taken only while the bus's
+       view of the core reset shows the core up and from the sixth hclk cycle
+       after hresetn
+   * - each domain
+     - the other domains
+     - reset state
+     - two-flop synchronizer of the domain's reset synchronizer output, or of
+       a bus register that hresetn clears (a view of the reset)
+   * - pll_half, cdr_full, cdr_half
+     - pll_full
+     - clock monitor counters, and the core and receive reset views
+     - two-flop synchronizers
+   * - receive mux enables
+     - rx_clk
+     - gate openings for the sample hold
+     - registers on rx_clk; the path from an input's enable is timed in that
+       input's mode as a path of one clock, and an enable rises only while
+       both gates are closed
+
+The receive FIFO's write side also holds a flag that rst_rx_n sets and that
+it clears only once it has seen, through a synchronizer, the read side's view
+show the write side down. The read side's view takes this flag, so a read side
+whose clock was stopped through rst_rx_n still sees the reset when its clock
+runs again.
+
 Resets
 ------
 
 There are three resets, one for each domain. rst_core_n and rst_rx_n are
-asserted asynchronously and released through a two-flop reset synchronizer in
-each clock that they reach. hresetn is released synchronously to hclk by the
-system and resets the bus slave's flops directly, so an access in the first
-hclk cycle after its release is taken. It reaches the core and receive ends of
-the bus handshakes through their own synchronizers. In test mode every
-synchronizer is bypassed and the pin resets the flops.
+asserted asynchronously and released through two-flop reset synchronizers.
+hresetn is released synchronously to hclk by the system and resets the bus
+slave's flops directly, so an access in the first hclk cycle after its release
+is taken. In test mode every synchronizer is bypassed and the pin resets the
+flops. A port never accepts a transfer while the logic behind it is in reset.
 
-Assertion reaches every flop at once, directly or through the synchronizer
-copies, which it clears without a clock edge. Release follows the pin by two to
-three cycles of each domain's own clock. A port never accepts a transfer while
-the logic behind it is in reset.
+In revisions 1.0 to 2.1, rst_core_n and rst_rx_n have a reset synchronizer in
+each clock that they reach, and hresetn reaches the core and receive ends of
+the bus handshakes through synchronizers of their own. Assertion reaches every
+flop at once, directly or through the synchronizer copies, which it clears
+without a clock edge. Release follows the pin by two to three cycles of each
+domain's own clock. Revision 3.0 is described in its own section below.
 
 Assertion takes time to reach the outputs. Each output of a domain shows its
 reset value no later than one cycle of the domain's full-rate clock after the
@@ -483,7 +716,7 @@ rst_core_n, 4.48 ns after rst_rx_n and 2.83 ns after hresetn at the slow
 corner, and the first one changes no sooner than 0.58 ns after its pin at the
 fast corner (reset reach check, run signoff-9).
 
-.. list-table:: What each reset alone does
+.. list-table:: What each reset alone does in revisions 1.0 to 2.1
    :header-rows: 1
 
    * - Item
@@ -561,6 +794,226 @@ rate also switches both muxes. The reload that follows release then applies
 the bus configuration, and if it still requests half rate, link_ctrl runs an
 ordinary rate change back to half rate before the link restarts.
 
+Resets in revision 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 3.0 a reset pin clears at once only the registers of its own
+domain: rst_core_n those on core_clk, rst_rx_n those on rx_clk and hresetn
+those on hclk. rst_core_n and rst_rx_n are released through a reset
+synchronizer in their own domain's clock. Apart from the clock monitors, which
+the section on the clock muxes describes, no reset reaches another clock's
+registers. Another domain learns of a reset only through its view of it, a
+two-flop synchronizer in its own clock of that reset synchronizer's output, or
+for hresetn of a bus register that hresetn clears at once. The domain acts on
+its view at its own clock edges. A view falls within three of its clock cycles
+of the pin and rises within three of its cycles of the reset synchronizer's
+release.
+
+.. list-table:: Reset views in revision 3.0
+   :header-rows: 1
+
+   * - View
+     - Clock
+     - Takes
+     - After its own domain's reset
+     - Acts on
+   * - core view of the receive reset
+     - core_clk
+     - the FIFO write side's reset flag
+     - receive domain in reset
+     - receive FIFO read side
+   * - core view of the bus reset
+     - core_clk
+     - the bus's ready flag for the core
+     - bus up
+     - core ends of the configuration and snapshot transfers
+   * - receive view of the bus reset
+     - rx_clk
+     - the bus's ready flag for the receive domain
+     - bus up
+     - receive ends of the configuration and snapshot transfers
+   * - bus view of the core reset
+     - hclk
+     - core reset synchronizer
+     - core up
+     - bus ends of the transfers to and from the core, core events
+   * - bus view of the receive reset
+     - hclk
+     - receive reset synchronizer
+     - receive domain up
+     - bus ends of the transfers to and from the receive domain
+   * - monitor views
+     - pll_full
+     - core and receive reset synchronizers
+     - none, they start within two pll_full cycles
+     - clock monitors
+
+The bus views start at up after hresetn, so hresetn alone starts no transfer
+and answers no snapshot with zeros. The core view of the receive reset starts
+at down after rst_core_n, so the FIFO read side takes the write pointer before
+it reads.
+
+A domain whose clock is stopped cannot take a view. hresetn therefore clears a
+ready flag for each of the core and the receive domain, and the bus sets it
+again only once the domain's view has shown the bus reset and the bus has seen
+that through a synchronizer of its own. Until then the bus starts no
+configuration or snapshot transfer to that domain. A domain that was stopped
+through hresetn thus clears its end of the transfers when its clock runs again
+and the bus waits for it. In the same way the FIFO's write side keeps its reset
+flag set until it has seen the read side's view show it.
+
+The two event handshakes from the core to the bus (CRC-32 errors and
+truncations) keep each end on its own domain's reset. The toggle crosses to
+hclk through four flops, two more than the view of the core reset, so a toggle
+that rst_core_n clears reaches the bus after the view has fallen, and the bus
+takes no event while the view shows the core down. After hresetn the bus takes
+no event until the sixth hclk cycle, when its synchronizers hold the core's
+toggles again, and the core end waits for the bus end's acknowledge as usual.
+An event that the core domain takes shortly before rst_core_n can therefore be
+dropped (*ocotillo-xcvr Interface*, Interrupt).
+
+.. list-table:: What each reset alone does in revision 3.0
+   :header-rows: 1
+
+   * - Item
+     - rst_core_n
+     - rst_rx_n
+     - hresetn
+   * - logic reset
+     - core domain: link control, both frame engines, replay buffer control,
+       transmit line, counters
+     - receive domain: FFE coefficients to start values, wander estimate 0,
+       aligner unlocked
+     - bus registers, interrupt state, bus ends of every handshake
+   * - clocks
+     - core_clk keeps running and moves to pll_full if at half rate, and the
+       receive clock moves to cdr_full, both through the interlock
+     - rx_clk keeps running at its rate
+     - unchanged; the clock monitors pause
+   * - stopped mux input
+     - a stopped pll_half is released by its monitor
+     - a stopped cdr_full or cdr_half is released by its monitor
+     - none
+   * - receive FIFO
+     - read side at once, which then takes the write pointer as its own before
+       it reads
+     - write side at once; the read side stops within three core cycles,
+       drops the words that it holds, and takes the write pointer again
+     - none
+   * - configuration and snapshot transfers
+     - core end at once, bus end within three hclk cycles
+     - receive end at once, bus end within three hclk cycles
+     - bus end at once; core and receive ends within three of their own
+       cycles once their clocks run, and no transfer starts before
+   * - event handshakes
+     - core end at once; the bus drops an event still crossing
+     - none
+     - bus end at once; the bus drops an event still crossing
+   * - held configuration
+     - core copy to reset values, then reloaded from the bus registers after
+       release
+     - receive copy to reset values, then reloaded from the bus registers
+       after release
+     - unchanged in core and receive, or the new bank of a transfer in flight;
+       never the bus registers' reset values; bus registers read their reset
+       values
+   * - rate select
+     - back to full rate
+     - unchanged
+     - unchanged
+   * - equalizer registers, R0 to R2
+     - at half rate, held at 0 for 40 receive edges after the receive mux
+       opens cdr_full
+     - held at 0 for 40 receive edges after release
+     - unchanged
+   * - snapshot groups
+     - the core group unchanged when no capture is in flight, 0 when one is
+       (*ocotillo-xcvr Interface*, Snapshots)
+     - the same for the receive group
+     - bus copies to 0, a capture in flight dropped
+   * - link, buffer, sequence numbers, packetizer port, receive stream
+     - as in revisions 1.0 to 2.1
+     - as in revisions 1.0 to 2.1
+     - as in revisions 1.0 to 2.1
+
+A configuration transfer is taken by the core or receive domain in a capture
+register that is loaded through a clock gate, so that it is a first stage, and
+it is applied three of the domain's cycles later, only if the domain's view of
+the bus reset still shows the bus up (erratum E8). When hresetn is asserted
+before the capture edge, it has cleared the ready flag by the next edge, so the
+view's first stage takes the low flag there and the transfer is dropped: the
+domain keeps its old bank. When hresetn is asserted within one domain cycle
+after the capture edge, the domain keeps its old bank or applies the new one.
+When it comes later, the domain applies the new bank. The domain never takes
+the bus registers' reset values and never a mix. The next transfer cannot reach
+the domain within those three cycles, because the acknowledge must first cross
+to hclk and back. A capture that the reset itself causes, when the request
+toggle returns to 0 before the view falls, is dropped by the same check.
+
+The receive FIFO's read side is cleared only by rst_core_n (erratum E6). Its
+read register takes a copy of the addressed entry, made on core_clk every cycle
+by a first-stage register, and a word read in one cycle reaches the receive
+frame engine two core cycles later, only if the core view of the receive reset
+still shows the write side up. rst_rx_n clears the entries and the write
+pointer and sets the write side's reset flag at once, so a word read from a
+copy that the reset has changed is always dropped. A word read before the
+reset can still reach the frame engine in the first three core cycles after
+the pin. While the view shows the write side in reset, and for one cycle after,
+the read side reads nothing and takes the synchronized write pointer as its
+own, so it never reads a stale word or a word twice. Words written after
+rst_core_n but before the read side took the write pointer are dropped the same
+way. The write side needs no view of the core reset, and the receive clock need
+not run during rst_core_n.
+
+A snapshot group whose copy met the sending domain's reset is cleared by a
+pulse on the copies' reset, so the copies stay first stages with no logic on
+their data inputs. The group then reads 0 from at most three hclk cycles after
+its answer, and can read any value before that.
+
+Three registers drive reset inputs in revision 3.0: the equalizer hold, the
+snapshot clear pulse and the clock monitor clears. In test mode all three are
+off and the pins alone reset every register, so a chain through the equalizer
+or the snapshot copies shifts whatever the other registers hold. The monitor
+counters are clocked through the pin-root test muxes and shift from pll_full
+like every other register.
+
+Three of these arguments rest on the arrival of a reset at two places. The
+reset reach check measures each on every routed layout, at the slow and the
+fast corner:
+
+.. list-table:: Reset arrival limits in revision 3.0
+   :header-rows: 1
+
+   * - Reset
+     - Later arrival
+     - Earlier arrival
+     - Limit
+   * - hresetn
+     - data input of the core or receive view's first stage, through the bus
+       ready flag
+     - data input of any configuration capture register, through the bank
+     - at most 5.0 ns later
+   * - rst_rx_n
+     - data input of the FIFO read side view's first stage, through the write
+       side's reset flag
+     - data input of any entry copy, through the entries
+     - at most 5.0 ns later
+   * - rst_core_n
+     - data input of the receive mux synchronizers' first stages, through the
+       rate select
+     - fe_rate_half pin
+     - at most 12 ns later
+
+At full rate the first two leave 7.142 - 5.0 = 2.1 ns for the view's setup and
+the clock skew between the two registers. The third keeps the old receive
+gate's last edge before the front end's 60 ns bound.
+
+A first synthesis of revision 3.0 with FFE_TAPS = 6 gives 32,404 cells and
+4,839 registers against revision 2.1's 31,869 and 4,367, and eight clock gates
+against four. Of the 472 added registers, 264 are the FIFO's entry copies and
+68 its check stages. The cells fill about 54.9% of release 1.1's core, against
+52.9% for release 1.0.
+
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -599,10 +1052,43 @@ during it. A stopped clock delays only the release of its own copy, and the
 receive FIFO reads empty and bus transfers to that domain wait until the copy
 is released.
 
-The unselected PLL or CDR output of each mux may be stopped while a reset is
-asserted, as long as it is held low, because the mux synchronizers are cleared
-without a clock. A clock gate's latch has no reset, so an input held high from
-power-up leaves the mux output unknown.
+In revisions 1.0 to 2.1 the unselected PLL or CDR output of each mux may be
+stopped while a reset is asserted, as long as it is held low, because the mux
+synchronizers are cleared without a clock. A clock gate's latch has no reset,
+so an input held high from power-up leaves the mux output unknown.
+
+In revision 3.0 a reset clears its own domain without a clock, and reaches
+each other domain through a view, which must take the low output of the reset
+synchronizer at two of its own edges to fall whatever the phase. That output
+stays low for the pin's length plus two to three cycles of the domain's clock.
+The slowest view clock, hclk, has two edges in any 40 ns, so 80 ns, four hclk
+periods, keeps the margin of the earlier revisions for every reset. A clock
+monitor acts within 28.6 ns of the pin on an input that has already stopped.
+
+.. list-table:: Minimum reset length in revision 3.0
+   :header-rows: 1
+
+   * - Reset
+     - Clocks that must run during it
+     - Minimum length
+   * - rst_core_n
+     - pll_full (monitor views), hclk (bus view)
+     - 80 ns
+   * - rst_rx_n
+     - pll_full (monitor views), hclk (bus view)
+     - 80 ns
+   * - hresetn
+     - hclk
+     - 80 ns (4 hclk cycles)
+
+A domain whose own clock is stopped is still cleared at once and leaves reset
+when the clock runs again. A core clock that is stopped through rst_rx_n, or a
+core or receive clock that is stopped through hresetn, only delays the end of
+the reset for that domain's side of the crossings: the FIFO read side and the
+far ends of the transfers take the reset from their flags when their clock
+runs again, and the bus starts no transfer to them before. The requirements on
+a stopped mux input and the power-up sequence are given in the section on the
+clock muxes in revision 3.0.
 
 Floorplan
 ---------

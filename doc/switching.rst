@@ -11,8 +11,8 @@ duty-cycle distortion at full rate, whose half period is 3.571 ns.
 Resets at half rate
 -------------------
 
-A reset at half rate also switches the muxes, since it clears their enables and
-rst_core_n returns the rate select to full rate. The clock switch check runs the
+In releases 1.0 to 2.1 a reset at half rate also switches the muxes, since it
+clears their enables and rst_core_n returns the rate select to full rate. The clock switch check runs the
 bench test ``half_resets`` (seed 21) on each routed layout whose bench runs
 several tests a simulation: at half rate with traffic both ways it asserts
 rst_core_n alone, then rst_rx_n alone, then all three resets, each for 80 ns
@@ -42,6 +42,16 @@ Release 1.0's bench runs one test a simulation, so the case was not run on its
 layout. A reset whose edge meets a clock gate inside its setup window can
 shorten a phase (erratum E5 in the *ocotillo-xcvr Integration Notes*). These
 runs place each reset once, and none met that window.
+
+In revision 3.0 no reset clears a mux enable (*ocotillo-xcvr Specification*,
+Clock muxes in revision 3.0). rst_core_n at half rate switches both muxes to
+their full-rate inputs through the interlock, as a rate change does, and the
+reload then switches them back to half rate. rst_rx_n alone leaves the receive
+mux at half rate, so the receive clock keeps running through the reset and no
+switch takes place. A stopped input is cleared by its clock monitor only while
+its domain is in reset and once it has stopped, when no edge of it can meet the
+clear. The phase of a reset against the clock gates should therefore make no
+difference in revision 3.0. No run has measured this yet.
 
 Release 2.1
 -----------
