@@ -42,9 +42,10 @@ reason = "outside pins, asserted at any time and released through a two-flop syn
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_clocking.u_core_bus_reset.u_sync.*", "u_clocking.u_rx_bus_reset.u_sync.*"]
+to = ["u_clocking.u_core_mux.u_half_count_reset.u_sync.*", "u_clocking.u_rx_mux.u_half_count_reset.u_sync.*",
+      "u_clocking.u_rx_mux.full_monitor.u_full_count_reset.u_sync.*"]
 modes = ["func_full", "func_half"]
-reason = "the bus reset is released on hclk and reaches the core and receive clocks only through their reset synchronizers"
+reason = "the bus reset is released on hclk and reaches the clock monitors' counters only through a reset synchronizer on each monitored input; the core and receive domains see it only as data of their synchronizers of the bus ready flags"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -52,16 +53,22 @@ from = ["u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray"]
 reason = "Gray-coded FIFO pointers, one bit changes at a time"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_rx_fifo.entries"]
-gated_by = ["u_rx_fifo.u_wr_gray_sync.stage2"]
-reason = "an entry is read only after the write pointer that covers it has passed the synchronizer"
+to = ["u_rx_fifo.copies"]
+reason = "each entry is copied on the read clock every cycle by a first-stage register with no enable, so that a write-side reset that clears the entries meets only first stages; the read side selects a copy only after the write pointer that covers the entry has passed u_rx_fifo.u_wr_gray_sync, at least two read cycles after the write, and passes the word on only if the synchronizer of the write side's reset flag still shows it up two cycles after the read"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
+to = ["u_clocking.u_status_sync.*", "u_clocking.u_rx_mux.*"]
 gated_by = ["u_link_ctrl.rate_half"]
 reason = "receive clock-mux interlock: each input's request waits for the other input's synchronized enable to fall"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clocking.u_rx_mux.u_sync_half.stage2"]
+reason = "the receive mux enables change only while both of its gates are closed, so no receive clock edge can meet them (in func_half case analysis holds the full-rate enable, and in func_full the full-rate enable is timed in cdr_full): an enable rises at least one period of its input before the first edge through its gate, and the other enable falls before that gate can open. The receive domain takes them through rx_select_seen and rx_select_before, and a rising enable starts the sample hold and clears the equalizer ahead of the first edge through the new gate (erratum E7)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,9 +87,24 @@ reason = "handshake toggles and held flags, each entering a two-flop synchronize
 
 [[crossing]]
 scheme = "reset"
-from = ["u_cfg_cdc.core_alive", "u_cfg_cdc.rx_alive", "u_clocking.u_core_reset.u_sync.stage2",
-        "u_clocking.u_rx_reset.u_sync.stage2"]
-reason = "a domain's reset state reaches the other side of a handshake or of the FIFO only as the clear of a synchronizer there"
+from = ["u_clocking.u_core_reset.u_sync.stage2", "u_clocking.u_rx_reset.u_sync.stage2"]
+reason = "a domain's reset state reaches another clock only as the data of a two-flop synchronizer there: the bus views of the core and receive resets and the clock monitors' views on pll_full"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.core_ready", "u_cfg_cdc.rx_ready", "u_cfg_cdc.u_core_bus_view.stage2", "u_cfg_cdc.u_rx_bus_view.stage2",
+        "u_rx_fifo.write_fresh", "u_rx_fifo.u_wr_reset_sync.stage2", "u_clocking.bus_settle[3]"]
+reason = "reset views: the bus ready flags enter two-flop synchronizers in the core and receive clocks, and their views return to hclk through two more; the FIFO write side's reset flag enters a synchronizer on the read clock, and that view returns to the write clock; the hclk hold-off after hresetn enters a synchronizer on pll_full"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_core_mux.half_count", "u_clocking.u_rx_mux.half_count", "u_clocking.u_rx_mux.full_monitor.full_count"]
+reason = "clock monitor counters, two-bit Gray (one bit changes at each edge of the monitored input), each entering a two-flop synchronizer on pll_full"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocking.u_core_mux.half_clear", "u_clocking.u_rx_mux.half_clear", "u_clocking.u_rx_mux.full_monitor.full_clear"]
+reason = "a clock monitor clears a mux input's synchronizer from a pll_full register only while that input has shown no edge for three pll_full periods and its domain is in reset, so no edge of the input meets the clear; it is released when the input runs again or the domain leaves reset, onto a synchronizer whose stages are all 0"
 
 [[crossing]]
 scheme = "qualified"
