@@ -571,6 +571,78 @@ module reset_x_tb;
     end
   endtask
 
+  // revision 3.0 power-up: every mux input but pll_full held low until 200 ns after hresetn's
+  // release, with the domain resets held over that time
+  task rev3_power_up;
+    begin
+      pll_half_run = 1'b0;
+      cdr_full_run = 1'b0;
+      cdr_half_run = 1'b0;
+      sequence_name = "revision 3.0 power-up";
+      power_up_resets(1'b1);
+      #(RESET_NS);
+      @(posedge hclk);
+      #1.0;
+      hresetn = 1'b1;
+      watch_bus = 1'b1;
+      #200.0;
+      core_expect = KNOWN;
+      rx_expect = KNOWN;
+      #1.0;
+      rst_core_n = 1'b1;
+      rst_rx_n = 1'b1;
+      watch_core = 1'b1;
+      #(SETTLE_NS);
+      core_expect = FULL;
+
+      sequence_name = "recovered clocks started";
+      @(negedge cdr_full_source);
+      cdr_full_run = 1'b1;
+      watch_rx = 1'b1;
+      #(SETTLE_NS);
+      rx_expect = FULL;
+      #2000.0;
+    end
+  endtask
+
+  // each reset alone after that power-up, half-rate clocks stopped
+  task rev3_power_up_each;
+    begin
+      rev3_power_up;
+
+      core_expect = KNOWN;
+      core_reset;
+      sequence_name = "rst_core_n, half stopped";
+      #(SETTLE_NS);
+      core_expect = FULL;
+      #1000.0;
+
+      rx_expect = KNOWN;
+      rx_reset;
+      sequence_name = "rst_rx_n, half stopped";
+      #(SETTLE_NS);
+      rx_expect = FULL;
+      #1000.0;
+
+      bus_reset;
+      sequence_name = "hresetn, half stopped";
+      #1000.0;
+
+      core_expect = KNOWN;
+      rx_expect = KNOWN;
+      all_resets;
+      sequence_name = "all resets, half stopped";
+      #(SETTLE_NS);
+      core_expect = FULL;
+      rx_expect = FULL;
+      #1000.0;
+
+      sequence_name = "half clocks started";
+      start_half_clocks;
+      #3000.0;
+    end
+  endtask
+
   reg [8*16-1:0] case_name;
 
   initial begin
@@ -585,6 +657,10 @@ module reset_x_tb;
       half_then_stopped(1'b1);
     end else if (case_name == "half_core") begin
       half_then_stopped(1'b0);
+    end else if (case_name == "rev3_power_up") begin
+      rev3_power_up;
+    end else if (case_name == "rev3_each") begin
+      rev3_power_up_each;
     end else begin
       $display("CHECK FAIL unknown case %0s", case_name);
       $finish;
