@@ -117,6 +117,9 @@ estimate_parasitics -placement
 report_scenes "after the tree"
 report_trees
 
+# a variant's own cells at the clock roots
+if {[info exists roots_script]} { source $roots_script }
+
 # core insertion
 # the core tree alone arrives before the window that the packetizer's and the stream consumer's own trees
 # match. Inverter pairs go in ahead of the core test mux, where they delay both rates alike and leave shift

@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+# a later revision in a released outline keeps that core, whatever its own synthesis gives
+if {[info exists core_size]} { lassign $core_size core_width core_height }
 
 # SRAM block and receive band
 # four rows of two SRAMs hang from the north edge, each row above a channel, with one more channel as a gap
