@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Netlist queries and the verdict of the gate-level simulation check.
-
-  gate_sim.py stages LIBERTY NETLIST          first stages of synchronizers, one a line
-  gate_sim.py probe NETLIST                   a probe module that prints every register's reset input
-  gate_sim.py functional SDF OUT              the delay file without the scan inputs' checks
-  gate_sim.py judge LOG VIOLATIONS STAGES RESETS KNOWN   verdict of one run
-"""
-
 import bisect
 import fnmatch
 import re
@@ -15,8 +7,9 @@ from collections import defaultdict
 
 sys.setrecursionlimit(100000)
 
-TOP = "ocotillo_tb.dut"
+BENCH_SCOPE = "ocotillo_tb.dut"
 SHORTEST_PERIOD_PS = 7142
+CLASSES = ("first_stage", "reset_assertion", "released_with_source", "known", "outside")
 
 
 def fail(message):
@@ -162,7 +155,11 @@ def stages(liberty, netlist):
                 clock_pin = pin.replace("DOUT", "CLK")
                 result = frozenset([("clock", clock_ports(pins[clock_pin]))])
             else:
-                ins = [value for key, value in pins.items() if key not in outputs[cell]]
+                ins = {key: value for key, value in pins.items() if key not in outputs[cell]}
+                # test_mode is low in every functional run, so a test mux passes its functional input alone
+                if set(ins) == {"A0", "A1", "S"} and reaches_test_mode(ins["S"]):
+                    ins = {"A0": ins["A0"]}
+                ins = list(ins.values())
                 result = frozenset().union(*[data_starts(value) for value in ins]) if ins else frozenset([("constant", net)])
         data_memo[net] = result
         return result
@@ -187,7 +184,7 @@ def stages(liberty, netlist):
 
 # reset probe
 
-def probe(netlist, module, table):
+def probe(netlist, module, table, scope=BENCH_SCOPE):
     instances, inputs, assigns = read_netlist(netlist)
     nets = defaultdict(list)
     register_of = {}
@@ -202,7 +199,7 @@ def probe(netlist, module, table):
     with open(module, "w") as handle:
         handle.write("`timescale 1ns/1ps\nmodule reset_probe;\n")
         for index, net in enumerate(sorted(nets)):
-            reference = f"{TOP}.{net} " if net.startswith("\\") else f"{TOP}.{net}"
+            reference = f"{scope}.{net} " if net.startswith("\\") else f"{scope}.{net}"
             handle.write(f'  always @({reference}) $display("RESET %0.0f {index} %b", $realtime * 1000.0, {reference});\n')
 
         # phases of both mux outputs and both clocks after the test muxes, against 3.5 ns
@@ -211,114 +208,128 @@ def probe(netlist, module, table):
                   "rx_mux": "u_rx_mux.u_or .X", "rx_clk": "u_rx_test_mux.u_mux .X"}
         for label, pin in clocks.items():
             handle.write(f"  clock_phase_monitor #(.NAME(\"{label}\")) u_{label}_phase (\n"
-                         f"    .clk({TOP}.\\u_clocking.{pin}), .enable(measure));\n")
+                         f"    .clk({scope}.\\u_clocking.{pin}), .enable(measure));\n")
         handle.write("  final begin\n")
         for label in clocks:
             handle.write(f'    $display("PHASE {label} %0.3f %0.3f %0d", u_{label}_phase.min_high, '
                          f'u_{label}_phase.min_low, u_{label}_phase.faults);\n')
         handle.write("  end\nendmodule\n")
     data_of = {name: pins.get("D") for cell, name, pins in instances if "RESET_B" in pins}
+
+    # the net that each reset net is buffered from, since the layout splits one reset into many nets
+    buffer_input = {pins.get("X"): pins.get("A") for cell, name, pins in instances
+                    if re.match(r"sg13g2_(buf|dlygate|dlyb)", cell) and "X" in pins and "A" in pins}
+
+    def root(net):
+        seen = 0
+        while net in buffer_input and seen < 1000:
+            net = buffer_input[net]
+            seen += 1
+        return net
+
     with open(table, "w") as handle:
         for index, net in enumerate(sorted(nets)):
             for name in nets[net]:
-                handle.write(f"{name}\t{index}\t{register_of.get(data_of[name], '-')}\n")
+                handle.write(f"{name}\t{index}\t{register_of.get(data_of[name], '-')}\t{root(net)}\n")
 
 
 # delay file of a functional run
 
-def functional(source, target):
+# Rows are taken from the file written without clear arcs, but for the clear arcs themselves, which a
+# second file holds for the same instances.
+SCAN_CHECK = re.compile(r"\s*\((SETUP|HOLD|SETUPHOLD)\s+(\((posedge|negedge)\s+)?(SCD|SCE)[\s)]")
+CLEAR_ARC = re.compile(r"\s*\(IOPATH (RESET_B|SET_B) ")
+INSTANCE = re.compile(r"\s*\(INSTANCE\s+(.*?)\)\s*$")
+NUMBERS = re.compile(r"[-\d.]+")
+
+
+def functional(source, target, clear=None):
+    arcs = defaultdict(list)
+    instance = None
+    for line in open(clear) if clear else ():
+        match = INSTANCE.match(line)
+        if match:
+            instance = match.group(1)
+        elif CLEAR_ARC.match(line):
+            arcs[instance].append(line)
     dropped = 0
+    taken = 0
+    instance = None
     with open(source) as handle, open(target, "w") as out:
         for line in handle:
-            if re.match(r"\s*\((SETUP|HOLD|SETUPHOLD)\s+\((posedge|negedge)\s+(SCD|SCE)\)", line):
+            match = INSTANCE.match(line)
+            if match:
+                instance = match.group(1)
+            elif SCAN_CHECK.match(line):
                 dropped += 1
                 continue
+            elif clear and CLEAR_ARC.match(line):
+                if not arcs[instance] or NUMBERS.sub("", arcs[instance][0]) != NUMBERS.sub("", line):
+                    fail(f"no clear arc of {instance} in {clear} for {line.strip()}")
+                line = arcs[instance].pop(0)
+                taken += 1
             out.write(line)
     if dropped == 0:
         fail(f"no scan input checks in {source}")
+    if clear and taken == 0:
+        fail(f"no clear arcs in {clear}")
     print(f"scan input checks taken out: {dropped}")
+    if clear:
+        print(f"clear arcs timed: {taken}")
 
 
-# verdict of one run
+# a run's log and timing check report
 
-def judge(log, violations, stage_list, reset_table, known_list):
-    first = {line.strip() for line in open(stage_list) if line.strip() and not line.startswith("#")}
-    if not first:
-        fail(f"no first stages in {stage_list}")
-    reset_net = {}
-    data_register = {}
-    for line in open(reset_table):
-        name, net, driver = line.rstrip("\n").split("\t")
-        reset_net[name] = net
-        data_register[name] = driver
-    if not reset_net:
-        fail(f"no reset nets in {reset_table}")
-    known = []
-    for line in open(known_list):
-        if line.strip() and not line.startswith("#"):
-            parts = line.split()
-            if len(parts) != 3:
-                fail(f"unparsed line in {known_list}: {line.strip()}")
-            known.append((parts[0], parts[1], float(parts[2]) * 1000))
-
-    resets = defaultdict(list)
-    bench = []
-    annotation = None
-    summary = None
-    phases = []
-    phase_faults = []
+def read_log(log):
+    run = {"resets": defaultdict(list), "bench": [], "annotation": None, "summary": None, "phases": [],
+           "phase_faults": []}
     with open(log) as handle:
         for line in handle:
             if line.startswith("RESET "):
                 parts = line.split()
                 if len(parts) != 4:
                     fail(f"unparsed probe line: {line.strip()}")
-                resets[parts[2]].append((int(float(parts[1])), parts[3]))
+                run["resets"][parts[2]].append((int(float(parts[1])), parts[3]))
             elif line.startswith("BENCH "):
-                bench.append(line.strip())
+                run["bench"].append(line.strip())
             elif line.startswith("[sdf]"):
-                annotation = line.strip()
+                run["annotation"] = line.strip()
             elif line.startswith("[tchk]"):
-                summary = line.strip()
+                run["summary"] = line.strip()
             elif line.startswith("PHASE "):
                 parts = line.split()
                 if len(parts) != 5:
                     fail(f"unparsed phase line: {line.strip()}")
-                phases.append(parts[1:])
+                run["phases"].append(parts[1:])
             elif re.match(r"CHECK FAIL \S+ (low phase|high phase|is )", line):
-                phase_faults.append(line.strip())
+                run["phase_faults"].append(line.strip())
+    return run
 
-    problems = []
-    if not bench:
-        problems.append("no bench result")
-    elif any(line.startswith("BENCH FAIL") for line in bench) or bench[-1] != "BENCH PASS":
-        problems.append(next((line for line in bench if line.startswith("BENCH FAIL")), bench[-1]))
+
+# The annotation report must match every cell. The memories' BIST clock has no arc in their timing
+# view, so its output path keeps the model's delay and each memory counts as partly annotated.
+def annotation_problems(annotation):
     if annotation is None:
-        problems.append("no annotation report")
-    else:
-        match = re.search(r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)", annotation)
-        cover = re.search(r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not, (\d+) path rows at default\)", annotation)
-        errors = re.search(r"parse errors (\d+)", annotation)
-        if not match or not cover or not errors:
-            problems.append("annotation report not understood")
-        else:
-            print(f"FIGURE annotated_cells {match.group(1)} of {match.group(2)}")
-            print(f"FIGURE fully_annotated {cover.group(1)} of {cover.group(2)}, partial {cover.group(3)}, not {cover.group(4)}")
-            if match.group(1) != match.group(2) or errors.group(1) != "0" or cover.group(4) != "0":
-                problems.append("delays not annotated to every instance")
-            # the memories' BIST clock has no arc in their timing view, so its output path keeps the model's delay
-            macros = int(cover.group(2)) - int(cover.group(1))
-            if int(cover.group(3)) != macros or int(cover.group(5)) != macros or macros > 8:
-                problems.append("partial annotation beyond the memories' BIST clock path")
-    if summary is None:
-        problems.append("no timing check summary")
-    if len(phases) != 4:
-        problems.append("no clock phases")
-    for label, high, low, faults in phases:
-        print(f"FIGURE phase_{label}_min_ns {min(float(high), float(low)):.3f}")
-    problems.extend(phase_faults)
+        return ["no annotation report"]
+    match = re.search(r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)", annotation)
+    cover = re.search(r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not, (\d+) path rows at default\)", annotation)
+    errors = re.search(r"parse errors (\d+)", annotation)
+    if not match or not cover or not errors:
+        return ["annotation report not understood"]
+    problems = []
+    print(f"FIGURE annotated_cells {match.group(1)} of {match.group(2)}")
+    print(f"FIGURE fully_annotated {cover.group(1)} of {cover.group(2)}, partial {cover.group(3)}, not {cover.group(4)}")
+    if match.group(1) != match.group(2) or errors.group(1) != "0" or cover.group(4) != "0":
+        problems.append("delays not annotated to every instance")
+    macros = int(cover.group(2)) - int(cover.group(1))
+    if int(cover.group(3)) != macros or int(cover.group(5)) != macros or macros > 8:
+        problems.append("partial annotation beyond the memories' BIST clock path")
+    return problems
 
+
+def read_violations(violations, summary):
     rows = []
+    problems = []
     with open(violations) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header[:6] != ["t", "instance", "cell", "check", "t_ref", "t_event"]:
@@ -328,55 +339,140 @@ def judge(log, violations, stage_list, reset_table, known_list):
             if len(parts) != 8 or not all(re.fullmatch(r"-?\d+", parts[index]) for index in (0, 4, 5, 6)):
                 fail(f"unparsed violation line: {line.strip()}")
             rows.append(parts)
+    if summary is None:
+        problems.append("no timing check summary")
     match = re.search(r"(\d+) violation", summary or "")
     if match and int(match.group(1)) != len(rows):
         problems.append(f"summary gives {match.group(1)} violations, report {len(rows)}")
+    return rows, problems
+
+
+def read_known(known_list):
+    known = []
+    for line in open(known_list):
+        if line.strip() and not line.startswith("#"):
+            parts = line.split()
+            if len(parts) != 3:
+                fail(f"unparsed line in {known_list}: {line.strip()}")
+            known.append((parts[0], parts[1], float(parts[2]) * 1000))
+    return known
+
+
+# classes of a failing timing check
+
+class Classes:
+    def __init__(self, stage_list, reset_table, known_list, resets, scope):
+        self.first = {line.strip() for line in open(stage_list) if line.strip() and not line.startswith("#")}
+        if not self.first:
+            fail(f"no first stages in {stage_list}")
+        self.reset_net = {}
+        self.reset_root = {}
+        self.data_register = {}
+        for line in open(reset_table):
+            parts = line.rstrip("\n").split("\t")
+            if len(parts) != 4:
+                fail(f"unparsed line in {reset_table}: {line.strip()}")
+            name, net, driver, root = parts
+            self.reset_net[name] = net
+            self.data_register[name] = driver
+            self.reset_root[name] = root
+        if not self.reset_net:
+            fail(f"no reset nets in {reset_table}")
+        self.known = read_known(known_list)
+        self.resets = resets
+        self.scope = scope
+        self.falls = sorted(time for history in resets.values() for time, level in history if level == "0")
+
+    def name(self, row):
+        return row[1][len(self.scope) + 1:]
 
     # The register's reset input is low at the edge, or falls before its next edge, so whatever the edge
     # took is cleared before a register after it can take it. The shortest clock period bounds that edge.
-    def cleared(name, edge):
+    def cleared(self, name, edge):
         value = None
-        for time, level in resets.get(reset_net.get(name), []):
+        for time, level in self.resets.get(self.reset_net.get(name), []):
             if time > edge + SHORTEST_PERIOD_PS:
                 break
             value = level
         return value == "0"
 
     # A second stage released with its first stage takes the first stage's reset value whichever edge
-    # releases it.
-    def released_with_source(name, check):
-        source = data_register.get(name, "-")
-        return check in ("$recovery", "$removal") and source != "-" and reset_net.get(source) == reset_net.get(name)
+    # releases it. Both take one reset, buffered apart at most, and the first stage's release comes no
+    # more than the shortest clock period before the second's, so no edge in between can load it.
+    def last_change(self, name, time):
+        last = None
+        for moment, level in self.resets.get(self.reset_net.get(name), []):
+            if moment > time:
+                break
+            last = (moment, level)
+        return last
 
-    falls = sorted(time for history in resets.values() for time, level in history if level == "0")
+    def released_with_source(self, name, check, window):
+        source = self.data_register.get(name, "-")
+        if check not in ("$recovery", "$removal") or source == "-":
+            return False
+        if self.reset_root.get(source) != self.reset_root.get(name):
+            return False
+        own = self.last_change(name, max(window))
+        if own is None or own[1] != "1":
+            return False
+        last = self.last_change(source, own[0])
+        return last is None or last[1] != "1" or last[0] >= own[0] - SHORTEST_PERIOD_PS
 
-    def known_fault(name, event):
-        index = bisect.bisect_right(falls, event)
-        since = event - falls[index - 1] if index else None
-        for erratum, pattern, window in known:
+    def known_fault(self, name, event):
+        index = bisect.bisect_right(self.falls, event)
+        since = event - self.falls[index - 1] if index else None
+        for erratum, pattern, window in self.known:
             if fnmatch.fnmatchcase(name, pattern) and since is not None and since <= window:
                 return erratum
         return None
 
+    def classify(self, row):
+        name = self.name(row)
+        reference, event = int(row[4]), int(row[5])
+        if name in self.first:
+            return "first_stage", None
+        if self.cleared(name, reference):
+            return "reset_assertion", None
+        if self.released_with_source(name, row[3], (reference, event)):
+            return "released_with_source", None
+        erratum = self.known_fault(name, event)
+        if erratum:
+            return "known", erratum
+        return "outside", None
+
+
+# verdict of one bench run
+
+def judge(log, violations, stage_list, reset_table, known_list):
+    run = read_log(log)
+    problems = []
+    bench = run["bench"]
+    if not bench:
+        problems.append("no bench result")
+    elif any(line.startswith("BENCH FAIL") for line in bench) or bench[-1] != "BENCH PASS":
+        problems.append(next((line for line in bench if line.startswith("BENCH FAIL")), bench[-1]))
+    problems.extend(annotation_problems(run["annotation"]))
+    if len(run["phases"]) != 4:
+        problems.append("no clock phases")
+    for label, high, low, faults in run["phases"]:
+        print(f"FIGURE phase_{label}_min_ns {min(float(high), float(low)):.3f}")
+    problems.extend(run["phase_faults"])
+    rows, found = read_violations(violations, run["summary"])
+    problems.extend(found)
+
+    classes = Classes(stage_list, reset_table, known_list, run["resets"], BENCH_SCOPE)
     counts = defaultdict(int)
     outside = []
     for row in rows:
-        name = row[1][len(TOP) + 1:]
-        reference, event = int(row[4]), int(row[5])
-        if name in first:
-            counts["first_stage"] += 1
-        elif cleared(name, reference):
-            counts["reset_assertion"] += 1
-        elif released_with_source(name, row[3]):
-            counts["released_with_source"] += 1
-        elif known_fault(name, event):
-            counts["known"] += 1
-            counts["known " + known_fault(name, event)] += 1
-        else:
-            counts["outside"] += 1
+        kind, erratum = classes.classify(row)
+        counts[kind] += 1
+        if erratum:
+            counts["known " + erratum] += 1
+        if kind == "outside":
             outside.append(row)
     print(f"FIGURE violations {len(rows)}")
-    for kind in ("first_stage", "reset_assertion", "released_with_source", "known", "outside"):
+    for kind in CLASSES:
         print(f"FIGURE violations_{kind} {counts[kind]}")
     for kind in sorted(counts):
         if kind.startswith("known "):
@@ -395,11 +491,11 @@ def judge(log, violations, stage_list, reset_table, known_list):
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "stages":
         stages(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) == 5 and sys.argv[1] == "probe":
+    elif len(sys.argv) in (5, 6) and sys.argv[1] == "probe":
         probe(*sys.argv[2:])
-    elif len(sys.argv) == 4 and sys.argv[1] == "functional":
-        functional(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) in (4, 5) and sys.argv[1] == "functional":
+        functional(*sys.argv[2:])
     elif len(sys.argv) == 7 and sys.argv[1] == "judge":
         judge(*sys.argv[2:])
     else:
-        fail("usage: stages LIBERTY NETLIST | probe NETLIST MODULE TABLE | functional SDF OUT | judge LOG VIOLATIONS STAGES RESETS KNOWN")
+        fail("usage: stages LIBERTY NETLIST | probe NETLIST MODULE TABLE [SCOPE] | functional SDF OUT [CLEAR_SDF] | judge LOG VIOLATIONS STAGES RESETS KNOWN")

@@ -8,6 +8,7 @@ design=${CHECK_DESIGN:-design.json}
 corners=${CHECK_CORNERS:-slow fast}
 jobs=${CHECK_JOBS:-8}
 bench_patch=${CHECK_BENCH_PATCH:-tb_delays.patch}
+known=${CHECK_KNOWN-checks/gate_sim_known.txt}
 out=${CHECK_OUT:-build/checks/gate_sim/$name}
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -18,12 +19,63 @@ fail() {
   exit 1
 }
 
-for file in "$design" "$CHECK_NETLIST" "$CHECK_DEF" "$bench_patch"; do
+for file in "$CHECK_NETLIST" "$CHECK_DEF"; do
   [ -f "$file" ] || fail "no file $file"
 done
 started=$(date +%s)
 mkdir -p "$out"
+
+# one delay file a corner from sign-off's extraction, written again only when its inputs change
+for corner in $corners; do
+  case $corner in
+    slow) spef=$parasitics/slow_1p08V_125C.spef ;;
+    typ) spef=$parasitics/typ_1p20V_25C.spef ;;
+    fast) spef=$parasitics/fast_1p32V_m40C.spef ;;
+    *) fail "unknown corner $corner" ;;
+  esac
+  spef=${CHECK_SPEF:-$spef}
+  [ -f "$spef" ] || fail "no parasitics $spef"
+  mkdir -p "$out/$corner"
+  sums=$(cat "$CHECK_NETLIST" "$CHECK_DEF" "$spef" checks/write_sdf.tcl checks/gate_sim.sh checks/gate_sim.py \
+    tests/cases/clock_switch/xcvr.sdc | sha256sum)
+  if [ ! -s "$out/$corner/sdf.log" ] || [ "$(cat "$out/$corner/sdf.inputs" 2>/dev/null)" != "$sums" ]; then
+    rm -f "$out/$corner/sdf.inputs"
+    begun=$(date +%s)
+    # The timer leaves the registers' clear arcs at 0 unless it times them, and timing them moves the port
+    # arrivals that set the bench's port points. A second file is written with them timed, for those arcs alone.
+    printf 'source checks/write_sdf.tcl\nset sta_preset_clear_arcs_enabled 1\nwrite_sdf -digits 4 %s\n' \
+      "$out/$corner/clear.sdf" > "$out/$corner/write_sdf.tcl"
+    CHECK_NETLIST=$CHECK_NETLIST CHECK_DEF=$CHECK_DEF CHECK_SPEF=$spef CHECK_TOP=ocotillo_xcvr \
+      CHECK_SDC=tests/cases/clock_switch/xcvr.sdc CHECK_SDF=$out/$corner/timer.sdf CHECK_CORNER=$corner \
+      timeout 900 $LAYOUT "$out/$corner/write_sdf.tcl" > "$out/$corner/sdf.log" 2>&1 || fail "delay file, see $out/$corner/sdf.log"
+    [ -s "$out/$corner/timer.sdf" ] && [ -s "$out/$corner/clear.sdf" ] || fail "no delay file at $corner"
+    # scan_en is low in every run, so the scan inputs' setup and hold checks are left out
+    python3 checks/gate_sim.py functional "$out/$corner/timer.sdf" "$out/$corner/$corner.sdf" "$out/$corner/clear.sdf" \
+      >> "$out/$corner/sdf.log" || fail "no functional delay file at $corner, see $out/$corner/sdf.log"
+    rm -f "$out/$corner/timer.sdf" "$out/$corner/clear.sdf"
+    echo "$sums" > "$out/$corner/sdf.inputs"
+    echo "delay file $corner: $(( $(date +%s) - begun )) s"
+  fi
+done
+
+if [ -n "${CHECK_DELAYS_ONLY:-}" ]; then
+  echo "delay files written to $out"
+  exit 0
+fi
+
+for file in "$design" "$bench_patch"; do
+  [ -f "$file" ] || fail "no file $file"
+done
 rm -rf "$out/bench" "$out"/*/run*
+
+# known faults of the configuration, or none
+if [ -n "$known" ]; then
+  [ -f "$known" ] || fail "no known-fault list $known"
+  cp "$known" "$out/known.txt"
+else
+  : > "$out/known.txt"
+fi
+echo "known faults: ${known:-none} ($(grep -c -v -e '^#' -e '^[[:space:]]*$' "$out/known.txt" || true) entries)"
 
 # the release's bench with the patch for a routed layout
 mkdir -p "$out/bench/tb"
@@ -49,35 +101,8 @@ python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["benc
 [ -s "$out/runs.txt" ] || fail "no runs in $design"
 total=$(wc -l < "$out/runs.txt")
 
-# one delay file a corner from sign-off's extraction, written again only when its inputs change
+# a script a run
 for corner in $corners; do
-  case $corner in
-    slow) spef=$parasitics/slow_1p08V_125C.spef ;;
-    typ) spef=$parasitics/typ_1p20V_25C.spef ;;
-    fast) spef=$parasitics/fast_1p32V_m40C.spef ;;
-    *) fail "unknown corner $corner" ;;
-  esac
-  spef=${CHECK_SPEF:-$spef}
-  [ -f "$spef" ] || fail "no parasitics $spef"
-  mkdir -p "$out/$corner"
-  sums=$(cat "$CHECK_NETLIST" "$CHECK_DEF" "$spef" checks/write_sdf.tcl tests/cases/clock_switch/xcvr.sdc | sha256sum)
-  if [ ! -s "$out/$corner/sdf.log" ] || [ "$(cat "$out/$corner/sdf.inputs" 2>/dev/null)" != "$sums" ]; then
-    rm -f "$out/$corner/sdf.inputs"
-    begun=$(date +%s)
-    CHECK_NETLIST=$CHECK_NETLIST CHECK_DEF=$CHECK_DEF CHECK_SPEF=$spef CHECK_TOP=ocotillo_xcvr \
-      CHECK_SDC=tests/cases/clock_switch/xcvr.sdc CHECK_SDF=$out/$corner/timer.sdf CHECK_CORNER=$corner \
-      timeout 900 $LAYOUT checks/write_sdf.tcl > "$out/$corner/sdf.log" 2>&1 || fail "delay file, see $out/$corner/sdf.log"
-    [ -s "$out/$corner/timer.sdf" ] || fail "no delay file at $corner"
-    # scan_en is low in every run, so the scan inputs' setup and hold checks are left out
-    python3 checks/gate_sim.py functional "$out/$corner/timer.sdf" "$out/$corner/$corner.sdf" >> "$out/$corner/sdf.log" \
-      || fail "no functional delay file at $corner"
-    rm -f "$out/$corner/timer.sdf"
-    echo "$sums" > "$out/$corner/sdf.inputs"
-    echo "delay file $corner: $(( $(date +%s) - begun )) s"
-  fi
-
-  [ -z "${CHECK_DELAYS_ONLY:-}" ] || continue
-
   # port sample points after the latest output change of each domain, as in the clock switch check
   skews=$(awk '$1 == "outputs" { printf "+%s_skew_ns=%.3f ", ($2 == "receive") ? "rx" : $2, $3 - 0.5 }' "$out/$corner/sdf.log")
   [ "$(echo $skews | wc -w)" -eq 3 ] || fail "no output arrivals at $corner, see $out/$corner/sdf.log"
@@ -99,11 +124,6 @@ EOF
   done < "$out/runs.txt"
 done
 
-if [ -n "${CHECK_DELAYS_ONLY:-}" ]; then
-  echo "delay files written to $out"
-  exit 0
-fi
-
 # every run side by side, at a fixed number of simulations
 ls "$out"/*/run*.sh > "$out/jobs.txt" 2>/dev/null || fail "no runs selected"
 xargs -P "$jobs" -n 1 sh < "$out/jobs.txt"
@@ -124,7 +144,7 @@ for script in $(cat "$out/jobs.txt"); do
     result="exit $status"
   fi
   python3 checks/gate_sim.py judge "$run.log" "$run.viol" "$out/first_stages.txt" \
-    "$out/reset_nets.txt" checks/gate_sim_known.txt > "$run.verdict" 2>&1 || { [ "$result" = pass ] && result=fail; }
+    "$out/reset_nets.txt" "$out/known.txt" > "$run.verdict" 2>&1 || { [ "$result" = pass ] && result=fail; }
   grep -q '^CHECK PASS' "$run.verdict" || { [ "$result" = pass ] && result=fail; }
   figure() { awk -v key="FIGURE violations_$1" 'index($0, key " ") == 1 { print $NF }' "$run.verdict"; }
   printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$corner" "$index" "$plusargs" "$result" "$seconds" \
