@@ -105,10 +105,12 @@ model:
 	$(MAKE) -C model/murphi
 
 # landing check
-ci: bench coverage mutants eco-bench ci-flow compact-bench compact-ci-flow eco2-bench
+ci: bench coverage mutants eco-bench ci-flow compact-bench compact-ci-flow eco2-bench rev3-bench rev3-coverage \
+	rev3-mutants rev3-place rev3-check-flow rev3-equivalence rev3-early
 
-# whole sign-off of release 1.0, of engineering change 1, of the compact derivative and of its metal-only change: for each, the command on its routed layout, the
-# hand-off views from its extraction, then the project's own checks
+# whole sign-off of release 1.0, of engineering change 1, of the compact derivative, of its metal-only change and of
+# revision 3.0: for each, the command on its routed layout, the hand-off views from its extraction, then the
+# project's own checks
 signoff:
 	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -121,7 +123,10 @@ signoff:
 	$(MAKE) --no-print-directory compact-own-checks || status=1; \
 	signoff run $(ECO2_SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory eco2-views || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	signoff run $(REV3_SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory rev3-views || status=1; \
+	$(MAKE) --no-print-directory rev3-own-checks || status=1; exit $$status
 
 # clock tree, routing and finishing, from the detailed placement on
 ROUTE := build/route
@@ -650,4 +655,4 @@ $(ECO2_ROUTE)/cells.png: $(ECO2_ROUTE)/6_final.odb eco2/picture.tcl
 		openroad -gui -no_splash -exit eco2/picture.tcl > $(ECO2_ROUTE)/cells_picture.log 2>&1
 eco2-route: $(ECO2_ROUTE)/cells.png
 
-include rev3/rev3.mk rev3/layout.mk rev3/checks.mk
+include rev3/rev3.mk rev3/layout.mk rev3/checks.mk rev3/errata.mk

@@ -60,18 +60,6 @@ reason = "each entry is copied on the read clock every cycle by a first-stage re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
-to = ["u_clocking.u_status_sync.*", "u_clocking.u_rx_mux.*"]
-gated_by = ["u_link_ctrl.rate_half"]
-reason = "receive clock-mux interlock: each input's request waits for the other input's synchronized enable to fall"
-
-[[crossing]]
-scheme = "other"
-from = ["u_clocking.u_rx_mux.u_sync_half.stage2"]
-reason = "the receive mux enables change only while both of its gates are closed, so no receive clock edge can meet them (in func_half case analysis holds the full-rate enable, and in func_full the full-rate enable is timed in cdr_full): an enable rises at least one period of its input before the first edge through its gate, and the other enable falls before that gate can open. The receive domain takes them through rx_select_seen and rx_select_before, and a rising enable starts the sample hold and clears the equalizer ahead of the first edge through the new gate (erratum E7)"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_link_ctrl.rate_half"]
 gated_by = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
 reason = "the held rate select changes only with the link down and enters each receive-mux input through that input's own synchronizer"
