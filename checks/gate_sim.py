@@ -227,10 +227,12 @@ def probe(netlist, module, table, scope=BENCH_SCOPE):
             seen += 1
         return net
 
+    # the register whose output reaches each register's data input, through buffers and delay cells
+    # too, since timing repair puts them between the stages of a synchronizer
     with open(table, "w") as handle:
         for index, net in enumerate(sorted(nets)):
             for name in nets[net]:
-                handle.write(f"{name}\t{index}\t{register_of.get(data_of[name], '-')}\t{root(net)}\n")
+                handle.write(f"{name}\t{index}\t{register_of.get(root(data_of[name]), '-')}\t{root(net)}\n")
 
 
 # delay file of a functional run
