@@ -562,3 +562,17 @@ the RTL was written.
        receive reset synchronizer releases; the first sample used is at edge
        41.
      - the E7 erratum test
+   * - H14
+     - rst_core_n asserted after an odd number of configuration transfers,
+       when the request's synchronizer and the acknowledge both hold 1. The
+       reset-phase sweep on the routed netlist of layout run rev3-layout-3
+       found it: the two registers clear at different times, so the core
+       capture gate's enable pulses while its latch is open (a setup check at
+       the gate in 30 of 6,144 episodes, up to 76 ps short). The receive
+       capture gate has the same structure.
+     - serious
+     - The gate's enable comes from a second synchronizer of the request and a
+       register after it, which no reset clears. The handshake takes the
+       request through a third register, so that the acknowledge never leaves
+       before the capture. The receive domain is changed the same way.
+     - the reset-phase sweep on revision 3.0

@@ -939,7 +939,17 @@ dropped (*ocotillo-xcvr Interface*, Interrupt).
 A configuration transfer is taken by the core or receive domain in a capture
 register that is loaded through a clock gate, so that it is a first stage, and
 it is applied three of the domain's cycles later, only if the domain's view of
-the bus reset still shows the bus up (erratum E8). When hresetn is asserted
+the bus reset still shows the bus up (erratum E8). The gate opens for one cycle
+on each change of the request toggle. Its enable comes from a synchronizer of
+the request and a register after it that no reset clears, so that no reset,
+asserted at any time, changes the enable while the gate's latch is open. At
+power-up the enable is unknown until the domain's clock has run three cycles,
+and the capture register may take any value then, since nothing reads it before
+a transfer is applied. The handshake takes the request
+through a third register, so its acknowledge never leaves before the capture,
+and the three cycles count from that register's change. While the domain is in
+reset the gate still opens on each change of the request, and the reset, which
+clears the count, drops the capture. When hresetn is asserted
 before the capture edge, it has cleared the ready flag by the next edge, so the
 view's first stage takes the low flag there and the transfer is dropped: the
 domain keeps its old bank. When hresetn is asserted within one domain cycle
