@@ -16,11 +16,16 @@ fail() {
   exit 1
 }
 
-# Only a synchronizer's first stage may see its data change inside a setup or hold window. Hold
-# is repaired after the clock tree, so before routing the other violations are counted only.
+# Only a synchronizer's first stage may see its data change inside a setup or hold window: a register
+# named stage1, or one that the gate-level check's query finds taking no data from its own clock, such
+# as the receive FIFO's entry copies. Hold is repaired after the clock tree, so before routing the other
+# violations are counted only.
 judge_violations() {
   [ -f "$2" ] || fail "no timing check report for the $1 run"
-  awk -F '\t' -v from="${3:-0}" 'NR > 1 && $1 >= from && $2 !~ /stage1/' "$2" > "$out/$1_outside.txt"
+  [ -s "$out/first_stages.txt" ] || fail "no first stages for the $1 run"
+  awk -F '\t' -v from="${3:-0}" 'FNR == NR { if ($0 !~ /^#/) first[$0] = 1; next }
+    FNR > 1 && $1 >= from && $2 !~ /stage1/ { name = $2; sub(/^[^.]*\.dut\./, "", name); if (!(name in first)) print }' \
+    "$out/first_stages.txt" "$2" > "$out/$1_outside.txt"
   count=$(wc -l < "$out/$1_outside.txt")
   echo "FIGURE $1_violations_outside_synchronizers $count"
   if [ "$count" -gt 0 ] && [ -n "${CHECK_SPEF:-}" ]; then
@@ -89,6 +94,18 @@ if [ -n "${CHECK_SPEF:-}" ]; then
   grep -E '^(insertion|outputs)' "$out/sdf.log"
 fi
 
+python3 checks/gate_sim.py stages "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+  "$netlist" > "$out/first_stages.txt" || fail "no first stages"
+
+# known faults of the configuration, or none
+known=${CHECK_KNOWN-checks/gate_sim_known.txt}
+if [ -n "$known" ]; then
+  [ -f "$known" ] || fail "no known-fault list $known"
+  cp "$known" "$out/known.txt"
+else
+  : > "$out/known.txt"
+fi
+
 # switching simulation
 timeout 1800 $SIMULATE --top $harness --sdf $harness.dut=$sdf --violations "$out/violations.txt" \
   $cases/$harness.v $cases/clock_phase_monitor.v "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
@@ -100,7 +117,9 @@ grep -q '^CHECK FAIL' "$out/sim.log" && fail "see $out/sim.log"
 tail -n 5 "$out/sim.log" | grep -q '^CHECK PASS' || fail "no pass line, see $out/sim.log"
 grep -E -q 'cells ([0-9]+)/\1 matched' "$out/sim.log" || fail "delays not annotated to every cell, see $out/sim.log"
 
-judge_violations sweep "$out/violations.txt"
+# The harness holds all three resets from the start to 81 ns at least, and registers in reset take the
+# clocks' first edges while their data is still unknown, so checks before 81 ns are left out here too.
+judge_violations sweep "$out/violations.txt" 81000
 
 # relock and frames after a switch each way, with the testbench's far end
 if [ $level = top ]; then
@@ -114,21 +133,29 @@ if [ $level = top ]; then
     bench="tb/tb_protocol.sv tb/tb_clocks.sv tb/tb_ahb_master.sv tb/tb_packetizer.sv tb/tb_stream_monitor.sv
       tb/tb_channel.sv tb/tb_link_partner.sv tb/ocotillo_tb.sv"
   fi
-  timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --sdf ocotillo_tb.dut=$sdf \
+  python3 checks/gate_sim.py probe "$netlist" "$out/reset_probe.sv" "$out/reset_nets.txt" || fail "no reset probe"
+  timeout 1800 $SIMULATE --top ocotillo_tb --top relock_probe --top reset_probe --sdf ocotillo_tb.dut=$sdf \
     --violations "$out/relock_violations.txt" "$netlist" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench $cases/clock_phase_monitor.v $cases/relock_probe.sv \
-    $run $skews +period_ns=7.142 \
+    "$out/reset_probe.sv" $run $skews +period_ns=7.142 \
     > "$out/relock.log" 2>&1 || { tail -n 20 "$out/relock.log"; fail "relock run ended with an error, see $out/relock.log"; }
 
   grep -E '^(BENCH|FIGURE|CHECK)' "$out/relock.log" || true
   grep -q '^BENCH FAIL' "$out/relock.log" && fail "relock run, see $out/relock.log"
   grep '^BENCH' "$out/relock.log" | tail -n 1 | grep -q '^BENCH PASS' || fail "relock run has no pass line"
   grep -q '^CHECK FAIL' "$out/relock.log" && fail "phases in the relock run, see $out/relock.log"
-  tail -n 3 "$out/relock.log" | grep -q '^CHECK PASS' || fail "relock run has no phase result"
-  # The testbench asserts all three resets at 1 ns and holds them to 81 ns at least. The first hclk edge
-  # comes while the bus reset is still spreading through its buffers, so checks before 81 ns are left out.
-  judge_violations relock "$out/relock_violations.txt" 81000
+  grep -v -e '^PHASE ' -e '^\[tchk\]' "$out/relock.log" | tail -n 3 | grep -q '^CHECK PASS' || fail "relock run has no phase result"
+  # Timing checks are judged as the gate-level check judges a run, since the registers that a reset or
+  # the equalizer's sample hold keeps cleared take data that changes in front of their edges.
+  if [ -n "${CHECK_SPEF:-}" ]; then
+    python3 checks/gate_sim.py judge "$out/relock.log" "$out/relock_violations.txt" "$out/first_stages.txt" \
+      "$out/reset_nets.txt" "$out/known.txt" > "$out/relock_verdict.txt" 2>&1 \
+      || { grep -E '^(outside|CHECK)' "$out/relock_verdict.txt"; fail "relock run"; }
+    grep '^FIGURE violations' "$out/relock_verdict.txt" | sed 's/FIGURE /FIGURE relock_/'
+  else
+    judge_violations relock "$out/relock_violations.txt" 81000
+  fi
 
   # Resets at half rate in mid-traffic: rst_core_n alone, rst_rx_n alone and all three. The bench takes the
   # patch for a layout's reset delays and the test of its own. Timing checks are judged as the gate-level
@@ -161,7 +188,7 @@ if [ $level = top ]; then
     grep -E '^CHECK FAIL (phases|a mux output never toggled)' "$half/sim.log" && fail "phases in the half-rate reset run, see $half/sim.log"
     grep -q '^FIGURE relock_rx_clk_min_low_ns' "$half/sim.log" || fail "half-rate reset run has no phase result"
     python3 checks/gate_sim.py judge "$half/sim.log" "$half/violations.txt" "$half/first_stages.txt" \
-      "$half/reset_nets.txt" checks/gate_sim_known.txt > "$half/verdict.txt" 2>&1 || { cat "$half/verdict.txt"; fail "half-rate reset run"; }
+      "$half/reset_nets.txt" "$out/known.txt" > "$half/verdict.txt" 2>&1 || { cat "$half/verdict.txt"; fail "half-rate reset run"; }
     grep '^FIGURE' "$half/verdict.txt" | sed 's/FIGURE /FIGURE half_resets_/'
   fi
 fi

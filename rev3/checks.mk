@@ -1,9 +1,11 @@
 # revision 3.0 checks
 
-# The gate-level check counts timing checks against a configuration's own known-fault list. The releases
-# keep checks/gate_sim_known.txt, and an empty GATE_KNOWN leaves no fault known.
+# The gate-level check and the clock switch check's reset runs count timing checks against a
+# configuration's own known-fault list. The releases keep checks/gate_sim_known.txt, and an empty
+# GATE_KNOWN leaves no fault known.
 GATE_KNOWN := checks/gate_sim_known.txt
-check-gate-sim check-gate-sim-delays: export CHECK_KNOWN = $(GATE_KNOWN)
+check-gate-sim check-gate-sim-delays check-clock-switch-routed check-clock-switch-typ check-clock-switch-fast: \
+	export CHECK_KNOWN = $(GATE_KNOWN)
 
 # reset-phase sweep: rst_core_n and rst_rx_n each asserted at 512 offsets across a period of its mux's
 # selected input at full rate and at 1,024 at half rate, on a routed netlist at the slow and fast corners

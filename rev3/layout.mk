@@ -152,7 +152,7 @@ rev3-check-clock-phase:
 # clock switching on the routed netlist at the three corners
 rev3-check-clock-switch: rev3-src
 	@status=0; for check in check-clock-switch-routed check-clock-switch-typ check-clock-switch-fast; do \
-		$(MAKE) --no-print-directory $$check $(REV3_LAYOUT_CHECKS) || status=1; done; exit $$status
+		$(MAKE) --no-print-directory $$check $(REV3_LAYOUT_CHECKS) GATE_KNOWN= || status=1; done; exit $$status
 
 # the hand-off views against the layout, and the abstract against release 1.1's, whose pins must be the same
 rev3-check-views:
