@@ -61,16 +61,16 @@ ocotillo_xcvr_eco1,timed_endpoints,40585
 ocotillo_xcvr_eco1,wire_length_um,1.89324e+06
 ocotillo_xcvr_rev3,bench_line_cycles_per_word,4
 ocotillo_xcvr_rev3,bench_rx_latency_cycles,6
-ocotillo_xcvr_rev3,cell_area_um2,646832
+ocotillo_xcvr_rev3,cell_area_um2,646952
 ocotillo_xcvr_rev3,core_area_um2,1.65213e+06
 ocotillo_xcvr_rev3,die_area_um2,1.69255e+06
-ocotillo_xcvr_rev3,excepted_endpoints,5834
+ocotillo_xcvr_rev3,excepted_endpoints,5842
 ocotillo_xcvr_rev3,exceptions,30
-ocotillo_xcvr_rev3,hold_slack_ns,0.094833
+ocotillo_xcvr_rev3,hold_slack_ns,0.119161
 ocotillo_xcvr_rev3,max_delays_ns,23.284
 ocotillo_xcvr_rev3,period_ns,7.142
-ocotillo_xcvr_rev3,power_mw,47.9465
-ocotillo_xcvr_rev3,setup_slack_ns,0.232066
-ocotillo_xcvr_rev3,synth_cells,32404
-ocotillo_xcvr_rev3,timed_endpoints,43879
-ocotillo_xcvr_rev3,wire_length_um,1.9802e+06
+ocotillo_xcvr_rev3,power_mw,47.8122
+ocotillo_xcvr_rev3,setup_slack_ns,0.065381
+ocotillo_xcvr_rev3,synth_cells,32473
+ocotillo_xcvr_rev3,timed_endpoints,43933
+ocotillo_xcvr_rev3,wire_length_um,1.96381e+06
