@@ -626,8 +626,7 @@ Errata
 The bench runs with the routed delays of every release at the slow and fast
 corners (``make check-gate-sim``, runs gatesim-1, signoff-9 and gatesim-2) found these
 faults. They hold for releases 1.0 to 2.1 unless the table says otherwise, and
-none is fixed in a released layout. Each one has a pending row in
-``signoff/pending``.
+each one has a pending row in ``signoff/pending`` for those releases.
 
 .. list-table::
    :header-rows: 1
@@ -670,17 +669,32 @@ none is fixed in a released layout. Each one has a pending row in
        after every hresetn, write the whole configuration again, as the
        Resets section asks, and expect one link restart.
 
-The fixes need RTL changes. E5: clear each mux enable only while its input
-is high, through a stage on the input's falling edge, and keep the clear at
-once for an input that is stopped. E6: reset the frame engine's registers that
-take the FIFO's outputs with the FIFO's read-side reset as well, and keep the
-close of an open frame in a flag that this reset sets. E7: hold the sample
-registers in reset from a change of the rate select until the front end has
-followed it. E8: send the bank from transfer registers that hresetn does not
-clear while a transfer is in flight. In release 2.1's spares, E8 needs 48 flops
-(18 for the core bank and 30 for the receive bank) and 48 multiplexers against
-34 flops and 35 multiplexers left (``eco2/spares.csv``), so it cannot be made
-in metal. E5 needs about four flops and four gates and E6 a buffered reset net to
-about 100 registers, both within the spares' count, but neither was laid out or
-timed. E7 is not sized.
+Revision 3.0 fixes all four in its RTL (*ocotillo-xcvr Specification*,
+Resets in revision 3.0). Each erratum has a bench test, which fails on release
+2.1 and passes on revision 3.0 (run errata-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Fix in revision 3.0
+   * - E5
+     - The resets no longer clear the mux enables. A clock monitor on each of
+       pll_half, cdr_full and cdr_half releases a mux input that has stopped.
+   * - E6
+     - Each FIFO entry is copied on core_clk by a first-stage register. A word
+       goes on to the frame engine only if the core's view of the receive reset
+       still shows the write side up two cycles after the read.
+   * - E7
+     - The equalizer's registers are held at 0 for 40 receive edges after a
+       receive gate opens, and the front end must follow fe_rate_half within
+       the window that the Interface gives.
+   * - E8
+     - The bank is taken through a clock gate into first-stage capture
+       registers and applied three cycles later, only if the domain's view of
+       the bus reset still shows the bus up.
+
+In release 2.1's spares, E8 alone needs 48 flops and 48 multiplexers against
+34 flops and 35 multiplexers left (``eco2/spares.csv``), so no metal-only change
+of a release can carry the fixes.
 
