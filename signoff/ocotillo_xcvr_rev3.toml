@@ -150,6 +150,16 @@ build = "make rev3-src && patch -s -d build/rev3/src -p1 < tests/cases/bench/rev
 fails = "bench"
 
 [[fault]]
+name = "fifo_pointer_taken_short"
+build = "make rev3-src && patch -s -d build/rev3/src -p1 < tests/cases/bench/rev3_pointer_taken_short.patch"
+fails = "bench"
+
+[[fault]]
+name = "fifo_pointer_never_taken"
+build = "make rev3-src && patch -s -d build/rev3/src -p1 < tests/cases/bench/rev3_pointer_taken_none.patch"
+fails = "bench"
+
+[[fault]]
 name = "sample_hold_not_started"
 build = "make rev3-src && patch -s -d build/rev3/src -p1 < tests/cases/bench/rev3_hold_not_started.patch"
 fails = "bench"
