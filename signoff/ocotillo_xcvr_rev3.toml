@@ -111,6 +111,12 @@ files = ["build/rev3/src/tb/dsp_model.sv", "build/rev3/src/tb/dsp_line.sv", "bui
 plusargs = ["+seed=1", "+seed=2 +held_wander"]
 timescale = "1ns/1ps"
 
+[[extra_bench]]
+top = "fifo_unit_tb"
+files = ["build/rev3/src/tb/fifo_unit_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
 # the project's own checks on revision 3.0 and its new logic, each planted with a bad input that it must fail
 # on. A source fault is patched into the copy that make rev3-src builds, since revision 3.0's own patches would
 # not apply over it.
@@ -138,7 +144,9 @@ build = "make rev3-src && patch -s -d build/rev3/src -p1 < tests/cases/four_stat
 command = "make rev3-check-four-state"
 says = "wrong mux samples"
 
-# bench: the function kept from revision 2.1, and the fixes of errata E6 to E8
+# bench: the function kept from revision 2.1, and the fixes of errata E6 to E8. The read check of the receive
+# FIFO is masked at the block's ports by the word lock, which the same reset drops, so the FIFO's unit bench,
+# which the coverage check runs, is the one that sees it.
 [[fault]]
 name = "lock_lost_edge_late"
 build = "make rev3-src && sh tests/cases/eco2/late_lock_edge.sh build/rev3/src/rtl/ahb_regs.v"
@@ -147,7 +155,7 @@ fails = "bench"
 [[fault]]
 name = "fifo_read_not_checked"
 build = "make rev3-src && patch -s -d build/rev3/src -p1 < tests/cases/bench/rev3_read_not_checked.patch"
-fails = "bench"
+fails = "coverage"
 
 [[fault]]
 name = "fifo_pointer_taken_short"
