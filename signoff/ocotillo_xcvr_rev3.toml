@@ -59,6 +59,11 @@ to = ["u_rx_fifo.copies"]
 reason = "each entry is copied on the read clock every cycle by a first-stage register with no enable, so that a write-side reset that clears the entries meets only first stages; the read side selects a copy only after the write pointer that covers the entry has passed u_rx_fifo.u_wr_gray_sync, at least two read cycles after the write, and passes the word on only if the synchronizer of the write side's reset flag still shows it up two cycles after the read"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clocking.u_rx_mux.u_sync_half.stage2"]
+reason = "the receive mux enables change only while both of its gates are closed, so no receive clock edge can meet them (in func_half case analysis holds the full-rate enable, and in func_full the full-rate enable is timed in cdr_full): an enable rises at least one period of its input before the first edge through its gate, and the other enable falls before that gate can open. The receive domain takes them through rx_select_seen and rx_select_before, and a rising enable starts the sample hold and clears the equalizer ahead of the first edge through the new gate (erratum E7)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_link_ctrl.rate_half"]
 gated_by = ["u_clocking.u_rx_mux.u_sync_full.stage2", "u_clocking.u_rx_mux.u_sync_half.stage2"]
