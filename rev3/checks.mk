@@ -39,3 +39,15 @@ rev3-check-gate-sim: $(REV3_SRC)/design.json
 	$(MAKE) --no-print-directory check-gate-sim $(REV3_CHECKS)
 rev3-check-reset-sweep:
 	$(MAKE) --no-print-directory check-reset-sweep $(REV3_CHECKS)
+
+# the receive FIFO's unit bench on its own, three seeds, which the coverage check also runs. At the block's ports
+# the frame engine hides a word that the read check should have dropped, so this is where a fault there shows.
+.PHONY: rev3-check-fifo
+rev3-check-fifo: rev3-src
+	@mkdir -p build/checks/fifo_unit; status=0; for seed in 1 2 3; do \
+		$(CHECK_TOOLS) sh -c 'timeout 600 $$SIMULATE --top fifo_unit_tb $(REV3_SRC)/rtl/sync_2ff.v $(REV3_SRC)/rtl/async_fifo.v \
+			$(REV3_SRC)/tb/fifo_unit_tb.sv +seed='$$seed > build/checks/fifo_unit/seed$$seed.log 2>&1; \
+		result=$$(grep '^BENCH' build/checks/fifo_unit/seed$$seed.log | tail -n 1); \
+		echo "seed $$seed: $${result:-no bench result}"; \
+		case "$$result" in "BENCH PASS"*) ;; *) status=1 ;; esac; done; \
+	if [ $$status = 0 ]; then echo "CHECK PASS fifo_unit"; else echo "CHECK FAIL fifo_unit"; fi; exit $$status

@@ -163,7 +163,7 @@ rev3-check-views:
 # the reset-phase sweep take the same variables.
 REV3_OWN_CHECKS := rev3-check-clock-tree rev3-check-flow rev3-check-scan rev3-check-four-state \
 	rev3-check-four-state-netlist rev3-check-spares rev3-check-reset-reach rev3-check-clock-phase \
-	rev3-check-clock-switch rev3-check-views rev3-lists rev3-check-gate-sim rev3-check-reset-sweep
+	rev3-check-clock-switch rev3-check-views rev3-lists rev3-check-fifo rev3-check-gate-sim rev3-check-reset-sweep
 rev3-own-checks: rev3-src
 	@failed=""; for check in $(REV3_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check REV3_FLOW_DEF=$(REV3_ROUTE)/6_final.def || failed="$$failed $$check"; done; \

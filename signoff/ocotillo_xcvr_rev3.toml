@@ -150,8 +150,8 @@ command = "make rev3-check-four-state"
 says = "wrong mux samples"
 
 # bench: the function kept from revision 2.1, and the fixes of errata E6 to E8. The read check of the receive
-# FIFO is masked at the block's ports by the word lock, which the same reset drops, so the FIFO's unit bench,
-# which the coverage check runs, is the one that sees it.
+# FIFO is masked at the block's ports by the word lock, which the same reset drops, so the FIFO's unit bench
+# is the one that sees it.
 [[fault]]
 name = "lock_lost_edge_late"
 build = "make rev3-src && sh tests/cases/eco2/late_lock_edge.sh build/rev3/src/rtl/ahb_regs.v"
@@ -160,7 +160,8 @@ fails = "bench"
 [[fault]]
 name = "fifo_read_not_checked"
 build = "make rev3-src && patch -s -d build/rev3/src -p1 < tests/cases/bench/rev3_read_not_checked.patch"
-fails = "coverage"
+command = "make rev3-check-fifo"
+says = "BENCH FAIL the reset value was passed on"
 
 [[fault]]
 name = "fifo_pointer_taken_short"
