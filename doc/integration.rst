@@ -620,6 +620,67 @@ pin, shape, obstruction and antenna figure equal, so the chip's floorplan and
 routing need not change. The masks to make again are the seven layers of the
 table above.
 
+Revision 3.0
+------------
+
+Revision 3.0 (ID 0x0C07_0300) has the function of revision 2.1 and fixes
+errata E5 to E8 in the RTL (*ocotillo-xcvr Specification*, Resets in revision
+3.0). It is a new layout from synthesis in release 1.0's outline. The
+abstract-change check compares its LEF with release 1.1's: the outline, every
+pin and the obstructions are the same, and only the antenna figures of the
+pins' nets differ, so the chip's floorplan and routing take it unchanged. Its
+figures come from run rev3-layout-4, whose layout run signoff-10 built again
+from a clean checkout byte for byte, and from that run's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 3.0
+   * - registers
+     - ID 0x0C07_0300, otherwise revision 2.1's register map
+   * - resets
+     - A reset pin clears at once only its own domain's registers. Other
+       domains learn of it through a synchronizer within three of their
+       cycles, so the bus end of a transfer follows a core or receive reset
+       within three hclk cycles (*ocotillo-xcvr Interface*, Resets at the ports in
+       revision 3.0).
+   * - power-up
+     - pll_half, cdr_full and cdr_half must stay low until 200 ns after
+       hresetn's release, with pll_full and hclk running, so that the clock
+       monitors clear the held inputs' synchronizers.
+   * - front end
+     - After fe_rate_half changes, the front end must send at the new rate
+       from the later of 60 ns and the old clock's fourth rising edge. The
+       block ignores the first 40 receive edges after a receive gate opens
+       (*ocotillo-xcvr Interface*).
+   * - cells
+     - 32,481 cells after synthesis with 4,847 registers, which start the
+       outline at 54.3 % against 53 % for release 1.0
+   * - clock insertion at the slow corner, func_full
+     - core 2.193 to 2.698 ns, receive 1.982 to 2.125 ns, bus 1.463 to 1.592 ns
+   * - timing
+     - setup +0.065 ns and hold +0.119 ns, the worst of every mode and corner
+   * - reset arrival at the slow corner
+     - rst_core_n 4.046 ns, rst_rx_n 3.407 ns, hresetn 2.920 ns
+   * - mux phases while switching
+     - at least 3.562, 3.567 and 3.566 ns at the slow, typical and fast
+       corners
+   * - scan
+     - eight chains: core 729, 729, 729 and 730, receive 478 each and bus
+       496 flops. Only the spare flops are off the chains.
+   * - spare cells
+     - 440 spare cells and 132 tie cells in 44 groups, 6,945.5 um2, every
+       row point within 145.2 um of a group (``rev3/spares.csv``)
+   * - power on the workload, typical corner
+     - 47.81 mW, against 45.69 mW for release 2.1
+
+The pins and supply straps are those of release 1.1, and the clocks, port
+budgets and constraints are unchanged. Every view must be taken again: the GDS,
+netlist, SPEF, Liberty views and stand-alone constraints (``make rev3-views``,
+written to ``build/rev3/views``). Test patterns must be generated again, since
+the chains are longer. Every mask changes.
+
 Errata
 ------
 

@@ -38,6 +38,12 @@ and tests of a later revision are patches that make applies to a copy under
      - metal-only change 2 on release 2.0's routed layout
      - ``signoff/ocotillo_xcvr_compact_eco2.toml``, ``build/eco2``
      - a0db1f1
+   * - 3.0
+     - 3.0, 0x0C07_0300
+     - revision 2.1 with errata E5 to E8 fixed in the RTL, synthesized again
+       and laid out in release 1.0's outline with release 1.1's pins
+     - ``signoff/ocotillo_xcvr_rev3.toml``, ``build/rev3``
+     - 33d6cbf (run release-6)
 
 The latest whole run, signoff-9 on a clean checkout of 9b4ecda, built the four
 layouts again in 9,673 s. It gave SIGNOFF PASS with LOCK PASS for the four
@@ -45,8 +51,10 @@ configurations, each with its record check equal to ``runs/signoff.csv`` and
 every fault that a whole run plants caught. Every own check passed on every release except the
 gate-level check, whose slow run 12 fails on erratum E8 (see Gate-level runs
 with delays below). No released layout has changed since its release.
+Run signoff-10 signed the four releases off again from a clean checkout of
+789f7a0, with the same own-check results, and release 2.1 gave SIGNOFF PASS with LOCK PASS and all eleven planted faults caught once its planted late data path was judged on gate-level run 1 (commit 8b312fb, run again at c004f31).
 
-Errata E5 to E8 hold for all four releases. The Integration Notes give each
+Errata E5 to E8 hold for all four releases and are fixed in revision 3.0. The Integration Notes give each
 erratum's case, effect, workaround and fix (*ocotillo-xcvr Integration Notes*,
 Errata), and each one has a pending row in ``signoff/pending``. The section of
 each release below gives how the errata showed on its layout.
@@ -872,3 +880,108 @@ Revision 3.0
 
 Revision 3.0 is described in the project's README and in *ocotillo-xcvr
 Integration Notes*.
+
+Revision 3.0
+------------
+
+Revision 3.0 (ID 0x0C07_0300) has the function of revision 2.1 and fixes
+errata E5 to E8. It is laid out afresh from synthesis in release 1.0's outline,
+with the pin places of release 1.1 and the derivative's spare-cell grid. Its
+RTL is a patch on revision 2.1's (``rev3/rtl.patch``), each hunk naming its
+erratum or design review row, and its tests a patch on the bench
+(``rev3/tb.patch``). The plan's changes are in the Specification (Resets in
+revision 3.0, Clock muxes in revision 3.0) and the Interface, and the cases
+that they were reviewed against are rows H1 to H14 of the design review table
+(*ocotillo-xcvr Design Review*, Revision 3.0). What it means for the chip is
+given in *ocotillo-xcvr Integration Notes*, Revision 3.0.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` makes the patched copy (``make rev3-src``), synthesizes and
+lays it out (``make rev3-route``, flow variant ``flow/rev3/``, build folder
+``build/rev3``), and runs ``signoff run signoff/ocotillo_xcvr_rev3.toml``,
+``make rev3-views`` and ``make rev3-own-checks``. The erratum tests run with
+``make errata-2.1`` and ``make errata-3.0``. CI runs its lock, design, bench,
+coverage and mutants checks, its flow through placement with the flow check,
+equivalence and the early sign-off.
+
+Run signoff-10 built the layout from a clean checkout of f5fde3b, byte for byte
+the layout of run rev3-layout-4, and every own check passed on it at fa75ed1.
+The release run at 33d6cbf gave SIGNOFF PASS with LOCK PASS (run release-6), with all 30 planted faults caught.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures are from run rev3-layout-4, whose layout run signoff-10 built again byte for byte from a clean checkout, unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+   * - setup, slow corner
+     - slack >= 0
+     - func_full +0.065 ns, func_half +1.680 ns, scan_shift +18.207 ns
+   * - hold, every corner
+     - slack >= 0
+     - +0.119 ns (fast corner, every mode)
+   * - core and receive insertion, slow
+     - 2.0 to 2.7 ns, at most 2.7 ns
+     - 2.193 to 2.698 ns (func_full), 1.982 to 2.125 ns
+   * - skew, slow
+     - at most 0.6 ns
+     - core 0.505 ns, receive 0.143 ns, bus 0.129 ns
+   * - clock mux phases while switching, three corners
+     - no phase under 3.5 ns, then relock
+     - 3.562 ns slow, 3.567 ns typical, 3.566 ns fast; the link relocks and
+       passes frames at each corner
+   * - reset-phase sweep, slow and fast corners, both rates
+     - no phase under 3.5 ns, no timing check at a clock gate
+     - 3.563 ns slow, 3.567 ns fast, no failing episode of 6,144
+   * - gate-level simulation with delays, three corners
+     - every bench run passes, no known fault
+     - 36 of 36
+   * - erratum tests
+     - each fails on release 2.1 and passes on revision 3.0
+     - all four (run errata-1)
+   * - reset reach, slow corner
+     - one cycle (7.142 ns, 20 ns for hresetn)
+     - rst_core_n 4.046 ns, rst_rx_n 3.407 ns, hresetn 2.920 ns
+   * - start utilization
+     - 53 %
+     - 54.3 %, with 32,481 cells and 4,847 registers after synthesis
+   * - spare cells
+     - every row point within 150 um of a group
+     - 440 spares and 132 tie cells in 44 groups, 6,945.5 um2, 145.2 um
+       (``rev3/spares.csv``, written by the stage)
+   * - scan
+     - every register but the spare flops on a chain
+     - core 729, 729, 729, 730, receive 478 x3, bus 496; 44 spare flops off
+   * - power on the workload, typical corner
+     - none
+     - 47.81 mW, against 45.69 mW in release 2.1
+   * - static IR drop per rail
+     - 2.5 %
+     - 0.094 % (1.13 mV)
+   * - DRC, LVS, antenna
+     - clean
+     - pass, pass, pass (run release-6)
+   * - coverage, mutants
+     - 90 %, and 85 % and 70 %
+     - lines 99.4 %, branches 97.1 %, mutants 90 %, control 95 %
+
+The surviving mutants and why no port shows them are listed in run errata-1.
+
+Open
+~~~~
+
+- Three mutants of the new logic survive besides release 1.0's.
+- The receive FIFO's read check is masked at the ports by the word lock, so
+  only its unit bench (``make rev3-check-fifo``) sees it removed.
+- The core's latest register is 2 ps inside the insertion limit, and the start
+  utilization is 54.3 % against 53 %.
+- The released four-state cases that start mux inputs unknown do not apply,
+  since the power-up sequence holds those inputs low.
+

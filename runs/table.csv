@@ -40,4 +40,8 @@ gatesim-1,2ec1ebc,gate-level runs with delays on the build of release-4,6,31869,
 signoff-9,9b4ecda,whole sign-off of releases 1.0 1.1 2.0 and 2.1 with the gate-level and reset reach checks,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,four configurations SIGNOFF PASS with LOCK PASS and record equal; every planted fault caught; own checks pass but the gate-level check (22 to 23 of 24 runs per release)
 gatesim-2,3ca5258,gate-level sets of the four releases on the build of signoff-9,6,31869,-,1504.32 x 941.22,-,-,-,-,-,-,-,23 of 24 runs pass on each release; slow run 12 fails on erratum E8
 release-5,9b4ecda,release run of revision 2.1 with the gate-level faults,6,31869,994208,1504.32 x 941.22,61.9,70.2,0.201,0.000,0.103,0,0,signoff run --release: SIGNOFF PASS; 15 planted faults fail their checks
-rev3-signoff-1,727ac1b,sign-off of revision 3.0 on its first complete layout (working build),6,32404,-,1504.32 x 941.22,54.4,-,0.232,0.000,0.095,-,-,SIGNOFF FAIL on crossings (two entries matching nothing; removed and --only crossings then passed) and record (no row yet); every other check passed
+rev3-signoff-1,727ac1b,sign-off of revision 3.0 on its first complete layout (working build),6,32404,-,1624.80 x 1016.82,54.4,-,0.232,0.000,0.095,-,-,SIGNOFF FAIL on crossings (two entries matching nothing; removed and --only crossings then passed) and record (no row yet); every other check passed
+rev3-layout-4,cfa526a,layout of revision 3.0 with the capture gate change (working build),6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,-,-,the sweep's finding at the capture gates fixed (H14); timing groups pass; every own check but the abstract change passes
+errata-1,cfa526a,erratum tests E5 to E8 on releases 2.1 and revision 3.0,6,-,-,-,-,-,-,-,-,-,-,each test fails on 2.1 where it must and passes on 3.0 at three corners; mutants 90 % and 95 %
+signoff-10,789f7a0 f5fde3b,whole sign-off of releases 1.0 to 2.1 and own checks of revision 3.0 from two clean checkouts,6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,-,-,1.0 1.1 2.0 SIGNOFF PASS; 2.1 SIGNOFF PASS once its late-path fault was judged on run 1; every own check of 3.0 passes; released levels pass all own checks but the gate-level check (E8)
+release-6,33d6cbf,release run of revision 3.0,6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,0,0,signoff run --release: SIGNOFF PASS with LOCK PASS; 30 planted faults caught; record equal
