@@ -1,5 +1,5 @@
 Revision 3.0, layout 4: the capture gates' enable, and the own checks on the final layout
-========================================================================================
+=========================================================================================
 
 The reset-phase sweep ran first on layout 3 (run rev3-layout-1) with the
 sweep's classes as committed, at the slow and fast corners and both rates,
