@@ -78,7 +78,10 @@ the port's.
 
 The runs of E5 and E6 on release 2.1 also meet timing checks outside the
 synchronizers' first stages that no erratum line matches (325 and 170 for E5,
-19 and 4 for E6, slow and fast). They were not traced in this run. On revision
+19 and 4 for E6, slow and fast). They were not traced in this run. These counts
+were made with an empty known-fault list. Run trace-1 traced them later: the E6
+run's are all of E5 and E6, and the E5 run's are of E5, E7's event, ordinary
+rate changes and a reset pin reaching core_config_dirty. On revision
 3.0 every run passed at all three corners with an empty known-fault list. The
 shortest phases seen were core_clk 3.565 ns, rx_clk 3.572 ns, the receive mux
 3.563 ns and the core mux 3.564 ns at the slow corner, against 3.539, 3.525,
@@ -128,4 +131,4 @@ of 30 (90 %) and 19 of 20, and ``--only lock,design,bench`` passed with 19 of
 
 Not run: the erratum runs at the typical corner on release 2.1, and
 ``bus_reset_apply`` with delays. The timing checks outside the erratum lines on
-release 2.1 were not traced.
+release 2.1 were not traced in this run (see run trace-1).
