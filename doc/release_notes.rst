@@ -45,14 +45,14 @@ and tests of a later revision are patches that make applies to a copy under
      - ``signoff/ocotillo_xcvr_rev3.toml``, ``build/rev3``
      - 33d6cbf (run release-6)
 
-The latest whole run, signoff-9 on a clean checkout of 9b4ecda, built the four
-layouts again in 9,673 s. It gave SIGNOFF PASS with LOCK PASS for the four
-configurations, each with its record check equal to ``runs/signoff.csv`` and
-every fault that a whole run plants caught. Every own check passed on every release except the
-gate-level check, whose slow run 12 fails on erratum E8 (see Gate-level runs
-with delays below). No released layout has changed since its release.
-Run signoff-10 signed the four releases off again from a clean checkout of
-789f7a0, with the same own-check results, and release 2.1 gave SIGNOFF PASS with LOCK PASS and all eleven planted faults caught once its planted late data path was judged on gate-level run 1 (commit 8b312fb, run again at c004f31).
+The latest whole run, signoff-11, was one ``make signoff`` on a clean checkout
+of e407f96. It built all five layouts in about 27 minutes and took 13,697 s in
+all. It gave SIGNOFF PASS for the five configurations, each with its lock check
+passing and its record check equal to ``runs/signoff.csv``, and every fault
+that a whole run plants caught. Every own check passed on revision 3.0, and on
+every earlier release except the gate-level check, whose slow run 12 fails on
+erratum E8 (see Gate-level runs with delays below). No released layout has
+changed since its release.
 
 Errata E5 to E8 hold for all four releases and are fixed in revision 3.0. The Integration Notes give each
 erratum's case, effect, workaround and fix (*ocotillo-xcvr Integration Notes*,
@@ -762,6 +762,17 @@ Open
 - The stage's routing session and the splice of its wiring are own scripts
   around the router, and hold only as long as the router keeps special wiring
   in place.
+- The assertion of rst_rx_n or rst_core_n reaches the data input of
+  rx_config_dirty or core_config_dirty through the clear of the bus side's
+  reset synchronizer, with no phase to hclk. On the router's own extraction
+  gate-level run 3 meets it as a setup check 2 ps inside the cell's window.
+  In the traced events the flag's value could not start a transfer, but this
+  was reasoned, not proven (run trace-1). Revision 3.0 synchronizes these
+  resets in bus_clk.
+- The FFE's sample registers meet setup checks while the receive mux and the
+  front end's sample timing differ, after a core reset at half rate (E7) and
+  in the changeover of the rate change that follows it. Whether the
+  changeover's checks are allowed was not settled (run trace-1).
 - What stays open in release 2.0 holds for release 2.1 too.
 
 The failure that run signoff-8 showed under the layout's delays, where
@@ -878,12 +889,6 @@ Open in the gate-level runs:
 Revision 3.0
 ------------
 
-Revision 3.0 is described in the project's README and in *ocotillo-xcvr
-Integration Notes*.
-
-Revision 3.0
-------------
-
 Revision 3.0 (ID 0x0C07_0300) has the function of revision 2.1 and fixes
 errata E5 to E8. It is laid out afresh from synthesis in release 1.0's outline,
 with the pin places of release 1.1 and the derivative's spare-cell grid. Its
@@ -906,14 +911,17 @@ lays it out (``make rev3-route``, flow variant ``flow/rev3/``, build folder
 coverage and mutants checks, its flow through placement with the flow check,
 equivalence and the early sign-off.
 
-Run signoff-10 built the layout from a clean checkout of f5fde3b, byte for byte
-the layout of run rev3-layout-4, and every own check passed on it at fa75ed1.
-The release run at 33d6cbf gave SIGNOFF PASS with LOCK PASS (run release-6), with all 30 planted faults caught.
+Run signoff-11, one ``make signoff`` on a clean checkout of e407f96, built the
+layout byte for byte as run rev3-layout-4 did, gave SIGNOFF PASS with the lock
+and record checks passing, and every own check passed on it. The release run
+at 33d6cbf gave SIGNOFF PASS with all 30 planted faults caught (run
+release-6).
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Figures are from run rev3-layout-4, whose layout run signoff-10 built again byte for byte from a clean checkout, unless the row names another run.
+Figures are from run signoff-11, whose layout is byte for byte that of run
+rev3-layout-4, unless the row names another run.
 
 .. list-table::
    :header-rows: 1

@@ -45,3 +45,5 @@ rev3-layout-4,cfa526a,layout of revision 3.0 with the capture gate change (worki
 errata-1,cfa526a,erratum tests E5 to E8 on releases 2.1 and revision 3.0,6,-,-,-,-,-,-,-,-,-,-,each test fails on 2.1 where it must and passes on 3.0 at three corners; mutants 90 % and 95 %
 signoff-10,789f7a0 f5fde3b,whole sign-off of releases 1.0 to 2.1 and own checks of revision 3.0 from two clean checkouts,6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,-,-,1.0 1.1 2.0 SIGNOFF PASS; 2.1 SIGNOFF PASS once its late-path fault was judged on run 1; every own check of 3.0 passes; released levels pass all own checks but the gate-level check (E8)
 release-6,33d6cbf,release run of revision 3.0,6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,0,0,signoff run --release: SIGNOFF PASS with LOCK PASS; 30 planted faults caught; record equal
+trace-1,e407f96,trace of the untraced timing checks on release 2.1 (working build),6,-,-,-,-,-,-,-,-,-,-,rx_config_dirty check is rst_rx_n's assertion reaching a bus register's data input; E5 run's checks are E5 E7 and rate changes; E6 run's are E5 and E6
+signoff-11,e407f96,whole make signoff of all five levels from one clean checkout,6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,0,0,SIGNOFF PASS at all five levels with lock and record checks passing; every own check of 3.0 passes; released levels fail only the gate-level check (E8); 13697 s
