@@ -656,3 +656,4 @@ $(ECO2_ROUTE)/cells.png: $(ECO2_ROUTE)/6_final.odb eco2/picture.tcl
 eco2-route: $(ECO2_ROUTE)/cells.png
 
 include rev3/rev3.mk rev3/layout.mk rev3/checks.mk rev3/errata.mk
+include g156/g156.mk

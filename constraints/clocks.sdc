@@ -2,6 +2,12 @@
 set core_mux u_clocking.u_core_mux
 set rx_mux u_clocking.u_rx_mux
 
+# word-clock period of the level. A faster grade sets word_ns in its own mode files before it sources these.
+if {![info exists word_ns]} {
+    set word_ns 7.142
+}
+set half_ns [expr {2 * $word_ns}]
+
 # pin clocks
 if {$mode eq "scan_shift"} {
     create_clock -name pll_full -period 40.0 [get_ports pll_full]
@@ -12,10 +18,10 @@ if {$mode eq "scan_shift"} {
     create_clock -name cdr_half -period 40.0 [get_ports cdr_half]
     create_clock -name hclk -period 40.0 [get_ports hclk]
 } else {
-    create_clock -name pll_full -period 7.142 [get_ports pll_full]
-    create_clock -name pll_half -period 14.284 -waveform {0 7.142} [get_ports pll_half]
-    create_clock -name cdr_full -period 7.142 [get_ports cdr_full]
-    create_clock -name cdr_half -period 14.284 [get_ports cdr_half]
+    create_clock -name pll_full -period $word_ns [get_ports pll_full]
+    create_clock -name pll_half -period $half_ns -waveform [list 0 $word_ns] [get_ports pll_half]
+    create_clock -name cdr_full -period $word_ns [get_ports cdr_full]
+    create_clock -name cdr_half -period $half_ns [get_ports cdr_half]
     create_clock -name hclk -period 20.0 [get_ports hclk]
 }
 

@@ -7,7 +7,7 @@ set bus_family [get_clocks hclk]
 
 # every crossing is bounded by the shortest period, so a Gray pointer or a handshake word settles within one
 # sample of the fastest clock. Hold is not checked across, because the synchronizers resolve either order.
-set crossing_ns 7.142
+set crossing_ns $word_ns
 
 # core and receive
 # receive FIFO read pointer, rate select to both recovered-clock synchronizers, reset handshakes.

@@ -31,7 +31,7 @@ set rate_select [get_ports fe_rate_half]
 set_output_delay {*}$core 0.0 $rate_select
 # fe_rate_half is the held rate select, which changes only with the link down and which the front end
 # takes over RATE_SETTLE cycles, so it is bounded like a crossing rather than given a port budget.
-set_max_delay 7.142 -ignore_clock_latency -to $rate_select
+set_max_delay $word_ns -ignore_clock_latency -to $rate_select
 # the front end samples the held select, so no hold check applies.
 set_false_path -hold -to $rate_select
 
@@ -60,6 +60,6 @@ set_input_delay {*}$rx 0.0 [get_ports rst_rx_n]
 set scan [get_ports scan_in*]
 set_input_delay {*}$core 0.0 $scan
 # scan data is ignored while scan_en is low, so in these modes the scan inputs only keep a bound.
-set_max_delay 7.142 -ignore_clock_latency -from $scan
+set_max_delay $word_ns -ignore_clock_latency -from $scan
 # no hold check applies to an ignored input.
 set_false_path -hold -from $scan

@@ -576,3 +576,87 @@ the RTL was written.
        request through a third register, so that the acknowledge never leaves
        before the capture. The receive domain is changed the same way.
      - the reset-phase sweep on revision 3.0
+
+156.25 MHz grade
+----------------
+
+The plan of release 4.0 was reviewed by one reviewer who had no part in it and
+read only the requirements and the changed specification and DSP documents.
+The reviewer worked by hand the wander loop at its limits of estimate, step and
+count, an LMS update of each sign at the coefficient limits, a sample from the
+port to the decision port, a rate change and each reset through every changed
+pipeline with the sample hold, and each port budget at 6.4 ns against the
+insertion window. The wander candidates, the LMS copies at saturation, the
+latency and the port budgets held. Nothing was simulated in the review. Each
+finding below was fixed in the plan before the RTL was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The plan kept the 3.5 ns phase target in one table and gave 3.136 ns in
+       another, and a 6.4 ns clock has 3.2 ns phases.
+     - serious
+     - The grade's own target is 3.136 ns (3.5 ns times 6.4/7.142), stated
+       once in the grade's section; the release's 3.5 ns stays for 1.0 to
+       3.0.
+     - the grade's clock switch and phase checks
+   * - K2
+     - The reset pin bound misses after global routing, and the plan said both
+       that it scales and that it does not.
+     - serious
+     - The pin and tree bounds (1.5 and 3.5 ns from the mean arrival) are
+       kept and must be met by the layout; only the assertion at the outputs
+       scales to 6.4 ns.
+     - the layout's run records and the reset reach check
+   * - K3
+     - A CRC-32 path misses by 0.078 ns after global routing with no change
+       named.
+     - serious
+     - Named, and left to the repair after routing with its slack recorded.
+     - the layout's run records and sign-off's timing
+   * - K4
+     - The sample hold's 40 edges end 202.4 ns after M at 6.4 ns, 2.4 ns past
+       the front end's 200 ns.
+     - serious
+     - At the grade the front end must drive the new rate from 175 ns after M
+       (Interface and Integration Notes), which leaves 27.4 ns.
+     - the erratum tests at the grade's periods
+   * - K5
+     - Copies on the equalizer's hold reset would be cleared by a rate change
+       while the accumulators keep their taps, and the port tables showed one
+       bus.
+     - minor
+     - The copies are in rx_lms on the receive reset alone; the port tables
+       give both buses.
+     - the proof of the copies and the DSP bench
+   * - K6
+     - Synthesis could merge the copies with the accumulators' top bits.
+     - minor
+     - Registers are kept as written, and 96 copies are counted in the
+       netlist.
+     - the grade's equality check on the netlist
+   * - K7
+     - The 5.0 ns reset arrival limits leave about 0.25 ns at 6.4 ns.
+     - minor
+     - 4.2 ns at the grade, which keeps the 2.14 ns margin of revision 3.0.
+     - the grade's reset reach check
+   * - K8
+     - The budget table left out the packetizer and transmit bits and did not
+       say that it excludes OCV.
+     - minor
+     - Rows added and the basis stated.
+     - sign-off's port budgets
+   * - K9
+     - Nothing showed that the grade matches revision 3.0 cycle for cycle in
+       the transmit frame engine.
+     - minor
+     - The changed units are proven equal to revision 3.0's, register for
+       register, and the copies by induction.
+     - the grade's equality check

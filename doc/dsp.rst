@@ -95,6 +95,37 @@ The update subtracts because the error is ``z - A*d``. At reset the cursor accum
 The block sets ``FFE_TAPS`` to 6. After a receive reset both the LMS update and the wander
 loop hold until the configuration reload brings the bus's enables, a few bus cycles later.
 
+Arithmetic of the 156.25 MHz grade
+----------------------------------
+
+Release 4.0 keeps every word width, scaling and rule above and changes two
+arithmetic forms, so that its decisions, error signs, estimate and
+coefficients equal revision 3.0's in every cycle.
+
+The wander update is chosen, not added, after the count. With ``s`` =
+2^(15 - wander_step) and ``w`` the 26-bit estimate (integer and fraction), the
+nine candidates are::
+
+   c(k) = w + (k - 4) * s   (mod 2^26),   k = 0 .. 8
+
+and each offset candidate is the integer part of ``c(k)`` plus or minus ``T``
+or ``A`` (mod 2^12), which equals the revision's offset register after the same
+update because adding ``T`` at bit 14 commutes with the step. The register
+inputs are ``c(ones)`` and its offsets, or ``c(4)`` and its offsets when the
+estimate holds. ``c(4)`` is ``w`` itself, with the offsets rebuilt from the
+present ``T`` and ``A``, which is the revision's held value. The candidates
+depend only on registers and on ``wander_step``, ``T`` and ``A``, which are held
+configuration.
+
+The multipliers of lanes 0 to 3 and of lanes 4 to 7 take each coefficient from
+a copy of its accumulator's top eight bits. A copy loads bits 21 to 14 of the
+accumulator's next value whenever the accumulator loads, and resets to the
+accumulator's reset top bits (0x40 for the cursor, 0 for the other taps). The
+copies are in ``rx_lms`` and only the receive reset clears them. In release
+4.0 the ``coefficients`` port of both units gives way to ``coefficients_low``
+(lanes 0 to 3) and ``coefficients_high`` (lanes 4 to 7), each 56 bits with tap
+``k`` in bits ``8k+7`` to ``8k``.
+
 Defaults
 --------
 

@@ -474,6 +474,10 @@ the rule above.
    * - from 200 ns after M
      - driven at the new rate
 
+The 156.25 MHz grade (release 4.0) counts the same edges at 6.4 ns, so its
+front end must drive fe_samples at the new rate from 175 ns after M, with M
+defined as above.
+
 Bus
 ---
 
@@ -506,8 +510,9 @@ Register map
      - ID
      - RO
      - 0x0C07_0300
-     - block code and revision (0x0C07_0201 in revision 2.1, 0x0C07_0101 in
-       revision 1.1, 0x0C07_0100 in revision 1.0)
+     - block code and revision (0x0C07_0400 in the 156.25 MHz grade, release
+       4.0, 0x0C07_0201 in revision 2.1, 0x0C07_0101 in revision 1.1,
+       0x0C07_0100 in revision 1.0)
    * - 0x004
      - CTRL
      - RW, configuration

@@ -41,10 +41,11 @@ register.
    * - 15:8
      - major revision
      - 0x01 in revisions 1.0 and 1.1, 0x02 in revision 2.1, 0x03 in
-       revision 3.0
+       revision 3.0, 0x04 in the 156.25 MHz grade
    * - 7:0
      - minor revision
-     - 0x00 in revisions 1.0 and 3.0, 0x01 in revisions 1.1 and 2.1
+     - 0x00 in revisions 1.0 and 3.0 and in the 156.25 MHz grade, 0x01 in
+       revisions 1.1 and 2.1
 
 Revision 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 4, set by each frame that the
 transmit frame engine cuts at 256 words. Its event crosses from the core clock
@@ -1405,6 +1406,222 @@ Shift runs at 25 MHz (40 ns) from the pll_full pin, with 16 ns input and output
 delays on the scan ports. test_mode and scan_en are static in every mode, and
 scan_en reaches the flops and the clock gates' test enables through a buffer
 tree.
+
+156.25 MHz grade
+----------------
+
+Release 4.0 is a faster grade of revision 3.0 for 1.25 Gbaud at full rate and
+625 Mbaud at half rate. Its function is revision 3.0's, cycle for cycle at
+every port, and only the ID changes (0x0C07_0400). It is synthesized again and
+laid out afresh in the outline and pin places of release 1.1, so that a chip
+can take either grade in one floorplan.
+
+.. list-table:: Clocks of the 156.25 MHz grade
+   :header-rows: 1
+
+   * - Clock
+     - func_full and func_half
+     - scan_shift
+   * - pll_full, cdr_full
+     - 6.4 ns
+     - 40 ns
+   * - pll_half, cdr_half
+     - 12.8 ns
+     - 40 ns
+   * - hclk
+     - 20 ns
+     - 40 ns
+
+The constraints take the word-clock period from one variable, set by the
+grade's mode files, and the crossing bound and the rate-select bound follow
+it. Margins, port budgets in ns, the insertion window, layers and IR drop are
+those of the release.
+
+Budgets at 6.4 ns
+~~~~~~~~~~~~~~~~~
+
+.. list-table:: Derived budgets, slow corner
+   :header-rows: 1
+
+   * - Path
+     - At 7.142 ns
+     - At 6.4 ns
+   * - sample pin to R0, after 3.9 ns input delay, 0.2 ns uncertainty and
+       0.35 ns setup
+     - 2.69 ns
+     - 1.95 ns
+   * - packetizer pins to their registers, after 2.5 ns input delay
+     - 4.09 ns
+     - 3.35 ns
+   * - R4 to decision and error pins, after 3.6 ns output delay
+     - 3.34 ns
+     - 2.60 ns
+   * - core register to fe_tx_bits pins, after 3.6 ns
+     - 3.34 ns
+     - 2.60 ns
+   * - core register to receive stream pins, after 3.2 ns
+     - 3.74 ns
+     - 3.00 ns
+   * - SRAM read, 5.3 ns access with 5% derate, uncertainty and setup
+     - 1.03 ns
+     - 0.29 ns
+   * - one receive cycle for the wander loop, after uncertainty and setup
+     - 6.59 ns
+     - 5.85 ns
+   * - crossing bound, rate-select bound
+     - 7.142 ns
+     - 6.4 ns
+   * - reset assertion at the domain's outputs (rst_core_n, rst_rx_n)
+     - 7.142 ns
+     - 6.4 ns
+   * - shortest phase on either mux output while switching
+     - 3.5 ns
+     - 3.136 ns
+   * - later reset arrival against the earlier (hresetn, rst_rx_n), see
+       Resets in revision 3.0
+     - 5.0 ns
+     - 4.2 ns
+
+The budgets are before the 5% OCV on cells and wires, which the timing checks
+add. The bus ports keep their 9 ns budgets on the 20 ns hclk. The shortest
+phase of 3.136 ns and the reset arrival limit of 4.2 ns are the grade's own
+targets in place of 3.5 ns and 5.0 ns, measured by the project's own checks.
+The 4.2 ns limit keeps the 2.14 ns that 5.0 ns left of a 7.142 ns cycle. The
+rst_core_n limit of 12 ns is set by the 60 ns in the front end's rule below and
+is kept.
+
+The port budgets count from the mean clock arrival of the port registers, so
+they are met by placing those registers beside their pins, as in revision
+3.0, and hold only inside the insertion window. The shortest phase scales with
+the period (3.5 ns times 6.4/7.142) and leaves 64 ps of duty-cycle loss at the
+mux outputs, against the 9 ps that revision 3.0's roots lose.
+
+Path map
+~~~~~~~~
+
+Revision 3.0's RTL was synthesized and placed unchanged at 6.4 ns with its own
+flow, with scan flops, clock gates, 5% OCV and 0.2 ns uncertainty (run
+g156-trial-1). Before timing repair, with ideal clocks, the failing endpoints
+fall into five classes:
+
+.. list-table:: Failing endpoints at placement before timing repair, func_full, slow
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack
+     - Cells on the worst path
+     - Worst path
+   * - transmit frame engine
+     - 87
+     - -2.006 ns
+     - 34
+     - frame table pointer to the replay timer's expiry flag
+   * - wander loop
+     - 71
+     - -1.176 ns
+     - 35
+     - estimate fraction through the step add to the offset registers
+   * - FFE and LMS
+     - 96
+     - -1.008 ns
+     - 26
+     - LMS accumulator through the multipliers to R1
+   * - resets
+     - 12
+     - -0.794 ns
+     - 11
+     - rst_rx_n pin to the cells that it clears at once
+   * - SRAM access
+     - 51
+     - -0.461 ns
+     - 22
+     - write pointer to the SRAM address register; DOUT to the capture
+       register
+
+No endpoint of the slicers, the FIFO, the ports, the clocking or the other
+units misses. On the FFE path half of the 6.85 ns goes on the fanout of one
+coefficient bit, which drives 48 multiplier inputs over the eight lanes. After
+the flow's timing repair, the clock tree and global routing, only the reset
+pin bound (-0.093 ns) and one CRC-32 path (-0.078 ns) still miss, while core
+insertion reaches 2.873 ns, outside the window.
+
+Changes at the causes
+~~~~~~~~~~~~~~~~~~~~~
+
+Wander loop. The estimate's next value is one of nine, since the count of
+positive error signs is 0 to 8. The grade computes all nine from the registers
+in parallel with the compares::
+
+   candidate(k) = w + (k - 4) * 2^(15 - wander_step),   k = 0 .. 8
+
+together with each candidate's four offsets, and the count selects one. A held
+estimate takes candidate 4, which is the present estimate with its offsets
+rebuilt, exactly as revision 3.0 loads them. The loop becomes one compare, a
+one-bit select, a count of eight signs and a nine-way select, and the shift
+and the 26-bit add leave it. Every register of the loop keeps its width,
+value and timing, so the decisions, errors and estimate are revision 3.0's in
+every cycle.
+
+FFE and LMS. The coefficients at the multipliers come from two copies of the
+top eight bits of each accumulator, one for lanes 0 to 3 and one for lanes 4 to
+7, placed with their lanes. Each copy is loaded with the accumulator's new top
+bits at the same edge and under the same enable, and resets to the same value,
+so it equals the accumulator's top bits in every cycle. A coefficient bit then
+drives 24 multiplier inputs over half the lane row. The multipliers and adder
+trees keep their stages.
+
+Transmit frame engine. The cumulative acknowledgement is taken when its
+distance is at most the highest sent index after the word choice. The grade
+compares the distance with the present highest index and with the index of the
+frame that the word choice may start, in parallel, and the start decision only
+selects between the two results. The replay timer's clear and its expiry flag
+then no longer wait for the word choice's compares.
+
+Coefficient copies sit in ``rx_lms`` and are cleared by the receive reset
+alone, like the accumulators, never by the equalizer's reset of the sample
+hold. Synthesis keeps every register as written, so the copies are not merged
+back into the accumulators, and the grade's checks count 96 copy registers in
+the netlist at FFE_TAPS = 6.
+
+The CRC-32 path that still misses after global routing (transmit word register
+to the frame CRC register, 16 cells, -0.078 ns on the router's estimate) is left
+to the flow's repair after routing, with the slack of each layout in its run
+record.
+
+Resets. Two bounds apply, and only the second scales with the period. The
+flow bounds the path from each reset pin to its synchronizers and to the cells
+that it clears at once to 1.5 ns after the mean clock arrival, and the path
+from a synchronizer through its tree to 3.5 ns, as in revision 3.0. The
+assertion at the domain's outputs is then checked on the routed layout against
+one full-rate cycle, 6.4 ns. The trial misses the pin bound by 0.093 ns after
+global routing, where revision 3.0's layout met it, so the grade's layout must
+meet it by the same buffering.
+
+Sample hold. The hold after a receive gate opens counts the same 40 edges as
+revision 3.0, so it is shorter in time. On a change to full rate the 40th new
+edge comes at least 12.8 + 39 x 6.4 = 262.4 ns after fe_rate_half changes at
+its pin, which is 202.4 ns after M. The front end must therefore drive
+fe_samples at the new rate from 175 ns after M at the grade, in place of 200
+ns, which leaves 27.4 ns for the delay from the select to the pin and for clock
+jitter. The other cases (a change to half rate, rst_core_n, an input that
+restarts late) leave more.
+
+Cycle for cycle. The changed units are proven equal to revision 3.0's: the
+wander loop and the transmit frame engine register for register, the equalizer
+with both copies fed from one bus, and the copies equal to their accumulators'
+top bits in every cycle after a reset by induction. Every other unit is
+revision 3.0's text, and the locked bench and its receive DSP model run on the
+grade.
+
+Clock tree. The core tree is rebuilt for the grade's placement so that core
+insertion stays at least 0.1 ns inside each end of the window. The cause of
+revision 3.0's rise from 2.483 to 2.698 ns between its layouts 3 and 4 is given
+in run clocktree-1.
+
+Floorplan. The outline, pins, SRAM places and regions are revision 3.0's. No
+class on the map is limited by the distance between regions once the
+coefficient copies sit with their lanes, so nothing is moved.
 
 Sign-off
 --------

@@ -60,7 +60,7 @@ proc define_modes {} {
 proc read_modes {} {
     foreach mode $::modes {
         utl::redirectStringBegin
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode constraints/$mode$::grade.sdc
         set messages [utl::redirectStringEnd]
         puts -nonewline $messages
         # STA-1556 only says that a mode has two scenes.

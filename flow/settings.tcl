@@ -4,6 +4,8 @@ set sram RM_IHPSG13_1P_256x32_c2_bm_bist
 set top $::env(FLOW_TOP)
 set build $::env(FLOW_BUILD)
 set sdc $::env(FLOW_SDC)
+# a faster grade reads its own mode files, named with its suffix (func_full_156.sdc)
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
 
 # floorplan
 set utilization 0.53

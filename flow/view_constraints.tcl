@@ -41,7 +41,7 @@ foreach command $recorded {
 }
 
 set ::clock_tree_built 1
-source constraints/$view_mode.sdc
+source constraints/$view_mode$grade.sdc
 read_spef $parasitics
 
 # object lists as queries

@@ -19,7 +19,7 @@ source $platform/setRC.tcl
 proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
-read_sdc constraints/$view_mode.sdc
+read_sdc constraints/$view_mode$grade.sdc
 # the corner's own extraction, since the router's nominal one left the slow view's outputs up to 0.23 ns early
 read_spef $::env(VIEW_SPEF)
 

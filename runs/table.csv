@@ -47,3 +47,4 @@ signoff-10,789f7a0 f5fde3b,whole sign-off of releases 1.0 to 2.1 and own checks 
 release-6,33d6cbf,release run of revision 3.0,6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,0,0,signoff run --release: SIGNOFF PASS with LOCK PASS; 30 planted faults caught; record equal
 trace-1,e407f96,trace of the untraced timing checks on release 2.1 (working build),6,-,-,-,-,-,-,-,-,-,-,rx_config_dirty check is rst_rx_n's assertion reaching a bus register's data input; E5 run's checks are E5 E7 and rate changes; E6 run's are E5 and E6
 signoff-11,e407f96,whole make signoff of all five levels from one clean checkout,6,32473,1042860,1624.80 x 1016.82,54.3,-,0.065,0.000,0.119,0,0,SIGNOFF PASS at all five levels with lock and record checks passing; every own check of 3.0 passes; released levels fail only the gate-level check (E8); 13697 s
+g156-trial-1,-,global route of revision 3.0 unchanged at 6.4 ns (working build),6,32386,896125,1624.80 x 1016.82,54.3,62.0,-0.093,-0.254,-,354 edges over adjusted capacity,-,map of the paths that miss: before timing repair frame engine -2.006 / wander -1.176 / FFE and LMS -1.008 / resets -0.794 / SRAM -0.461; after repair and global routing only the reset pin bound and one CRC path miss; core insertion 2.345 to 2.873 ns

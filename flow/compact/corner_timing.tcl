@@ -38,7 +38,7 @@ read_spef $timing_build/$scene.spef
 
 set ::clock_tree_built 1
 utl::redirectStringBegin
-read_sdc constraints/$timing_mode.sdc
+read_sdc constraints/$timing_mode$grade.sdc
 set messages [utl::redirectStringEnd]
 puts -nonewline $messages
 if {[regexp {WARNING STA-[0-9]+[^\n]*} $messages found]} { error "constraints, $timing_mode: $found" }
