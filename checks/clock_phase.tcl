@@ -1,12 +1,16 @@
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_1P_256x32_c2_bm_bist
-set least 3.5
+
+# shortest phase, and the mode files' suffix of a faster grade (func_full_156.sdc)
+set least [expr {[info exists ::env(CHECK_PHASE_NS)] && $::env(CHECK_PHASE_NS) ne "" ? $::env(CHECK_PHASE_NS) : 3.5}]
+set grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : ""}]
 
 proc fail {message} {
     puts "CHECK FAIL clock_phase: $message"
     exit 1
 }
+if {![string is double -strict $least]} { fail "shortest phase '$least' is not a number of ns" }
 
 # cells at the corner
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
@@ -35,9 +39,21 @@ foreach mode $modes { define_scene $mode -mode $mode -liberty $libs }
 read_spef $parasitics
 set ::clock_tree_built 1
 foreach mode $modes {
-    read_sdc -mode $mode $constraints/$mode.sdc
+    read_sdc -mode $mode $constraints/$mode$grade.sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
+}
+
+# the word-clock period that the check expects, where it gives one
+if {[info exists ::env(CHECK_WORD_NS)] && $::env(CHECK_WORD_NS) ne ""} {
+    foreach mode $modes {
+        set_mode $mode
+        set period [get_property [get_clocks pll_full] period]
+        if {abs($period - $::env(CHECK_WORD_NS)) > 1e-6} {
+            fail "pll_full has a period of $period ns in $constraints/$mode$grade.sdc, not $::env(CHECK_WORD_NS) ns"
+        }
+    }
+    puts "word-clock period $::env(CHECK_WORD_NS) ns, shortest phase $least ns"
 }
 
 # rise and fall arrivals of the clock at a pin, early and late
@@ -103,7 +119,7 @@ foreach row $figures {
         derated_low $derated_low] {
         puts [format "FIGURE %s_%s_%s_%s_ns %.3f" $corner $mode $name $kind $value]
         if {$value < $least} {
-            puts [format "under %.1f ns: %s %s %s %.3f" $least $mode $pin $kind $value]
+            puts [format "under %s ns: %s %s %s %.3f" $least $mode $pin $kind $value]
             incr short
         }
     }

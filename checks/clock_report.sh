@@ -4,7 +4,7 @@ set -eu
 
 : "${LAYOUT:?}"
 def=${1:-build/route/6_final.def}
-out=build/checks/clock_tree
+out=${CHECK_OUT:-build/checks/clock_tree}
 rm -rf "$out"
 mkdir -p "$out"
 

@@ -5,6 +5,7 @@ level=${1:-unit}
 corner=${CHECK_CORNER:-slow}
 : "${SYNTHESIZE:?}" "${LAYOUT:?}" "${SIMULATE:?}"
 cases=tests/cases/clock_switch
+bench_patches=${CHECK_BENCH_PATCH:-tb_delays.patch}
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 out=${CHECK_OUT:-build/checks/clock_switch/$level-$corner}
@@ -52,6 +53,15 @@ case $corner in
   *) fail "unknown corner $corner" ;;
 esac
 
+# word-clock period and shortest phase, which a faster grade sets
+word=${CHECK_WORD_NS:-7.142}
+phase=${CHECK_PHASE_NS:-3.5}
+for value in "$word" "$phase"; do
+  echo "$value" | grep -E -q '^[0-9]+(\.[0-9]+)?$' || fail "period or phase '$value' is not a number of ns"
+done
+export CHECK_WORD_NS=$word
+echo "word-clock period $word ns, shortest phase $phase ns"
+
 case $level in
   unit)
     top=xcvr_clocking
@@ -59,6 +69,11 @@ case $level in
     sdc=$cases/clocking.sdc
     netlist=$out/synth/synth.v
     mkdir -p "$out/synth"
+    # a copy that sets the period, since synthesis reads no file beside its constraints
+    if [ "$word" != 7.142 ]; then
+      sdc=$out/clocking.sdc
+      { echo "set word_ns $word"; cat $cases/clocking.sdc; } > "$sdc"
+    fi
     timeout 600 $SYNTHESIZE $top "$out/synth" "$sdc" \
       $rtl/xcvr_clocking.v $rtl/clk_mux.v $rtl/clk_gate.v $rtl/clk_test_mux.v \
       $rtl/sync_reset.v $rtl/sync_2ff.v > "$out/synth.log" 2>&1 || fail "synthesis, see $out/synth.log"
@@ -110,7 +125,7 @@ fi
 timeout 1800 $SIMULATE --top $harness --sdf $harness.dut=$sdf --violations "$out/violations.txt" \
   $cases/$harness.v $cases/clock_phase_monitor.v "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  > "$out/sim.log" 2>&1 || fail "simulation ended with an error, see $out/sim.log"
+  +period_ns=$word +phase_least_ns=$phase > "$out/sim.log" 2>&1 || fail "simulation ended with an error, see $out/sim.log"
 
 grep -E '^(FIGURE|CHECK)' "$out/sim.log" || true
 grep -q '^CHECK FAIL' "$out/sim.log" && fail "see $out/sim.log"
@@ -138,7 +153,7 @@ if [ $level = top ]; then
     --violations "$out/relock_violations.txt" "$netlist" \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $bench $cases/clock_phase_monitor.v $cases/relock_probe.sv \
-    "$out/reset_probe.sv" $run $skews +period_ns=7.142 \
+    "$out/reset_probe.sv" $run $skews +period_ns=$word +phase_least_ns=$phase \
     > "$out/relock.log" 2>&1 || { tail -n 20 "$out/relock.log"; fail "relock run ended with an error, see $out/relock.log"; }
 
   grep -E '^(BENCH|FIGURE|CHECK)' "$out/relock.log" || true
@@ -168,7 +183,9 @@ if [ $level = top ]; then
     for folder in $(echo $bench | tr ' ' '\n' | sed 's|/[^/]*$||' | sort -u); do
       cp "$folder"/*.sv "$half/tb/"
     done
-    patch -s -d "$half" -p1 < tb_delays.patch || fail "tb_delays.patch does not apply"
+    for bench_patch in $bench_patches; do
+      patch -s -d "$half" -p1 < "$bench_patch" || fail "$bench_patch does not apply"
+    done
     patch -s -d "$half" -p1 < $cases/half_resets.patch || fail "half_resets.patch does not apply"
     python3 checks/gate_sim.py stages "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
       "$netlist" > "$half/first_stages.txt" || fail "no first stages"
@@ -179,7 +196,7 @@ if [ $level = top ]; then
       "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
       "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $(for file in $bench; do echo "$half/tb/${file##*/}"; done) \
       $cases/clock_phase_monitor.v $cases/relock_probe.sv "$half/reset_probe.sv" \
-      +test=half_resets +seed=21 $skews +period_ns=7.142 \
+      +test=half_resets +seed=21 $skews +period_ns=$word +phase_least_ns=$phase \
       > "$half/sim.log" 2>&1 || { tail -n 20 "$half/sim.log"; fail "half-rate reset run ended with an error, see $half/sim.log"; }
 
     # The probe's count of link ups against rate switches does not apply here, since a core reset switches

@@ -55,7 +55,7 @@ for name in ${CHECK_CASES:-running stopped_all stopped_each half_all half_core};
   status=0
   timeout 900 $SIMULATE --top reset_x_tb --untimed $cases/reset_x_tb.v $cases/mux_probe_$level.v $design \
     "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
-    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" +case=$name > "$log" 2>&1 || status=$?
+    "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" +case=$name ${CHECK_WORD_NS:+"+period_ns=$CHECK_WORD_NS"} > "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
 
   echo "case $name ($seconds s)"

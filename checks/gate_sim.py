@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import bisect
 import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
@@ -8,7 +9,14 @@ from collections import defaultdict
 sys.setrecursionlimit(100000)
 
 BENCH_SCOPE = "ocotillo_tb.dut"
-SHORTEST_PERIOD_PS = 7142
+
+# the shortest clock period, the word clock's, which a faster grade gives in CHECK_WORD_NS
+try:
+    SHORTEST_PERIOD_PS = round(float(os.environ.get("CHECK_WORD_NS") or "7.142") * 1000)
+except ValueError:
+    print(f"CHECK FAIL gate_sim: word-clock period {os.environ['CHECK_WORD_NS']} is not a number of ns")
+    sys.exit(1)
+
 CLASSES = ("first_stage", "reset_assertion", "released_with_source", "known", "outside")
 
 
@@ -202,7 +210,7 @@ def probe(netlist, module, table, scope=BENCH_SCOPE):
             reference = f"{scope}.{net} " if net.startswith("\\") else f"{scope}.{net}"
             handle.write(f'  always @({reference}) $display("RESET %0.0f {index} %b", $realtime * 1000.0, {reference});\n')
 
-        # phases of both mux outputs and both clocks after the test muxes, against 3.5 ns
+        # phases of both mux outputs and both clocks after the test muxes, against the run's shortest phase
         handle.write("\n  reg measure = 1'b0;\n  initial #200.0 measure = 1'b1;\n")
         clocks = {"core_mux": "u_core_mux.u_or .X", "core_clk": "u_core_test_mux.u_mux .X",
                   "rx_mux": "u_rx_mux.u_or .X", "rx_clk": "u_rx_test_mux.u_mux .X"}

@@ -7,7 +7,7 @@ parasitics=${PARASITICS:-}
 design=${CHECK_DESIGN:-design.json}
 corners=${CHECK_CORNERS:-slow fast}
 jobs=${CHECK_JOBS:-8}
-bench_patch=${CHECK_BENCH_PATCH:-tb_delays.patch}
+bench_patches=${CHECK_BENCH_PATCH:-tb_delays.patch}
 known=${CHECK_KNOWN-checks/gate_sim_known.txt}
 out=${CHECK_OUT:-build/checks/gate_sim/$name}
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -22,6 +22,14 @@ fail() {
 for file in "$CHECK_NETLIST" "$CHECK_DEF"; do
   [ -f "$file" ] || fail "no file $file"
 done
+
+# word-clock period and shortest phase, which a faster grade sets
+word=${CHECK_WORD_NS:-7.142}
+phase=${CHECK_PHASE_NS:-3.5}
+for value in "$word" "$phase"; do
+  echo "$value" | grep -E -q '^[0-9]+(\.[0-9]+)?$' || fail "period or phase '$value' is not a number of ns"
+done
+export CHECK_WORD_NS=$word
 started=$(date +%s)
 mkdir -p "$out"
 
@@ -63,9 +71,10 @@ if [ -n "${CHECK_DELAYS_ONLY:-}" ]; then
   exit 0
 fi
 
-for file in "$design" "$bench_patch"; do
+for file in "$design" $bench_patches; do
   [ -f "$file" ] || fail "no file $file"
 done
+echo "word-clock period $word ns, shortest phase $phase ns, bench patches $bench_patches"
 rm -rf "$out/bench" "$out"/*/run*
 
 # known faults of the configuration, or none
@@ -88,7 +97,9 @@ done < "$out/bench/files.txt"
 for folder in $(sed 's|/[^/]*$||' "$out/bench/files.txt" | sort -u); do
   cp "$folder"/*.sv "$out/bench/tb/"
 done
-patch -s -d "$out/bench" -p1 < "$bench_patch" || fail "$bench_patch does not apply to the bench of $design"
+for bench_patch in $bench_patches; do
+  patch -s -d "$out/bench" -p1 < "$bench_patch" || fail "$bench_patch does not apply to the bench of $design"
+done
 bench=$(sed 's|.*/|'"$out"'/bench/tb/|' "$out/bench/files.txt" | tr '\n' ' ')
 
 # first stages of synchronizers, and a monitor on every reset net
@@ -118,7 +129,7 @@ status=0
 timeout 1800 $SIMULATE --top ocotillo_tb --top reset_probe --sdf ocotillo_tb.dut=$out/$corner/$corner.sdf \\
   --violations $run.viol $CHECK_NETLIST $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \\
   $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \\
-  $bench tests/cases/clock_switch/clock_phase_monitor.v $out/reset_probe.sv $plusargs $skews +period_ns=7.142 > $run.log 2>&1 || status=\$?
+  $bench tests/cases/clock_switch/clock_phase_monitor.v $out/reset_probe.sv $plusargs $skews +period_ns=$word +phase_least_ns=$phase > $run.log 2>&1 || status=\$?
 echo "status \$status seconds \$(( \$(date +%s) - begun ))" > $run.status
 EOF
   done < "$out/runs.txt"

@@ -159,7 +159,7 @@ if {$side eq "flat"} {
         bound_max_delay {*}$args
     }
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc constraints/$mode[setting CHECK_GRADE ""].sdc
     foreach command {set_input_delay set_output_delay set_max_delay} {
         rename $command {}
     }

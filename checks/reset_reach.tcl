@@ -33,18 +33,27 @@ read_spef $::env(CHECK_SPEF)
 set mode func_full
 set rate full
 set ::clock_tree_built 1
+if {[info exists ::env(CHECK_WORD_NS)] && $::env(CHECK_WORD_NS) ne ""} {
+    set word_ns $::env(CHECK_WORD_NS)
+}
 source constraints/clocks.sdc
+if {[info exists word_ns] && abs([get_property [get_clocks pll_full] period] - $word_ns) > 1e-6} {
+    fail "pll_full has a period of [get_property [get_clocks pll_full] period] ns, not $word_ns ns"
+}
 set_propagated_clock [all_clocks]
 set_load 0.010 [all_outputs]
 set sta_preset_clear_arcs_enabled 1
 
 # the latest output of each domain at the slow corner, the earliest at the fast one
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
-set domains {
-    rst_core_n 7.142 {pkt_ready pkt_rate_half rx_data* rx_valid rx_last rx_error rx_rate_half fe_tx_bits* fe_rate_half}
-    rst_rx_n 7.142 {fe_decisions* fe_errors*}
-    hresetn 20.0 {hrdata* hreadyout hresp irq}
-}
+
+# one full-rate cycle for the core and receive resets, which a faster grade gives in CHECK_REACH_NS
+set reach [expr {[info exists ::env(CHECK_REACH_NS)] && $::env(CHECK_REACH_NS) ne "" ? $::env(CHECK_REACH_NS) : 7.142}]
+if {![string is double -strict $reach]} { fail "reach '$reach' is not a number of ns" }
+set domains [list \
+    rst_core_n $reach {pkt_ready pkt_rate_half rx_data* rx_valid rx_last rx_error rx_rate_half fe_tx_bits* fe_rate_half} \
+    rst_rx_n $reach {fe_decisions* fe_errors*} \
+    hresetn 20.0 {hrdata* hreadyout hresp irq}]
 set status 0
 foreach {pin period names} $domains {
     set found {}

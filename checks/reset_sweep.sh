@@ -18,6 +18,14 @@ fail() {
   exit 1
 }
 
+# word-clock period and shortest phase, which a faster grade sets
+word=${CHECK_WORD_NS:-7.142}
+phase=${CHECK_PHASE_NS:-3.5}
+for value in "$word" "$phase"; do
+  echo "$value" | grep -E -q '^[0-9]+(\.[0-9]+)?$' || fail "period or phase '$value' is not a number of ns"
+done
+export CHECK_WORD_NS=$word
+
 started=$(date +%s)
 mkdir -p "$out"
 
@@ -34,6 +42,7 @@ else
   : > "$out/known.txt"
 fi
 echo "known faults: ${known:-none}"
+echo "word-clock period $word ns, shortest phase $phase ns"
 
 python3 checks/gate_sim.py stages "$liberty" "$CHECK_NETLIST" > "$out/first_stages.txt" || fail "no first stages"
 python3 checks/gate_sim.py probe "$CHECK_NETLIST" "$out/reset_probe.sv" "$out/reset_nets.txt" reset_sweep_tb.dut \
@@ -54,7 +63,8 @@ status=0
 timeout 1800 $SIMULATE --top reset_sweep_tb --top reset_probe --sdf reset_sweep_tb.dut=$out/$corner/$corner.sdf \\
   --violations $run.viol $CHECK_NETLIST $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \\
   $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \\
-  checks/reset_sweep.v tests/cases/clock_switch/clock_phase_monitor.v $out/reset_probe.sv $plusargs > $run.log 2>&1 || status=\$?
+  checks/reset_sweep.v tests/cases/clock_switch/clock_phase_monitor.v $out/reset_probe.sv $plusargs \\
+  +period_ns=$word +phase_least_ns=$phase > $run.log 2>&1 || status=\$?
 echo "status \$status seconds \$(( \$(date +%s) - begun ))" > $run.status
 EOF
   done

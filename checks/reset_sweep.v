@@ -1,9 +1,6 @@
 `timescale 1ns/1ps
 module reset_sweep_tb;
 
-  localparam real PLL_PERIOD = 7.142;
-  localparam real CDR_FULL_PERIOD = 7.142 * 1.0003;
-  localparam real CDR_HALF_PERIOD = 14.284 * 0.9998;
   localparam real HCLK_PERIOD = 20.0;
   localparam real RESET_NS = 80.0;
   localparam real RATE_LIMIT_NS = 20000.0;
@@ -85,6 +82,19 @@ module reset_sweep_tb;
   );
 
   // input clocks
+  // The word-clock period is 7.142 ns unless the run gives its own, and the receive clocks keep their
+  // small offsets from it.
+  real pll_period = 7.142;
+  real cdr_full_period = 7.142 * 1.0003;
+  real cdr_half_period = 14.284 * 0.9998;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", pll_period)) begin
+      cdr_full_period = pll_period * 1.0003;
+      cdr_half_period = 2.0 * pll_period * 0.9998;
+    end
+  end
+
   // pll_half rises with every other pll_full rise. The receive clocks keep grids of their own, so each
   // assertion is timed from an edge seen at the pin.
   initial begin : pll_clocks
@@ -94,7 +104,7 @@ module reset_sweep_tb;
     forever begin
       pll_full = ~pll_full;
       if (pll_full) pll_half = ~pll_half;
-      next_edge = next_edge + PLL_PERIOD / 2.0;
+      next_edge = next_edge + pll_period / 2.0;
       #(next_edge - $realtime);
     end
   end
@@ -105,7 +115,7 @@ module reset_sweep_tb;
     #(next_edge);
     forever begin
       cdr_full = ~cdr_full;
-      next_edge = next_edge + CDR_FULL_PERIOD / 2.0;
+      next_edge = next_edge + cdr_full_period / 2.0;
       #(next_edge - $realtime);
     end
   end
@@ -116,7 +126,7 @@ module reset_sweep_tb;
     #(next_edge);
     forever begin
       cdr_half = ~cdr_half;
-      next_edge = next_edge + CDR_HALF_PERIOD / 2.0;
+      next_edge = next_edge + cdr_half_period / 2.0;
       #(next_edge - $realtime);
     end
   end
@@ -213,7 +223,7 @@ module reset_sweep_tb;
     realtime limit;
     integer cycles;
     begin
-      period = core ? (half ? 2.0 * PLL_PERIOD : PLL_PERIOD) : (half ? CDR_HALF_PERIOD : CDR_FULL_PERIOD);
+      period = core ? (half ? 2.0 * pll_period : pll_period) : (half ? cdr_half_period : cdr_full_period);
       offset = period * index / offsets;
       selected_edge(core);
       #(offset);
@@ -225,7 +235,7 @@ module reset_sweep_tb;
       else rst_rx_n = 1'b1;
       limit = $realtime + RATE_LIMIT_NS;
       while ((pkt_rate_half !== half || rx_rate_half !== half || fe_rate_half !== half) && $realtime < limit)
-        #(PLL_PERIOD);
+        #(pll_period);
       if (pkt_rate_half !== half || rx_rate_half !== half || fe_rate_half !== half)
         fault("rate outputs not back at the rate after the reset");
       for (cycles = 0; cycles < SETTLE_CYCLES; cycles = cycles + 1) selected_edge(core);
@@ -255,7 +265,7 @@ module reset_sweep_tb;
     hresetn = 1'b1;
     #1000.0;
     set_rate;
-    #(20.0 * PLL_PERIOD);
+    #(20.0 * pll_period);
 
     for (index = 0; index < offsets; index = index + 1) begin
       episode(1'b1, index);

@@ -47,7 +47,9 @@ if {$side eq "project"} {
     read_db $route/6_final.odb
     read_spef $parasitics
     set ::clock_tree_built 1
-    if {[catch { read_sdc constraints/$mode.sdc } message]} { fail "project constraints: $message" }
+    # the mode files of a faster grade carry a suffix (func_full_156.sdc)
+    set grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : ""}]
+    if {[catch { read_sdc constraints/$mode$grade.sdc } message]} { fail "project constraints: $message" }
     set_propagated_clock [all_clocks]
     read_spef $parasitics
 } elseif {$side eq "hand-off"} {

@@ -23,7 +23,15 @@ if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
     read_verilog $::env(CHECK_NETLIST)
     link_design $::env(CHECK_TOP)
 }
+
+# the check's word-clock period, else the constraints' own
+if {[info exists ::env(CHECK_WORD_NS)] && $::env(CHECK_WORD_NS) ne ""} {
+    set word_ns $::env(CHECK_WORD_NS)
+}
 read_sdc $::env(CHECK_SDC)
+if {[info exists word_ns] && abs([get_property [get_clocks pll_full] period] - $word_ns) > 1e-6} {
+    error "pll_full has a period of [get_property [get_clocks pll_full] period] ns in $::env(CHECK_SDC), not $word_ns ns"
+}
 
 # ideal nets before repair
 # A net with more than 32 loads has not been buffered yet, as the clock trees and the reset and

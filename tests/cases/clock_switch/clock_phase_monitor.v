@@ -15,8 +15,9 @@ module clock_phase_monitor #(
   integer faults;
   reg     started;
 
+  // shortest phase allowed, 3.5 ns unless the run gives its own
   initial begin
-    limit = 3.5;
+    if (!$value$plusargs("phase_least_ns=%f", limit)) limit = 3.5;
     min_high = 1.0e9;
     min_low = 1.0e9;
     last_edge = 0.0;

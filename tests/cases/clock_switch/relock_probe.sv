@@ -29,12 +29,17 @@ module relock_probe;
   // A switch is timed from the held rate select at its output pin to the far end's word lock and link up,
   // in cycles of the newly selected clock. Frames count from that link up to the next switch.
   realtime switch_time = 0.0;
+  real     full_period = 7.142;
   real     switch_period = 7.142;
   string   switch_name = "";
   integer  switches = 0;
   integer  relocks = 0;
   integer  out_base = 0;
   integer  in_base = 0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", full_period)) switch_period = full_period;
+  end
 
   task report_frames;
     begin
@@ -51,7 +56,7 @@ module relock_probe;
         report_frames;
         switches = switches + 1;
         switch_time = $realtime;
-        switch_period = ocotillo_tb.dut.pkt_rate_half ? 14.284 : 7.142;
+        switch_period = ocotillo_tb.dut.pkt_rate_half ? 2.0 * full_period : full_period;
         switch_name = ocotillo_tb.dut.pkt_rate_half ? "to_half" : "to_full";
         $display("[%0.3f ns] probe: rate select %0s", $realtime, switch_name);
       end

@@ -1,7 +1,11 @@
-create_clock -name pll_full -period 7.142 [get_ports pll_full]
-create_clock -name pll_half -period 14.284 [get_ports pll_half]
-create_clock -name cdr_full -period 7.142 [get_ports cdr_full]
-create_clock -name cdr_half -period 14.284 [get_ports cdr_half]
+# word-clock period, unless the check sets it before it reads this file
+if {![info exists word_ns]} {
+    set word_ns 7.142
+}
+create_clock -name pll_full -period $word_ns [get_ports pll_full]
+create_clock -name pll_half -period [expr {2 * $word_ns}] [get_ports pll_half]
+create_clock -name cdr_full -period $word_ns [get_ports cdr_full]
+create_clock -name cdr_half -period [expr {2 * $word_ns}] [get_ports cdr_half]
 create_clock -name hclk -period 20.0 [get_ports hclk]
 
 # drivers and loads as the block sees them

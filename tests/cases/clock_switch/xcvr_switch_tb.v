@@ -2,8 +2,6 @@
 module xcvr_switch_tb;
 
   localparam ROUNDS = 8;
-  localparam real PLL_PERIOD = 7.142;
-  localparam real CDR_PERIOD = 7.142;
   localparam [11:0] CTRL = 12'h004;
   localparam [11:0] STATUS = 12'h008;
 
@@ -109,7 +107,15 @@ module xcvr_switch_tb;
   real half_lead [0:ROUNDS-1];
   integer round;
 
+  // word-clock period, 7.142 ns unless the run gives its own. The offsets below were chosen at
+  // 7.142 ns and scale with the period.
+  real pll_period = 7.142;
+  real cdr_period = 7.142;
+  real scale;
+
   initial begin
+    if ($value$plusargs("period_ns=%f", pll_period)) cdr_period = pll_period;
+    scale = pll_period / 7.142;
     half_lead[0] = 0.3;
     half_lead[1] = 0.0;
     half_lead[2] = 0.15;
@@ -126,6 +132,10 @@ module xcvr_switch_tb;
     pll_skew[5] = 1.0;
     pll_skew[6] = 3.571;
     pll_skew[7] = 0.0;
+    for (round = 0; round < ROUNDS; round = round + 1) begin
+      pll_skew[round] = pll_skew[round] * scale;
+      half_lead[round] = half_lead[round] * scale;
+    end
   end
 
   // input clocks
@@ -148,9 +158,9 @@ module xcvr_switch_tb;
     #5.0;
     forever begin
       pll_full = 1'b1;
-      #(PLL_PERIOD / 2.0);
+      #(pll_period / 2.0);
       pll_full = 1'b0;
-      #(PLL_PERIOD / 2.0);
+      #(pll_period / 2.0);
     end
   end
 
@@ -158,9 +168,9 @@ module xcvr_switch_tb;
     #5.0;
     forever begin
       pll_half = 1'b1;
-      #(PLL_PERIOD);
+      #(pll_period);
       pll_half = 1'b0;
-      #(PLL_PERIOD);
+      #(pll_period);
       if (pll_half_stretch > 0.0) begin
         #(pll_half_stretch);
         pll_half_stretch = 0.0;
@@ -172,9 +182,9 @@ module xcvr_switch_tb;
     #5.0;
     forever begin
       cdr_full = 1'b1;
-      #(CDR_PERIOD / 2.0);
+      #(cdr_period / 2.0);
       cdr_full = 1'b0;
-      #(CDR_PERIOD / 2.0);
+      #(cdr_period / 2.0);
     end
   end
 
@@ -182,9 +192,9 @@ module xcvr_switch_tb;
     #5.0;
     forever begin
       cdr_half = 1'b1;
-      #(CDR_PERIOD);
+      #(cdr_period);
       cdr_half = 1'b0;
-      #(CDR_PERIOD);
+      #(cdr_period);
       if (cdr_half_stretch > 0.0) begin
         #(cdr_half_stretch);
         cdr_half_stretch = 0.0;
@@ -200,13 +210,13 @@ module xcvr_switch_tb;
   task move_half_clocks(input real skew, input real lead);
     real target;
     begin
-      target = wrap(skew, 2.0 * PLL_PERIOD);
-      pll_half_stretch = wrap(target - pll_half_offset, 2.0 * PLL_PERIOD);
+      target = wrap(skew, 2.0 * pll_period);
+      pll_half_stretch = wrap(target - pll_half_offset, 2.0 * pll_period);
       pll_half_offset = target;
-      target = wrap(-lead, 2.0 * CDR_PERIOD);
-      cdr_half_stretch = wrap(target - cdr_half_offset, 2.0 * CDR_PERIOD);
+      target = wrap(-lead, 2.0 * cdr_period);
+      cdr_half_stretch = wrap(target - cdr_half_offset, 2.0 * cdr_period);
       cdr_half_offset = target;
-      #(4.0 * PLL_PERIOD + 2.0 * CDR_PERIOD);
+      #(4.0 * pll_period + 2.0 * cdr_period);
     end
   endtask
 
@@ -300,9 +310,9 @@ module xcvr_switch_tb;
         $display("CHECK FAIL rate outputs %b%b%b at %0.3f ns", pkt_rate_half, rx_rate_half, fe_rate_half, $realtime);
         faults = faults + 1;
       end
-      #(8.0 * PLL_PERIOD);
-      check_period("core_clk", core_period, half ? 2.0 * PLL_PERIOD : PLL_PERIOD);
-      check_period("rx_clk", rx_period, half ? 2.0 * CDR_PERIOD : CDR_PERIOD);
+      #(8.0 * pll_period);
+      check_period("core_clk", core_period, half ? 2.0 * pll_period : pll_period);
+      check_period("rx_clk", rx_period, half ? 2.0 * cdr_period : cdr_period);
     end
   endtask
 

@@ -5,6 +5,7 @@ revision=${1:?revision}
 expect=${2:?fail or pass}
 : "${SIMULATE:?}" "${LAYOUT:?}" "${CHECK_DESIGN:?}" "${CHECK_NETLIST:?}" "${CHECK_DEF:?}" "${PARASITICS:?}"
 corners=${CHECK_CORNERS:-slow fast}
+word=${CHECK_WORD_NS:-7.142}
 runs=tests/cases/errata/runs.txt
 known=checks/gate_sim_known.txt
 out=${CHECK_OUT:-build/checks/errata/$revision}
@@ -34,7 +35,7 @@ while IFS="$(printf '\t')" read -r erratum plusargs where kind pattern; do
   status=0
   timeout 1800 $SIMULATE --top ocotillo_tb --untimed "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
     "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" $files \
-    $plusargs +period_ns=7.142 > "$out/rtl/run$index.log" 2>&1 || status=$?
+    $plusargs +period_ns=$word > "$out/rtl/run$index.log" 2>&1 || status=$?
   result=$(grep '^BENCH ' "$out/rtl/run$index.log" | tail -n 1 || true)
   echo "$erratum zero delay: ${result:-no bench result} (status $status, $(( $(date +%s) - begun )) s)"
 done < "$out/runs.txt"

@@ -101,18 +101,23 @@ module reset_x_tb;
     .irq(irq)
   );
 
-  // free-running sources, gated at the pins
-  always #3.571 pll_full_source = ~pll_full_source;
+  // free-running sources, gated at the pins; a faster grade gives its word-clock period, which scales them
+  real scale = 1.0;
+  real period_ns;
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) scale = period_ns / 7.142;
+    forever #(3.571 * scale) pll_full_source = ~pll_full_source;
+  end
   always @(posedge pll_full_source) pll_half_source <= ~pll_half_source;
 
   initial begin
-    #1.234;
-    forever #3.5721 cdr_full_source = ~cdr_full_source;
+    #(1.234 * scale);
+    forever #(3.5721 * scale) cdr_full_source = ~cdr_full_source;
   end
 
   initial begin
-    #5.871;
-    forever #7.1406 cdr_half_source = ~cdr_half_source;
+    #(5.871 * scale);
+    forever #(7.1406 * scale) cdr_half_source = ~cdr_half_source;
   end
 
   initial begin
