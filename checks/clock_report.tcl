@@ -37,14 +37,22 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 source $platform/setRC.tcl
-if {$routed} {
+if {$routed && [info exists ::env(CHECK_PARASITICS)]} {
+    # sign-off's extraction of the corner, which reads the slow corner's wires later than the router's rules
+    set spef $::env(CHECK_PARASITICS)/$cell_corner.spef
+    if {![file exists $spef]} { error "no extraction $spef" }
+    read_spef $spef
+    puts "wires: $spef"
+} elseif {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
 }
 
+# the mode files of a faster grade carry a suffix (func_full_156.sdc)
 set ::clock_tree_built 1
-foreach mode $modes { read_sdc -mode $mode constraints/$mode.sdc }
+set grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : ""}]
+foreach mode $modes { read_sdc -mode $mode constraints/$mode$grade.sdc }
 
 # insertion is the nominal arrival from the pin, so the sign-off derates are taken off here. Macro clock pins
 # count as sinks of the core tree.

@@ -122,7 +122,7 @@ REV3_CHECKS = $(REV3_LAYOUT_CHECKS)
 rev3-views:
 	$(MAKE) --no-print-directory views $(REV3_LAYOUT_CHECKS)
 rev3-check-clock-tree:
-	$(MAKE) --no-print-directory check-clock-tree $(REV3_LAYOUT_CHECKS)
+	$(MAKE) --no-print-directory check-clock-tree $(REV3_LAYOUT_CHECKS) CLOCK_PARASITICS=$(REV3_PARASITICS)
 
 # the floorplan and scan targets, on the placement or on the routed layout, with release 1.0's settings and
 # pin order
