@@ -25,5 +25,8 @@ if missing:
 if layout.top_cell().name != top:
     raise RuntimeError("stream: top cell is " + layout.top_cell().name)
 
-layout.write(out)
+# time stamps are left at zero, so that a layout always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("stream: %s, %d cells" % (out, layout.cells()))
