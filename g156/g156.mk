@@ -63,3 +63,10 @@ $(eval $(call g156_trial_route_stage,4_1_clock_tree,clock_tree,$(G156_TRIAL)/3_3
 $(eval $(call g156_trial_route_stage,5_1_global_route,global_route,$(G156_TRIAL_ROUTE)/4_1_clock_tree))
 .PHONY: g156-trial-route
 g156-trial-route: $(G156_TRIAL_ROUTE)/5_1_global_route.odb
+
+# equivalence of the placed netlist with the grade's RTL, and the early sign-off of its placement
+.PHONY: g156-equivalence g156-early
+g156-equivalence: $(G156_FLOW)/3_3_detail_place.odb
+	$(call equivalence,$(TOP),$(G156_FLOW)/3_3_detail_place.v,$(G156)/equivalence,$(G156_FLOW)/synth/stages,$(G156_RTL))
+g156-early: $(G156_FLOW)/3_3_detail_place.odb
+	signoff run $(G156_SIGNOFF) --early $(G156_FLOW)/3_3_detail_place.def --out build/signoff/g156-early

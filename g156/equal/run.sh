@@ -1,0 +1,64 @@
+#!/bin/sh
+# usage: run.sh REFERENCE GRADE OUT [NETLIST], with REFERENCE and GRADE the source copies of revision 3.0 and the
+# grade, and NETLIST the grade's synthesized netlist
+reference=$1
+grade=$2
+out=$3
+netlist=${4:-}
+here=$(cd "$(dirname "$0")" && pwd)
+status=0
+fail() {
+  echo "CHECK FAIL grade_equal: $*"
+  status=1
+}
+mkdir -p "$out"
+
+# every other unit is revision 3.0's, the ID and the coefficient wiring at the top aside
+for file in "$reference"/rtl/*.v; do
+  name=$(basename "$file")
+  [ -f "$grade/rtl/$name" ] || { fail "$name is missing from the grade"; continue; }
+  cmp -s "$file" "$grade/rtl/$name" && continue
+  case $name in
+    rx_slicer.v | tx_frame_engine.v | rx_ffe.v | rx_lms.v) ;;
+    ahb_regs.v)
+      changed=$(diff "$file" "$grade/rtl/$name" | grep '^[<>]' | grep -v "ID_VALUE = 32'h0C07_0[34]00;" | wc -l)
+      [ "$changed" -eq 0 ] || fail "ahb_regs.v changes more than the ID" ;;
+    ocotillo_xcvr.v)
+      changed=$(diff "$file" "$grade/rtl/$name" | grep '^[<>]' | grep -v 'coefficients' | wc -l)
+      [ "$changed" -eq 0 ] || fail "ocotillo_xcvr.v changes more than the coefficient wiring" ;;
+    *) fail "$name changed with no proof" ;;
+  esac
+done
+for file in "$grade"/rtl/*.v; do
+  [ -f "$reference/rtl/$(basename "$file")" ] || fail "$(basename "$file") is new in the grade"
+done
+
+# proofs, each in a folder of its own
+prove() {
+  name=$1
+  shift
+  mkdir -p "$out/$name"
+  if (cd "$out/$name" && timeout 900 yosys -q -l proof.log -c "$@" > /dev/null 2>&1); then
+    echo "proved $name"
+  else
+    fail "$name not proved, see $out/$name/proof.log"
+  fi
+}
+prove wander_loop "$here/unit.tcl" -- "$reference" "$grade" rx_slicer center_next
+prove acknowledgement "$here/unit.tcl" -- "$reference" "$grade" tx_frame_engine sent_high_next
+prove equalizer "$here/ffe.tcl" -- "$reference" "$grade"
+prove coefficient_copies "$here/copies.tcl" -- "$grade" "$here"
+
+# synthesis keeps the copies: two of eight bits for each of six taps
+if [ -n "$netlist" ]; then
+  if [ -f "$netlist" ]; then
+    copies=$(grep -o 'u_rx_lms\.tap_update\[[0-9]\]\.used\.copy_\(low\|high\)\[[0-9]\]\$_DFF[A-Z0-9_]*' "$netlist" | sort -u | wc -l)
+    echo "coefficient copy registers in the netlist: $copies"
+    [ "$copies" -eq 96 ] || fail "$copies coefficient copy registers in $netlist, not 96"
+  else
+    fail "no netlist $netlist"
+  fi
+fi
+
+[ $status = 0 ] && echo "CHECK PASS grade_equal"
+exit $status
