@@ -166,8 +166,9 @@ clock-tree: $(ROUTE)/4_1_clock_tree.odb
 global-route: $(ROUTE)/5_1_global_route.odb
 route: $(ROUTE)/6_final.gds $(ROUTE)/6_final.png
 
+# the clock report reads sign-off's extraction where CLOCK_PARASITICS names it, else the router's own
 check-clock-tree:
-	$(CHECK_TOOLS) checks/clock_report.sh $(CHECK_ROUTE)/6_final.def
+	$(CHECK_TOOLS) $(if $(CLOCK_PARASITICS),CHECK_PARASITICS=$(CLOCK_PARASITICS)) checks/clock_report.sh $(CHECK_ROUTE)/6_final.def
 
 signoff: $(ROUTE)/6_final.gds
 
@@ -656,4 +657,4 @@ $(ECO2_ROUTE)/cells.png: $(ECO2_ROUTE)/6_final.odb eco2/picture.tcl
 eco2-route: $(ECO2_ROUTE)/cells.png
 
 include rev3/rev3.mk rev3/layout.mk rev3/checks.mk rev3/errata.mk
-include g156/g156.mk
+include g156/g156.mk g156/layout.mk g156/checks.mk g156/errata.mk g156/monitor.mk

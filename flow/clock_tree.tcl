@@ -13,7 +13,7 @@ set_dont_touch $mux_cells
 # the tree builder follows each pin clock through the glitch-free and test muxes, so one tree from pll_full
 # carries the core, receive and bus registers in shift, and the functional trees hang below the muxes.
 clock_tree_synthesis -sink_clustering_size $cluster_size -distance_between_buffers $buffer_distance \
-    -max_skew $tree_skew
+    -max_skew $tree_skew {*}$tree_options
 unset_dont_touch $mux_cells
 
 # gated paths
@@ -130,13 +130,18 @@ proc core_middle {} {
     foreach mode {func_full func_half} {
         lassign [clock_window $mode slow core_clk] early late
         set value [expr {($early + $late) / 2}]
-        if {$middle eq "" || $value < $middle} { set middle $value }
+        if {$middle eq "" || [::tcl::mathfunc::$::insertion_pick $value $middle] == $value} { set middle $value }
     }
     return $middle
 }
 proc add_core_delay {} {
     set mux_input [[ord::get_db_block] findITerm $::core_mux_input]
+    # a held phase compensator at the mux input is freed while its input net is split
+    set driver [$mux_input getInst]
+    set held [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
     set out [add_inverter_pair [$mux_input getNet] [location_of $mux_input] core_insertion_[incr ::core_pairs]]
+    $driver setDoNotTouch $held
     estimate_parasitics -placement
     return $out
 }

@@ -11,6 +11,8 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $pdk/sg13g2
 set cluster_size 8
 set buffer_distance 200
 set tree_skew 0.25
+set tree_options {}
+set insertion_pick min
 set core_insertion {2.0 2.7}
 set insertion_allowance 0.15
 set pair_cell sg13g2_inv_2
@@ -168,7 +170,7 @@ proc report_phases {} {
             error "phases: no clock edges at $pin"
         }
         set high [expr {$fall - $rise}]
-        set low [expr {7.142 - $high}]
+        set low [expr {$::word_period - $high}]
         puts [format "  %-36s high %.3f low %.3f%s" $pin $high $low \
             [expr {min($high, $low) < $::phase_least ? "  under $::phase_least" : ""}]]
     }

@@ -6,6 +6,7 @@ set build $::env(FLOW_BUILD)
 set sdc $::env(FLOW_SDC)
 # a faster grade reads its own mode files, named with its suffix (func_full_156.sdc)
 set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+set word_period 7.142
 
 # floorplan
 set utilization 0.53

@@ -2,6 +2,7 @@
 # in a copy under build/, with the grade's constraints
 G156 := build/g156
 G156_SRC := $(G156)/src
+G156_FLOW := $(G156)/flow
 G156_PATCHES := $(REV3_PATCHES) g156/rtl.patch g156/tb.patch
 G156_SDC := constraints/func_full_156.sdc
 $(G156)/src.sum: FORCE
@@ -70,3 +71,6 @@ g156-equivalence: $(G156_FLOW)/3_3_detail_place.odb
 	$(call equivalence,$(TOP),$(G156_FLOW)/3_3_detail_place.v,$(G156)/equivalence,$(G156_FLOW)/synth/stages,$(G156_RTL))
 g156-early: $(G156_FLOW)/3_3_detail_place.odb
 	signoff run $(G156_SIGNOFF) --early $(G156_FLOW)/3_3_detail_place.def --out build/signoff/g156-early
+
+# the flow check compares the pin order with release 1.0's placement, which a clean checkout builds first
+g156-check-flow: $(G156_FLOW)/3_3_detail_place.odb $(FLOW)/3_3_detail_place.odb

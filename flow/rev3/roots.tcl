@@ -7,21 +7,22 @@ proc phase_loss {pin} {
         || ![regexp {v\) r ---:--- f -?[0-9.]+:(-?[0-9.]+)} $text -> fall]} {
         error "clock roots: no clock edges at $pin"
     }
-    return [expr {$fall - $rise - 7.142 / 2}]
+    return [expr {$fall - $rise - $::word_period / 2}]
 }
 
-# middle of the core arrivals, the earlier of the two functional modes, as the core insertion step reads it
+# middle of the core arrivals, the earlier of the two functional modes or the later as the variant picks, as the
+# core insertion step reads it
 proc core_arrivals {} {
     set middle ""
     foreach mode {func_full func_half} {
         lassign [clock_window $mode slow core_clk] early late
         set value [expr {($early + $late) / 2}]
-        if {$middle eq "" || $value < $middle} { set middle $value }
+        if {$middle eq "" || [::tcl::mathfunc::$::insertion_pick $value $middle] == $value} { set middle $value }
     }
     return $middle
 }
 
-# one buffer ahead of each load pin at a time, until the judged pin loses less than half a buffer's step.
+# one buffer ahead of each load pin at a time, until the judged pin loses no more than the loss kept.
 # Every load of one gate gets the same buffers, so the full-rate and half-rate paths stay alike.
 proc compensate {loads judged name {bound ""}} {
     set block [ord::get_db_block]
@@ -29,7 +30,7 @@ proc compensate {loads judged name {bound ""}} {
     set added {}
     for {set count 1} {$count <= $::phase_most} {incr count} {
         set loss [phase_loss $judged]
-        if {$loss <= $::phase_step / 2} break
+        if {$loss <= $::phase_kept} break
         if {$bound ne ""} { set short [expr {abs([core_arrivals] - $bound)}] }
         set round {}
         foreach pin $loads {
@@ -59,8 +60,8 @@ set phase_cells {}
 lappend phase_cells {*}[compensate {u_clocking.u_rx_mux.u_or/A u_clocking.u_rx_mux.u_or/B} u_clocking.u_rx_mux.u_or/X rx_or]
 lappend phase_cells {*}[compensate u_clocking.u_rx_test_mux.u_mux/A0 u_clocking.u_rx_test_mux.u_mux/X rx_test]
 # the core OR keeps its own loss, which the pll_full pin's pair offsets
-set core_phase [compensate u_clocking.u_core_test_mux.u_mux/A0 u_clocking.u_core_test_mux.u_mux/X core_test \
-    [expr {([lindex $core_insertion 0] + [lindex $core_insertion 1]) / 2 - $insertion_allowance}]]
+set core_bound [expr {$phase_before_insertion ? "" : ([lindex $core_insertion 0] + [lindex $core_insertion 1]) / 2 - $insertion_allowance}]
+set core_phase [compensate u_clocking.u_core_test_mux.u_mux/A0 u_clocking.u_core_test_mux.u_mux/X core_test $core_bound]
 lappend phase_cells {*}$core_phase
 
 # the core insertion pairs go ahead of the core compensators, so that a buffer still drives the test mux

@@ -17,7 +17,9 @@ set roots_script [file join [file dirname [info script]] roots.tcl]
 set phase_cell sg13g2_buf_4
 set phase_step 0.010
 set phase_most 3
+set phase_kept [expr {$phase_step / 2}]
 set mux_load_cell sg13g2_buf_4
+set phase_before_insertion 0
 
 # reset reach, in the functional modes of a stage behind the tree
 if {[info commands read_release_modes] ne ""} { rename read_release_modes {} }
