@@ -20,12 +20,16 @@ for file in "$reference"/rtl/*.v; do
   cmp -s "$file" "$grade/rtl/$name" && continue
   case $name in
     rx_slicer.v | tx_frame_engine.v | rx_ffe.v | rx_lms.v) ;;
+    cfg_cdc.v)
+      changed=$(diff "$file" "$grade/rtl/$name" | grep '^[<>]' | grep -v -e 'rx_wander_unit' -e '^> *//' | wc -l)
+      [ "$changed" -eq 0 ] || fail "cfg_cdc.v changes more than the wander unit" ;;
     ahb_regs.v)
       changed=$(diff "$file" "$grade/rtl/$name" | grep '^[<>]' | grep -v "ID_VALUE = 32'h0C07_0[34]00;" | wc -l)
       [ "$changed" -eq 0 ] || fail "ahb_regs.v changes more than the ID" ;;
     ocotillo_xcvr.v)
-      changed=$(diff "$file" "$grade/rtl/$name" | grep '^[<>]' | grep -v 'coefficients' | wc -l)
-      [ "$changed" -eq 0 ] || fail "ocotillo_xcvr.v changes more than the coefficient wiring" ;;
+      changed=$(diff "$file" "$grade/rtl/$name" | grep '^[<>]' \
+        | grep -v -e 'coefficients' -e 'rx_wander_unit' -e '\.wander_step(rx_wander_shift)' | wc -l)
+      [ "$changed" -eq 0 ] || fail "ocotillo_xcvr.v changes more than the coefficient and wander unit wiring" ;;
     *) fail "$name changed with no proof" ;;
   esac
 done
@@ -44,7 +48,10 @@ prove() {
     fail "$name not proved, see $out/$name/proof.log"
   fi
 }
-prove wander_loop "$here/unit.tcl" -- "$reference" "$grade" rx_slicer center_next
+prove wander_loop "$here/slicer.tcl" -- "$reference" "$grade"
+python3 "$here/unit_property.py" "$grade/rtl/cfg_cdc.v" "$out/unit_property.v" > /dev/null \
+  || fail "no wander unit property from $grade/rtl/cfg_cdc.v"
+prove wander_unit "$here/wander_unit.tcl" -- "$grade" "$(cd "$out" && pwd)/unit_property.v"
 prove acknowledgement "$here/unit.tcl" -- "$reference" "$grade" tx_frame_engine sent_high_next
 prove equalizer "$here/ffe.tcl" -- "$reference" "$grade"
 prove coefficient_copies "$here/copies.tcl" -- "$grade" "$here"
