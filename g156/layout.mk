@@ -59,21 +59,28 @@ g156_timing = mkdir -p $(1); for mode in func_full func_half scan_shift; do for 
 		|| { tail -5 $(1)/$${mode}_$$corner.log; exit 1; }; done; done
 
 # ECO stage: each round times the routed layout at the slow and fast corners, and the router repairs what
-# misses on the same extraction and routes the changed nets, for at most three rounds
+# misses on the same extraction and routes the changed nets, for at most three rounds. A round can leave the
+# layout worse than it found it (layout 2 went from -0.014 to -0.416 ns), so the stage keeps the timed layout
+# with the best worst setup among those whose hold is met.
 $(G156_ROUTE)/5_3_eco.sum: $(G156_ROUTE)/5_2_detail_route.sum FORCE
 	@$(call stamp,$@,$(G156_ROUTE_SETTINGS) flow/rev3/eco.tcl flow/compact/corner_timing.tcl $(SDC_FILES) \
 		$(G156_ROUTE)/5_2_detail_route.sum)
 $(G156_ROUTE)/5_3_eco.odb: $(G156_ROUTE)/5_3_eco.sum | $(G156_ROUTE)/5_2_detail_route.odb
 	rm -rf $(G156_ROUTE)/eco $(G156_ROUTE)/5_3_eco.odb $(G156_ROUTE)/5_3_eco.def
-	start=$(G156_ROUTE)/5_2_detail_route; for round in 1 2 3 4; do \
+	start=$(G156_ROUTE)/5_2_detail_route; best=""; for round in 1 2 3 4; do \
 		timing=$(G156_ROUTE)/eco/round_$$round; $(call g156_timing,$$timing,$$start.def,slow fast); \
 		cat $$timing/corner_timing.txt; \
+		setup=$$(awk 'NR > 1 && $$3 != "not" { print $$3 }' $$timing/corner_timing.txt | sort -g | head -n 1); \
+		hold=$$(awk 'NR > 1 && $$4 != "run" { print $$4 }' $$timing/corner_timing.txt | sort -g | head -n 1); \
+		if awk -v setup=$$setup -v hold=$$hold -v best="$$best" 'BEGIN { exit !(hold >= 0 && (best == "" || setup > best)) }'; then \
+			best=$$setup; cp $$start.odb $(G156_ROUTE)/eco/best.odb; cp $$start.def $(G156_ROUTE)/eco/best.def; \
+			echo "eco: round $$round's layout is the best so far, setup $$setup ns"; fi; \
 		if [ $$round = 4 ]; then echo "eco: misses left after three rounds"; break; fi; \
 		ECO_START=$$start.odb ECO_TIMING=$$timing $(G156_ENV) $(call layout,flow/rev3/eco.tcl,$(G156_ROUTE)/5_3_eco_$$round.log); \
 		test -f $$timing/met && break; \
 		start=$(G156_ROUTE)/5_3_eco; done; \
-	if [ $$start = $(G156_ROUTE)/5_2_detail_route ]; then cp $$start.odb $(G156_ROUTE)/5_3_eco.odb; \
-		cp $$start.def $(G156_ROUTE)/5_3_eco.def; fi
+	test -n "$$best" || { echo "eco: no timed layout meets hold"; exit 1; }; \
+	cp $(G156_ROUTE)/eco/best.odb $(G156_ROUTE)/5_3_eco.odb; cp $(G156_ROUTE)/eco/best.def $(G156_ROUTE)/5_3_eco.def
 $(eval $(call g156_route_stage,6_final,finish,$(G156_ROUTE)/5_3_eco))
 
 $(G156_ROUTE)/6_final.gds: $(G156_ROUTE)/6_final.odb flow/stream.py

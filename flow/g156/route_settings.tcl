@@ -33,3 +33,8 @@ proc read_modes {} {
     estimate_parasitics -placement
     read_rev3_modes
 }
+
+# setup and hold
+# the routed layout as sign-off times it read 0.20 ns (layout 1) and 0.33 ns (layout 2) worse than the global
+# router's estimate after its repair, so the repair at global routing keeps that much more in hand.
+set setup_margin 0.45
