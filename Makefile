@@ -108,9 +108,9 @@ model:
 ci: bench coverage mutants eco-bench ci-flow compact-bench compact-ci-flow eco2-bench rev3-bench rev3-coverage \
 	rev3-mutants rev3-place rev3-check-flow rev3-equivalence rev3-early
 
-# whole sign-off of release 1.0, of engineering change 1, of the compact derivative, of its metal-only change and of
-# revision 3.0: for each, the command on its routed layout, the hand-off views from its extraction, then the
-# project's own checks
+# whole sign-off of release 1.0, of engineering change 1, of the compact derivative, of its metal-only change, of
+# revision 3.0 and of the 156.25 MHz grade: for each, the command on its routed layout, the hand-off views from
+# its extraction, then the project's own checks
 signoff:
 	signoff run $(SIGNOFF) -j $(THREADS); status=$$?; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -126,7 +126,10 @@ signoff:
 	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	signoff run $(REV3_SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory rev3-views || status=1; \
-	$(MAKE) --no-print-directory rev3-own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory rev3-own-checks || status=1; \
+	signoff run $(G156_SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory g156-views || status=1; \
+	$(MAKE) --no-print-directory g156-own-checks || status=1; exit $$status
 
 # clock tree, routing and finishing, from the detailed placement on
 ROUTE := build/route

@@ -659,6 +659,9 @@ from a clean checkout byte for byte, and from that run's own checks.
        outline at 54.3 % against 53 % for release 1.0
    * - clock insertion at the slow corner, func_full
      - core 2.193 to 2.698 ns, receive 1.982 to 2.125 ns, bus 1.463 to 1.592 ns
+       on the router's extraction. On sign-off's extraction the core reads
+       2.275 to 2.814 ns, over the 2.7 ns that the chip's window allows, with
+       the replay buffer's channel registers latest (run clocktree-1).
    * - timing
      - setup +0.065 ns and hold +0.119 ns, the worst of every mode and corner
    * - reset arrival at the slow corner

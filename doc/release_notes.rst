@@ -937,7 +937,9 @@ rev3-layout-4, unless the row names another run.
      - +0.119 ns (fast corner, every mode)
    * - core and receive insertion, slow
      - 2.0 to 2.7 ns, at most 2.7 ns
-     - 2.193 to 2.698 ns (func_full), 1.982 to 2.125 ns
+     - 2.193 to 2.698 ns (func_full), 1.982 to 2.125 ns, on the router's
+       extraction; 2.275 to 2.814 ns core on sign-off's (run clocktree-1), a
+       miss
    * - skew, slow
      - at most 0.6 ns
      - core 0.505 ns, receive 0.143 ns, bus 0.129 ns
@@ -988,8 +990,12 @@ Open
 - Three mutants of the new logic survive besides release 1.0's.
 - The receive FIFO's read check is masked at the ports by the word lock, so
   only its unit bench (``make rev3-check-fifo``) sees it removed.
-- The core's latest register is 2 ps inside the insertion limit, and the start
-  utilization is 54.3 % against 53 %.
+- Core insertion misses the window on sign-off's extraction: the latest core
+  register is at 2.814 ns in func_full and 2.714 ns in func_half (run
+  clocktree-1). The clock report had read the router's extraction, where it
+  was 2 ps inside 2.7 ns. The report now reads sign-off's extraction, and the
+  miss is a pending row (``rev3-check-clock-tree``).
+- The start utilization is 54.3 % against 53 %.
 - The released four-state cases that start mux inputs unknown do not apply,
   since the power-up sequence holds those inputs low.
 

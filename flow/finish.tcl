@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] route_settings.tcl]
-open_built_stage $route_build/5_3_eco.odb
+# a variant may put a stage of its own between the ECO and the finish
+set finish_from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "5_3_eco"}]
+open_built_stage $route_build/$finish_from.odb
 
 # fill
 # decap cells break the kit's Metal1 spacing rule beside some cells, so the rows get plain fill alone.

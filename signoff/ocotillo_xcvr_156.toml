@@ -60,8 +60,8 @@ reason = "each entry is copied on the read clock every cycle by a first-stage re
 
 [[crossing]]
 scheme = "other"
-from = ["u_clocking.u_rx_mux.u_sync_half.stage2"]
-reason = "the receive mux enables change only while both of its gates are closed, so no receive clock edge can meet them (in func_half case analysis holds the full-rate enable, and in func_full the full-rate enable is timed in cdr_full): an enable rises at least one period of its input before the first edge through its gate, and the other enable falls before that gate can open. The receive domain takes them through rx_select_seen and rx_select_before, and a rising enable starts the sample hold and clears the equalizer ahead of the first edge through the new gate (erratum E7)"
+from = ["u_clocking.u_rx_mux.u_sync_half.stage2", "u_clocking.u_rx_mux.u_sync_full.stage2"]
+reason = "the receive mux enables change only while both of its gates are closed, so no receive clock edge can meet them (in func_half case analysis holds the full-rate enable, and in func_full the full-rate enable is timed in cdr_full): an enable rises at least one period of its input before the first edge through its gate, and the other enable falls before that gate can open. The receive domain takes them through rx_select_seen and rx_select_before, and a rising enable starts the sample hold and clears the equalizer ahead of the first edge through the new gate (erratum E7) Both enables also reach the estimate and equalizer controls directly through gate_opened, which the grade's netlist shows in func_half from the idle full-rate enable; that enable is 0 there and changes only in a rate change, with both gates closed"
 
 [[crossing]]
 scheme = "synchroniser"

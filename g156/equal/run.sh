@@ -1,8 +1,8 @@
 #!/bin/sh
 # usage: run.sh REFERENCE GRADE OUT [NETLIST], with REFERENCE and GRADE the source copies of revision 3.0 and the
 # grade, and NETLIST the grade's synthesized netlist
-reference=$1
-grade=$2
+reference=$(cd "$1" && pwd)
+grade=$(cd "$2" && pwd)
 out=$3
 netlist=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
