@@ -125,7 +125,8 @@ fi
 timeout 1800 $SIMULATE --top $harness --sdf $harness.dut=$sdf --violations "$out/violations.txt" \
   $cases/$harness.v $cases/clock_phase_monitor.v "$netlist" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
   "$srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  +period_ns=$word +phase_least_ns=$phase > "$out/sim.log" 2>&1 || fail "simulation ended with an error, see $out/sim.log"
+  $(echo " $skews" | grep -o '+bus_skew_ns=[0-9.-]*') +period_ns=$word +phase_least_ns=$phase > "$out/sim.log" 2>&1 \
+  || fail "simulation ended with an error, see $out/sim.log"
 
 grep -E '^(FIGURE|CHECK)' "$out/sim.log" || true
 grep -q '^CHECK FAIL' "$out/sim.log" && fail "see $out/sim.log"

@@ -237,16 +237,24 @@ module xcvr_switch_tb;
   end
 
   // bus
+  // The bus inputs change this long after the hclk pin edge, 1 ns at zero delay. With delays the run gives
+  // the time after which the block's own bus outputs have changed, so that the inputs hold past the block's
+  // tree as the port budgets assume.
+  real bus_skew_ns = 1.0;
+  initial begin
+    if ($value$plusargs("bus_skew_ns=%f", bus_skew_ns)) $display("bus inputs %0.3f ns after hclk", bus_skew_ns);
+  end
+
   task bus_write(input [11:0] address, input [31:0] data);
     begin
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b1;
       haddr = address;
       htrans = 2'b10;
       hwrite = 1'b1;
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b0;
       htrans = 2'b00;
       hwrite = 1'b0;
@@ -259,13 +267,13 @@ module xcvr_switch_tb;
   task bus_read(input [11:0] address, output [31:0] data);
     begin
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b1;
       haddr = address;
       htrans = 2'b10;
       hwrite = 1'b0;
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b0;
       htrans = 2'b00;
       @(posedge hclk);
