@@ -324,10 +324,11 @@ module xcvr_switch_tb;
     end
   endtask
 
+  // hresetn is released as a bus input, after the block's own bus outputs have changed
   initial begin
     #80.0;
     @(posedge hclk);
-    #1.0;
+    #(bus_skew_ns);
     rst_core_n = 1'b1;
     rst_rx_n = 1'b1;
     hresetn = 1'b1;
