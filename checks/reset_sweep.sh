@@ -57,13 +57,16 @@ for corner in $corners; do
       *) fail "unknown rate $rate" ;;
     esac
     run=$out/$corner/sweep_$rate
+    # bus inputs after the block's own bus outputs have changed at this corner, as in the gate-level runs
+    bus=$(awk '$1 == "outputs" && $2 == "bus" { printf "+bus_skew_ns=%.3f", $3 - 0.5 }' "$out/$corner/sdf.log")
+    [ -n "$bus" ] || fail "no bus output arrival at $corner, see $out/$corner/sdf.log"
     cat > "$run.sh" <<EOF
 begun=\$(date +%s)
 status=0
 timeout 1800 $SIMULATE --top reset_sweep_tb --top reset_probe --sdf reset_sweep_tb.dut=$out/$corner/$corner.sdf \\
   --violations $run.viol $CHECK_NETLIST $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \\
   $srams/RM_IHPSG13_1P_256x32_c2_bm_bist.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v \\
-  checks/reset_sweep.v tests/cases/clock_switch/clock_phase_monitor.v $out/reset_probe.sv $plusargs \\
+  checks/reset_sweep.v tests/cases/clock_switch/clock_phase_monitor.v $out/reset_probe.sv $plusargs $bus \\
   +period_ns=$word +phase_least_ns=$phase > $run.log 2>&1 || status=\$?
 echo "status \$status seconds \$(( \$(date +%s) - begun ))" > $run.status
 EOF

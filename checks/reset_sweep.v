@@ -137,16 +137,23 @@ module reset_sweep_tb;
   end
 
   // bus
+  // The bus inputs and hresetn change this long after the hclk pin edge, 1 ns unless the run gives the time
+  // after which the block's own bus outputs have changed, so that they hold past the block's tree.
+  real bus_skew_ns = 1.0;
+  initial begin
+    if ($value$plusargs("bus_skew_ns=%f", bus_skew_ns)) $display("bus inputs %0.3f ns after hclk", bus_skew_ns);
+  end
+
   task bus_write(input [11:0] address, input [31:0] data);
     begin
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b1;
       haddr = address;
       htrans = 2'b10;
       hwrite = 1'b1;
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b0;
       htrans = 2'b00;
       hwrite = 1'b0;
@@ -159,13 +166,13 @@ module reset_sweep_tb;
   task bus_read(input [11:0] address, output [31:0] data);
     begin
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b1;
       haddr = address;
       htrans = 2'b10;
       hwrite = 1'b0;
       @(posedge hclk);
-      #1.0;
+      #(bus_skew_ns);
       hsel = 1'b0;
       htrans = 2'b00;
       @(posedge hclk);
@@ -262,6 +269,7 @@ module reset_sweep_tb;
     #1.0;
     rst_core_n = 1'b1;
     rst_rx_n = 1'b1;
+    #((bus_skew_ns > 1.0) ? bus_skew_ns - 1.0 : 0.0);
     hresetn = 1'b1;
     #1000.0;
     set_rate;
