@@ -60,8 +60,9 @@ g156-check-views:
 		$(MAKE) --no-print-directory $$check $(G156_CHECKS) || status=1; done; exit $$status
 
 # every bench run at the slow, typical and fast corners with no known faults, and the reset-phase sweep
+g156-check-gate-sim: GATE_CORNERS = slow typ fast
 g156-check-gate-sim: g156-src
-	$(MAKE) --no-print-directory check-gate-sim $(G156_CHECKS) GATE_CORNERS="slow typ fast"
+	$(MAKE) --no-print-directory check-gate-sim $(G156_CHECKS) GATE_CORNERS="$(GATE_CORNERS)"
 g156-check-reset-sweep:
 	$(MAKE) --no-print-directory check-reset-sweep $(G156_CHECKS)
 

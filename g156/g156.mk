@@ -71,6 +71,3 @@ g156-equivalence: $(G156_FLOW)/3_3_detail_place.odb
 	$(call equivalence,$(TOP),$(G156_FLOW)/3_3_detail_place.v,$(G156)/equivalence,$(G156_FLOW)/synth/stages,$(G156_RTL))
 g156-early: $(G156_FLOW)/3_3_detail_place.odb
 	signoff run $(G156_SIGNOFF) --early $(G156_FLOW)/3_3_detail_place.def --out build/signoff/g156-early
-
-# the flow check compares the pin order with release 1.0's placement, which a clean checkout builds first
-g156-check-flow: $(G156_FLOW)/3_3_detail_place.odb $(FLOW)/3_3_detail_place.odb

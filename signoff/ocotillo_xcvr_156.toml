@@ -298,20 +298,20 @@ release = true
 [[fault]]
 name = "gate_sim_reset_judged_at_once"
 build = "make g156-src && sh tests/cases/gate_sim/zero_reach.sh tb_delays.patch"
-command = "make g156-check-gate-sim GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-bench GATE_RUNS=6"
+command = "make g156-check-gate-sim GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-bench GATE_RUNS=8"
 says = "during rst_core_n"
 needs = ["build/g156/route/6_final.v", "build/g156/route/6_final.def", "build/g156/route/6_final.spef"]
 
 [[fault]]
 name = "gate_sim_data_path_late"
-build = "make g156-src && make check-gate-sim-delays CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 CHECK_ROUTE=build/g156/route GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-late && sh tests/cases/gate_sim/late_path.sh build/checks/gate_sim/3.0-late build/g156/route/6_final.v"
+build = "make g156-src && make check-gate-sim-delays CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 CHECK_ROUTE=build/g156/route GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-late && sh tests/cases/gate_sim/late_path.sh build/checks/gate_sim/4.0-late build/g156/route/6_final.v"
 command = "make g156-check-gate-sim GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-late GATE_RUNS=1"
 says = "BENCH FAIL link not up"
 needs = ["build/g156/route/6_final.v", "build/g156/route/6_final.def", "build/g156/route/6_final.spef"]
 
 [[fault]]
 name = "gate_sim_ready_path_late"
-build = "make g156-src && make check-gate-sim-delays CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 CHECK_ROUTE=build/g156/route GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-ready && sh tests/cases/gate_sim/late_ready.sh build/checks/gate_sim/3.0-ready build/g156/route/6_final.v"
+build = "make g156-src && make check-gate-sim-delays CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 CHECK_ROUTE=build/g156/route GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-ready && sh tests/cases/gate_sim/late_ready.sh build/checks/gate_sim/4.0-ready build/g156/route/6_final.v"
 command = "make g156-check-gate-sim GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-ready GATE_RUNS=5"
 says = "one-word frames with no acknowledgement"
 needs = ["build/g156/route/6_final.v", "build/g156/route/6_final.def", "build/g156/route/6_final.spef"]
@@ -334,7 +334,7 @@ needs = ["build/g156/route/6_final.v", "build/g156/route/6_final.def", "build/g1
 # that every change of the enable falls inside its window
 [[fault]]
 name = "reset_sweep_gate_window"
-build = "make check-reset-sweep-delays CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 CHECK_ROUTE=build/g156/route SWEEP_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef SWEEP_NAME=4.0-gate && sh tests/cases/reset_sweep/gate_setup_raised.sh build/checks/reset_sweep/3.0-gate"
+build = "make check-reset-sweep-delays CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 CHECK_ROUTE=build/g156/route SWEEP_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef SWEEP_NAME=4.0-gate && sh tests/cases/reset_sweep/gate_setup_raised.sh build/checks/reset_sweep/4.0-gate"
 command = "make g156-check-reset-sweep SWEEP_CORNERS=slow SWEEP_RATES=full SWEEP_OFFSETS=16 GATE_SPEF=build/g156/route/6_final.spef SWEEP_NAME=4.0-gate"
 says = "u_core_mux.u_gate_full.u_icg (clock gate)"
 needs = ["build/g156/route/6_final.v", "build/g156/route/6_final.def", "build/g156/route/6_final.spef"]
