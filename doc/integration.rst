@@ -684,6 +684,62 @@ netlist, SPEF, Liberty views and stand-alone constraints (``make rev3-views``,
 written to ``build/rev3/views``). Test patterns must be generated again, since
 the chains are longer. Every mask changes.
 
+156.25 MHz grade
+----------------
+
+Release 4.0 (ID 0x0C07_0400) is revision 3.0 at 156.25 MHz word clocks, 1.25
+Gbaud at full rate and 625 Mbaud at half rate. At every port it behaves as
+revision 3.0 does, cycle for cycle, and its outline and pins are release 1.1's,
+so a chip takes either grade in one floorplan. The abstract-change check finds
+every pin, the outline and the obstructions equal to release 1.1's LEF, with
+only the antenna figures of the pins' nets changed. Figures come from run
+g156-signoff-1 and the grade's own checks on layout 3 (run g156-layout-3).
+
+The chip must give the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 156.25 MHz grade
+   * - PLL outputs
+     - pll_full 6.4 ns and pll_half 12.8 ns, synchronous, on the pins of
+       release 1.1
+   * - CDR outputs
+     - cdr_full 6.4 ns and cdr_half 12.8 ns, asynchronous to the PLL
+   * - bus clock and scan shift
+     - hclk 20 ns, shift at 40 ns on the pll_full pin, as before
+   * - clock window
+     - the same: core insertion 2.0 to 2.7 ns from the PLL pins, receive at
+       most 2.7 ns, the port budgets in ns of revision 3.0
+   * - power-up
+     - revision 3.0's sequence: pll_half, cdr_full and cdr_half low until
+       200 ns after hresetn's release, with pll_full and hclk running
+   * - front end
+     - after fe_rate_half changes, fe_samples at the new rate from 175 ns
+       after M, in place of 200 ns (*ocotillo-xcvr Interface*), since the
+       block counts the same 40 receive edges at 6.4 ns
+   * - cells
+     - 34,828 after synthesis with 4,955 registers, a start utilization of
+       55.9 % of the outline
+   * - clock insertion at the slow corner, func_full, sign-off's extraction
+     - core 2.266 to 2.578 ns, receive 1.864 to 2.036 ns, bus 1.730 to
+       1.885 ns
+   * - shortest phase on core_clk, slow corner, timer
+     - 3.146 ns against 3.136 ns
+   * - reset arrival at the slow corner
+     - rst_core_n 3.609 ns, rst_rx_n 3.377 ns, hresetn 1.969 ns
+   * - scan
+     - core 729, 729, 729 and 730, receive 514 each, bus 496 flops
+   * - spare cells
+     - revision 3.0's grid, every row point within 145.2 um of a group
+       (``g156/spares.csv``)
+
+Every view must be taken from the grade's own build (``make g156-views``,
+written to ``build/g156/views``). The Liberty views carry the grade's
+periods, and the chip's constraints must set 6.4 ns and 12.8 ns on the word
+clocks.
+
 Errata
 ------
 

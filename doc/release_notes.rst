@@ -44,6 +44,12 @@ and tests of a later revision are patches that make applies to a copy under
        and laid out in release 1.0's outline with release 1.1's pins
      - ``signoff/ocotillo_xcvr_rev3.toml``, ``build/rev3``
      - 33d6cbf (run release-6)
+   * - 4.0
+     - 4.0, 0x0C07_0400
+     - revision 3.0 at 156.25 MHz, with cycle-exact timing changes in the
+       RTL, synthesized again and laid out in release 1.1's outline and pins
+     - ``signoff/ocotillo_xcvr_156.toml``, ``build/g156``
+     - not released (see 156.25 MHz grade below)
 
 The latest whole run, signoff-11, was one ``make signoff`` on a clean checkout
 of e407f96. It built all five layouts in about 27 minutes and took 13,697 s in
@@ -998,4 +1004,90 @@ Open
 - The start utilization is 54.3 % against 53 %.
 - The released four-state cases that start mux inputs unknown do not apply,
   since the power-up sequence holds those inputs low.
+
+156.25 MHz grade
+----------------
+
+Release 4.0 (level ``ocotillo_xcvr_156``, ID 0x0C07_0400) runs revision 3.0's
+function at 6.4 ns and 12.8 ns word clocks, cycle for cycle at every port, in
+the outline and pins of release 1.1. Its RTL is a patch on revision 3.0's
+(``g156/rtl.patch``), each hunk naming the path class that it serves, and its
+bench is the bench of revision 3.0 with a patch that sets the grade's clock
+periods, the ID and the gate-level reset reach bound (``g156/tb.patch``,
+``g156/tb_delays.patch``). The plan is the Specification's section 156.25 MHz
+grade and the Receive DSP's Arithmetic of the 156.25 MHz grade, reviewed in
+rows K1 to K9 of *ocotillo-xcvr Design Review*. What it means for the chip is
+given in *ocotillo-xcvr Integration Notes*, 156.25 MHz grade.
+
+Timing work
+~~~~~~~~~~~
+
+Run g156-trial-1 synthesized and placed revision 3.0 unchanged at 6.4 ns and
+sorted the failing endpoints into classes. The grade changes each class at its
+cause and keeps every port cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Change
+     - How it stays cycle-exact
+   * - wander loop
+     - nine estimate candidates formed from the registers, one per count of
+       positive signs, selected by the count; the step held as a one-hot unit
+       in the configuration crossing
+     - proven register for register for each of the 16 steps, the unit by
+       induction (``make g156-check-equal``)
+   * - FFE and LMS
+     - two copies of each coefficient, one per half of the lane row, loaded
+       with the accumulator
+     - the equalizer proven equal with both copies from one bus, the copies
+       equal to the accumulators by induction
+   * - transmit frame engine
+     - the acknowledgement compared before and after a frame start at once
+     - proven register for register
+   * - SRAM access, clock tree
+     - each SRAM's clock pin taken up past its own leaf buffer; a fixed leaf
+       slew aim and skew bound; the later mode centred
+     - layout only
+   * - resets
+     - the reset pin bound read after the wires are estimated
+     - layout only
+
+Layouts 1 and 2 (runs g156-layout-1 and g156-layout-2) missed setup by 0.056 ns
+and 0.394 ns. Layout 3 met timing after detailed routing, and a scripted stage
+on the routed layout buffered a scan input that the repair had left bare and
+took out the core root's compensator to bring core insertion into the window
+(run g156-layout-3).
+
+Results
+~~~~~~~
+
+Run g156-signoff-1 on layout 3: setup +0.052 ns and hold +0.040 ns, the worst
+of every mode and corner; core insertion 2.253 to 2.591 ns and receive
+insertion 1.936 to 2.036 ns on sign-off's extraction; power on the workload
+53.54 mW at the typical corner against 47.81 mW for revision 3.0; static IR
+drop 0.149 % against 0.094 %; DRC, LVS and antennas clean; the pins equal to
+release 1.1's. Every own check passed but the gate-level check, whose typical
+run 6 meets an SRAM setup check after an asynchronous core reset (35 of 36
+runs, a pending row). The README gives the whole table.
+
+Open
+~~~~
+
+- The locked bench fails one run at the grade's clocks,
+  restart,mux_reset_phase seed 9: the far end's restart falls inside a frame,
+  and the stream monitor takes the full-length flagged frame for one cut
+  short. The fix exists only in the gate-level patch, and the grade's bench
+  patch may not carry it. The bench, coverage, mutants and gate-level checks
+  are open on pending rows, so coverage and mutants of the grade are not
+  measured.
+- Typical gate-level run 6: rst_core_n's clear reaches the inputs of
+  ``u_sram_6`` inside its setup window. Reasoned harmless, since the buffer is
+  empty after a core reset, but not proven.
+- The core_clk low phase at the slow corner is 3.146 ns by the timer, 10 ps
+  over the 3.136 ns target.
+- The start utilization is 55.9 % against 53 %.
+- ``make signoff`` runs the six levels one after another, not side by side,
+  and has not been run as one command with the grade.
 

@@ -50,3 +50,5 @@ signoff-11,e407f96,whole make signoff of all five levels from one clean checkout
 g156-trial-1,-,global route of revision 3.0 unchanged at 6.4 ns (working build),6,32386,896125,1624.80 x 1016.82,54.3,62.0,-0.093,-0.254,-,354 edges over adjusted capacity,-,map of the paths that miss: before timing repair frame engine -2.006 / wander -1.176 / FFE and LMS -1.008 / resets -0.794 / SRAM -0.461; after repair and global routing only the reset pin bound and one CRC path miss; core insertion 2.345 to 2.873 ns
 g156-layout-1,-,ECO and finish of the grade (working build),6,34752,923822,1624.80 x 1016.82,56.2,63.7,-0.056,-0.056,0.163,341 edges over adjusted capacity,0,wander step register to the offsets misses after three ECO rounds (-0.064 / -0.143 / -0.006 / -0.056); core insertion 2.231 to 2.533 ns on the router extraction
 g156-layout-2,-,ECO and finish of the grade with the one-hot wander unit and SRAM clock pins taken up (working build),6,34828,923876,1624.80 x 1016.82,56.2,64.0,-0.394,-,0.143,-,0,ECO rounds -0.107 / -0.014 / -0.416 / -0.394: a later round undid an earlier one; core insertion 2.280 to 2.600 ns on the router extraction
+g156-layout-3,18d6469,routed layout of the grade with its fixing stage (working build),6,34828,923876,1624.80 x 1016.82,55.9,65.4,0.052,0.000,0.040,341 edges over adjusted capacity,0,timing met after detailed routing (ECO rounds -0.202 / -0.176 / -0.075 dropped); fixing stage buffered scan_in[5] and took out the core root compensator; core insertion 2.253 to 2.591 ns on sign-off's extraction
+g156-signoff-1,18d6469,sign-off and own checks of the grade on layout 3 (working build),6,34820,684241,1624.80 x 1016.82,55.9,65.4,0.052,0.000,0.040,-,0,SIGNOFF FAIL on 7 planted faults (mended); bench / coverage / mutants / gatesim open on the locked bench run; own checks pass but gate-level typical run 6 (SRAM setup after a core reset); 53.54 mW; IR 0.149 %
