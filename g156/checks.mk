@@ -5,8 +5,11 @@
 G156_PARASITICS = build/signoff/$(TOP)_156/parasitics
 G156_PERIODS := CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 \
 	CHECK_BENCH_PATCH="tb_delays.patch g156/tb_delays.patch"
-G156_CHECKS = CHECK_ROUTE=$(G156_ROUTE) PARASITICS=$(G156_PARASITICS) VIEWS=$(G156)/views GATE_NAME=4.0 \
-	SWEEP_NAME=4.0 GATE_KNOWN= CHECK_DESIGN=$(G156_SRC)/design.json \
+# the grade's gate-level and sweep folders, which a planted fault's command line may name otherwise
+g156-%: GATE_NAME = 4.0
+g156-%: SWEEP_NAME = 4.0
+G156_CHECKS = CHECK_ROUTE=$(G156_ROUTE) PARASITICS=$(G156_PARASITICS) VIEWS=$(G156)/views GATE_NAME=$(GATE_NAME) \
+	SWEEP_NAME=$(SWEEP_NAME) GATE_KNOWN= CHECK_DESIGN=$(G156_SRC)/design.json \
 	SWITCH_SLOW_SPEF=$(G156_PARASITICS)/slow_1p08V_125C.spef CHECK_SPARES=g156/spares.csv \
 	CHECK_DEF=$(G156_ROUTE)/6_final.def SPARE_LIST=g156/spares.csv RELEASE_VIEWS=$(ECO)/views \
 	ABSTRACT_CHANGES=g156/abstract_changes.txt $(G156_PERIODS)
