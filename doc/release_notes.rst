@@ -1068,7 +1068,10 @@ of every mode and corner; core insertion 2.253 to 2.591 ns and receive
 insertion 1.936 to 2.036 ns on sign-off's extraction; power on the workload
 53.54 mW at the typical corner against 47.81 mW for revision 3.0; static IR
 drop 0.149 % against 0.094 %; DRC, LVS and antennas clean; the pins equal to
-release 1.1's. Every own check passed but the gate-level check, whose typical
+release 1.1's. Sign-off's verdict was FAIL on planted faults alone, which
+were mended after it; a faults-only run then caught 27 of 28 as written, and
+the 28th was caught on another line than expected (run g156-faults-1). Every
+own check passed but the gate-level check, whose typical
 run 6 meets an SRAM setup check after an asynchronous core reset (35 of 36
 runs, a pending row). The README gives the whole table.
 

@@ -299,7 +299,7 @@ release = true
 name = "gate_sim_reset_judged_at_once"
 build = "make g156-src && sh tests/cases/gate_sim/zero_reach.sh g156/tb_delays.patch"
 command = "make g156-check-gate-sim GATE_CORNERS=slow GATE_SPEF=build/g156/route/6_final.spef GATE_NAME=4.0-bench GATE_RUNS=8"
-says = "during rst_core_n"
+says = "during rst_rx_n"
 needs = ["build/g156/route/6_final.v", "build/g156/route/6_final.def", "build/g156/route/6_final.spef"]
 
 [[fault]]
