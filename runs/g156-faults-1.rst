@@ -33,7 +33,8 @@ check of run g156-signoff-1, asserts rst_rx_n before rst_core_n::
    CHECK FAIL gate_sim: BENCH FAIL fe_decisions or fe_errors is not 0 during rst_rx_n (at 25433.143 ns)
 
 so the fault's expected line did not match. It now expects ``during
-rst_rx_n``. That change was not run again under the command.
+rst_rx_n``. Planted by hand in a worktree of commit 254e3c7, the fault's
+command printed that line; sign-off's fault check itself was not run again.
 
 The constraints held at 140 MHz are caught by sign-off's sdc check, and the
 bench clocks left at 140 MHz by its bench check (``clock/cdr_full`` applied at
