@@ -3,7 +3,7 @@
 G156 := build/g156
 G156_SRC := $(G156)/src
 G156_FLOW := $(G156)/flow
-G156_PATCHES := $(REV3_PATCHES) g156/rtl.patch g156/tb.patch
+G156_PATCHES := $(REV3_PATCHES) g156/rtl.patch g156/mend.patch g156/tb.patch
 G156_SDC := constraints/func_full_156.sdc
 $(G156)/src.sum: FORCE
 	@$(call stamp,$@,$(G156_PATCHES) eco/design.py design.json $(RTL) $(wildcard tb/*.sv))

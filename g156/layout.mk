@@ -120,7 +120,18 @@ g156-lists:
 		|| { echo "CHECK FAIL g156 lists: g156/spares.csv differs from the stage's"; exit 1; }
 	@echo "CHECK PASS g156 lists"
 
-# the grade's units against revision 3.0's, and the coefficient copies in the synthesized netlist
+# the grade's sources without the mends, which the proofs compare with revision 3.0's
+G156_UNMENDED := $(G156)/unmended
+$(G156)/unmended.sum: FORCE
+	@$(call stamp,$@,$(REV3_PATCHES) g156/rtl.patch $(RTL) $(wildcard tb/*.sv) design.json)
+$(G156_UNMENDED)/rtl/cfg_cdc.v: $(G156)/unmended.sum
+	rm -rf $(G156_UNMENDED)
+	mkdir -p $(G156_UNMENDED)
+	cp -r rtl tb design.json $(G156_UNMENDED)/
+	for patch in $(REV3_PATCHES) g156/rtl.patch; do patch -s -d $(G156_UNMENDED) -p1 < $$patch || exit 1; done
+
+# the grade's timing changes against revision 3.0's units, the mends' reach, and the coefficient copies in the
+# synthesized netlist
 .PHONY: g156-check-equal
-g156-check-equal: $(G156_SRC)/design.json $(REV3_SRC)/design.json $(G156_FLOW)/1_synth.v
-	g156/equal/run.sh $(REV3_SRC) $(G156_SRC) $(G156)/equal $(G156_FLOW)/1_synth.v
+g156-check-equal: $(G156_SRC)/design.json $(REV3_SRC)/design.json $(G156_UNMENDED)/rtl/cfg_cdc.v $(G156_FLOW)/1_synth.v
+	g156/equal/run.sh $(REV3_SRC) $(G156_UNMENDED) $(G156)/equal $(G156_FLOW)/1_synth.v $(G156_SRC)

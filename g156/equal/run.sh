@@ -1,10 +1,11 @@
 #!/bin/sh
-# usage: run.sh REFERENCE GRADE OUT [NETLIST], with REFERENCE and GRADE the source copies of revision 3.0 and the
-# grade, and NETLIST the grade's synthesized netlist
+# usage: run.sh REFERENCE GRADE OUT [NETLIST [MENDED]], with REFERENCE and GRADE the source copies of revision 3.0
+# and of the grade without its mends, NETLIST the grade's synthesized netlist, and MENDED the grade's sources
 reference=$(cd "$1" && pwd)
 grade=$(cd "$2" && pwd)
 out=$3
 netlist=${4:-}
+mended=${5:-}
 here=$(cd "$(dirname "$0")" && pwd)
 status=0
 fail() {
@@ -55,6 +56,29 @@ prove wander_unit "$here/wander_unit.tcl" -- "$grade" "$(cd "$out" && pwd)/unit_
 prove acknowledgement "$here/unit.tcl" -- "$reference" "$grade" tx_frame_engine sent_high_next
 prove equalizer "$here/ffe.tcl" -- "$reference" "$grade"
 prove coefficient_copies "$here/copies.tcl" -- "$grade" "$here"
+# the mends change the configuration crossing and the top alone, and keep the wander unit
+if [ -n "$mended" ]; then
+  if [ -d "$mended/rtl" ]; then
+    mended=$(cd "$mended" && pwd)
+    for file in "$grade"/rtl/*.v; do
+      name=$(basename "$file")
+      [ -f "$mended/rtl/$name" ] || { fail "$name is missing from the mended grade"; continue; }
+      cmp -s "$file" "$mended/rtl/$name" && continue
+      case $name in
+        cfg_cdc.v | ocotillo_xcvr.v) echo "mended: $name" ;;
+        *) fail "$name is changed by the mends" ;;
+      esac
+    done
+    for file in "$mended"/rtl/*.v; do
+      [ -f "$grade/rtl/$(basename "$file")" ] || fail "$(basename "$file") is new in the mended grade"
+    done
+    python3 "$here/unit_property.py" "$mended/rtl/cfg_cdc.v" "$out/mended_unit_property.v" > /dev/null \
+      || fail "no wander unit property from $mended/rtl/cfg_cdc.v"
+    prove mended_wander_unit "$here/wander_unit.tcl" -- "$mended" "$(cd "$out" && pwd)/mended_unit_property.v"
+  else
+    fail "no mended sources in $mended"
+  fi
+fi
 
 # synthesis keeps the copies: two of eight bits for each of six taps
 if [ -n "$netlist" ]; then
