@@ -329,7 +329,7 @@ check-reset-reach:
 	for view in slow_1p08V_125C fast_1p32V_m40C; do corner=$${view%%_*}; \
 		$(CHECK_TOOLS) CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_ROUTE)/6_final.def CHECK_SPEF=$(PARASITICS)/$$view.spef \
 			sh -c '$$LAYOUT checks/reset_reach.tcl' > build/checks/reset_reach/$$corner.log 2>&1 || status=1; \
-		grep -E '^(FIGURE|CHECK|rst|hresetn)' build/checks/reset_reach/$$corner.log \
+		grep -E '^(FIGURE|CHECK|rst|hresetn|reset pairs)' build/checks/reset_reach/$$corner.log \
 			|| echo "CHECK FAIL reset_reach: no result at the $$corner corner"; done; exit $$status
 
 # every own check runs, and the target fails if any of them failed
@@ -660,4 +660,4 @@ $(ECO2_ROUTE)/cells.png: $(ECO2_ROUTE)/6_final.odb eco2/picture.tcl
 eco2-route: $(ECO2_ROUTE)/cells.png
 
 include rev3/rev3.mk rev3/layout.mk rev3/checks.mk rev3/errata.mk
-include g156/g156.mk g156/layout.mk g156/checks.mk g156/errata.mk g156/monitor.mk
+include g156/g156.mk g156/layout.mk g156/checks.mk g156/errata.mk g156/monitor.mk g156/mends.mk

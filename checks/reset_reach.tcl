@@ -72,5 +72,78 @@ foreach {pin period names} $domains {
         set status 1
     }
 }
+
+# arrival pairs of revision 3.0
+# A pair's figure is the latest arrival at any of its later points less the earliest arrival at any of its
+# earlier points, both at this corner, so it bounds the gap between every two of them.
+set arrival [expr {[info exists ::env(CHECK_ARRIVAL_NS)] && $::env(CHECK_ARRIVAL_NS) ne "" ? $::env(CHECK_ARRIVAL_NS) : 5.0}]
+if {![string is double -strict $arrival]} { fail "arrival limit '$arrival' is not a number of ns" }
+set pairs [list \
+    hresetn $arrival \
+        {u_cfg_cdc.u_core_bus_view.stage1*/D 1 u_cfg_cdc.u_rx_bus_view.stage1*/D 1} \
+        {u_cfg_cdc.core_captured_*/D 18 u_cfg_cdc.rx_captured_*/D 30} \
+    rst_rx_n $arrival \
+        {u_rx_fifo.u_wr_reset_sync.stage1*/D 1} \
+        {u_rx_fifo.copies*/D 264} \
+    rst_core_n 12.0 \
+        {u_clocking.u_rx_mux.u_sync_full.stage1*/D 1 u_clocking.u_rx_mux.u_sync_half.stage1*/D 1} \
+        {fe_rate_half 1}]
+
+# Releases before revision 3.0 have none of the views, captures or entry copies, and measure no pair. A
+# layout with some of them and not others fails below.
+set views [get_pins -quiet {u_cfg_cdc.u_*_bus_view.stage1*/D u_cfg_cdc.*_captured_*/D u_rx_fifo.copies*/D}]
+if {![llength $views]} {
+    if {[info exists ::env(CHECK_ARRIVAL_NS)] && $::env(CHECK_ARRIVAL_NS) ne ""} {
+        fail "an arrival limit is given, but the layout has no reset views of revision 3.0"
+    }
+    puts "reset pairs: none, the layout has no reset views of revision 3.0"
+    set pairs {}
+}
+
+proc end_points {patterns} {
+    set points {}
+    foreach {pattern count} $patterns {
+        if {[string first / $pattern] < 0} {
+            set found [get_ports -quiet $pattern]
+        } else {
+            set found [get_pins -quiet $pattern]
+        }
+        if {[llength $found] != $count} { fail "$pattern matches [llength $found] objects, not $count" }
+        lappend points {*}$found
+    }
+    return $points
+}
+
+proc arrivals {pin points delay} {
+    set found {}
+    foreach path [find_timing_paths -from [get_ports $pin] -to $points -path_delay $delay -unconstrained \
+            -group_path_count [llength $points] -endpoint_path_count 1] {
+        lappend found [list [get_property $path arrival] [get_full_name [get_property $path endpoint]]]
+    }
+    return [lsort -real -index 0 $found]
+}
+
+foreach {pin limit later earlier} $pairs {
+    set later_points [end_points $later]
+    set earlier_points [end_points $earlier]
+    set latest [arrivals $pin $later_points max]
+    set earliest [arrivals $pin $earlier_points min]
+    if {[llength $latest] != [llength $later_points]} {
+        fail "$pin reaches [llength $latest] of [llength $later_points] later points ([join [dict keys $later]])"
+    }
+    if {[llength $earliest] == 0} { fail "no path from $pin to [join [dict keys $earlier]]" }
+    set late [lindex $latest end]
+    set early [lindex $earliest 0]
+    set gap [expr {[lindex $late 0] - [lindex $early 0]}]
+    puts [format "FIGURE reset_pair_%s_%s_ns %.3f" $pin $corner $gap]
+    puts [format "%s: latest %.3f ns at %s, earliest %.3f ns at %s" $pin \
+        [lindex $late 0] [lindex $late 1] [lindex $early 0] [lindex $early 1]]
+    if {$gap > $limit} {
+        puts [format "CHECK FAIL reset_reach: %s reaches %s %.3f ns after %s, over the limit of %s ns" $pin \
+            [lindex $late 1] $gap [lindex $early 1] $limit]
+        set status 1
+    }
+}
+
 if {$status} { exit 1 }
 puts "CHECK PASS reset_reach $corner"

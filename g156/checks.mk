@@ -1,9 +1,10 @@
 # release 4.0 checks
 # the own checks on the grade's layout with sign-off's extraction of it and its patched sources, at the grade's
 # periods: word clocks of 6.4 ns, no phase under 3.136 ns (3.5 ns times 6.4/7.142), a reach of 6.4 ns for the
-# core and receive resets, and the grade's mode files (func_full_156.sdc)
+# core and receive resets, an arrival limit of 4.2 ns for the hresetn and rst_rx_n pairs, and the grade's mode
+# files (func_full_156.sdc)
 G156_PARASITICS = build/signoff/$(TOP)_156/parasitics
-G156_PERIODS := CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156 \
+G156_PERIODS := CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_ARRIVAL_NS=4.2 CHECK_GRADE=_156 \
 	CHECK_BENCH_PATCH="tb_delays.patch g156/tb_delays.patch"
 # the grade's gate-level and sweep folders, which a planted fault's command line may name otherwise
 g156-%: GATE_NAME = 4.0

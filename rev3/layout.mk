@@ -113,7 +113,7 @@ REV3_PARASITICS := build/signoff/$(TOP)_rev3/parasitics
 REV3_LAYOUT_CHECKS = CHECK_ROUTE=$(REV3_ROUTE) PARASITICS=$(REV3_PARASITICS) VIEWS=$(REV3)/views GATE_NAME=3.0 \
 	CHECK_DESIGN=$(REV3_SRC)/design.json SWITCH_SLOW_SPEF=$(REV3_PARASITICS)/slow_1p08V_125C.spef \
 	CHECK_SPARES=rev3/spares.csv CHECK_DEF=$(REV3_ROUTE)/6_final.def SPARE_LIST=rev3/spares.csv \
-	RELEASE_VIEWS=$(ECO)/views ABSTRACT_CHANGES=rev3/abstract_changes.txt
+	RELEASE_VIEWS=$(ECO)/views ABSTRACT_CHANGES=rev3/abstract_changes.txt CHECK_ARRIVAL_NS=5.0
 REV3_CHECKS = $(REV3_LAYOUT_CHECKS)
 
 .PHONY: rev3-views rev3-check-clock-tree rev3-check-flow rev3-check-scan rev3-check-four-state-netlist \
