@@ -65,9 +65,10 @@ proc read_modes {} {
         read_sdc -mode $mode constraints/$mode$::grade.sdc
         set messages [utl::redirectStringEnd]
         puts -nonewline $messages
-        # STA-1556 only says that a mode has two scenes.
+        # STA-1556 only says that a mode has two scenes, and STA-3290, which the first constraint on a net can
+        # bring out, is the parasitics' notice of resistor loops, not the constraints'.
         foreach {found number} [regexp -all -inline {WARNING STA-([0-9]+)[^\n]*} $messages] {
-            if {$number ne "1556"} { error "constraints, $mode: $found" }
+            if {$number ni {1556 3290}} { error "constraints, $mode: $found" }
         }
     }
     set_mode [lindex $::modes 0]

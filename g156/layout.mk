@@ -8,7 +8,7 @@ G156_ENV := FLOW_VARIANT=g156 FLOW_GRADE=_156 FLOW_SDC=$(G156_SDC) FLOW_BUILD=$(
 
 # synthesis of the patched copy, with the release's script and constraints
 $(G156_FLOW)/synth.sum: FORCE
-	@$(call stamp,$@,tools/synth.tcl tools/tools.mk $(SDC_FILES) $(G156_PATCHES) $(RTL))
+	@$(call stamp,$@,tools/synth.tcl tools/tools.mk $(SDC_FILES) $(filter-out %tb.patch,$(G156_PATCHES)) $(RTL))
 $(G156_FLOW)/1_synth.v: $(G156_FLOW)/synth.sum | $(G156_SRC)/design.json
 	mkdir -p $(G156_FLOW)/synth
 	$(call synthesize,$(TOP),$(G156_FLOW)/synth,$(G156_SDC),$(G156_RTL))
