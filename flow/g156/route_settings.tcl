@@ -26,12 +26,20 @@ set phase_kept 0.045
 # reset reach
 # the reset pins' bound counts from the mean clock arrival, which is read when the modes are read. Behind the
 # tree that is before any wires are estimated, 0.76 ns early on this layout's core tree, so the wires are
-# estimated first.
+# estimated first. A stage that has read the routed extraction, as the ECO stage does before it reads the
+# modes again, keeps those wires: an estimate would take their place.
 if {[info commands read_rev3_modes] ne ""} { rename read_rev3_modes {} }
 rename read_modes read_rev3_modes
 proc read_modes {} {
-    estimate_parasitics -placement
+    if {![info exists ::extraction_read]} { estimate_parasitics -placement }
     read_rev3_modes
+}
+if {[info commands read_extraction] eq ""} {
+    rename read_spef read_extraction
+    proc read_spef {args} {
+        set ::extraction_read 1
+        read_extraction {*}$args
+    }
 }
 
 # setup and hold
