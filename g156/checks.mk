@@ -75,7 +75,7 @@ g156-check-reset-sweep:
 G156_OWN_CHECKS := g156-check-clock-tree g156-check-flow g156-check-scan g156-check-four-state \
 	g156-check-four-state-netlist g156-check-spares g156-check-reset-reach g156-check-clock-phase \
 	g156-check-clock-switch g156-check-views g156-lists g156-errata g156-check-fifo g156-check-gate-sim \
-	g156-check-reset-sweep g156-check-equal g156-check-monitor
+	g156-check-reset-sweep g156-check-equal g156-check-monitor g156-check-mends
 g156-own-checks: g156-src
 	@failed=""; for check in $(G156_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check G156_FLOW_DEF=$(G156_ROUTE)/6_final.def || failed="$$failed $$check"; done; \

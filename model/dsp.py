@@ -24,6 +24,10 @@ MAX_TAPS = 7
 DEFAULTS = dict(taps=5, lms_enable=1, wander_enable=1, lms_step=8, wander_step=5,
                 level=176, threshold=88)
 
+# Release 4.0 updates the taps only in a cycle with a nonzero R3 decision, so that a quiet line holds them
+# (Receive DSP, Adaptation). Revision 3.0 and earlier update in every cycle.
+RELEASE_40 = dict(DEFAULTS, quiet_hold=1)
+
 # channel taps at symbol offsets -1 to 4, in units of the transmitted level
 CHANNEL_TAPS = (0.08, 1.0, 0.22, -0.90, -0.15, 0.06)
 CHANNEL_PRECURSORS = 1
@@ -81,10 +85,12 @@ class ReceiveDsp:
     """Register-level model of rx_ffe, rx_lms and rx_slicer on one rx_clk edge at a time."""
 
     def __init__(self, taps=5, lms_enable=1, wander_enable=1, lms_step=8, wander_step=5,
-                 level=176, threshold=88, coefficient_width=COEFFICIENT_WIDTH, coefficient_fraction=COEFFICIENT_FRACTION):
+                 level=176, threshold=88, coefficient_width=COEFFICIENT_WIDTH, coefficient_fraction=COEFFICIENT_FRACTION,
+                 quiet_hold=0):
         assert 4 <= taps <= MAX_TAPS
         self.taps = taps
         self.lms_enable = lms_enable
+        self.quiet_hold = quiet_hold
         self.wander_enable = wander_enable
         self.lms_step = lms_step
         self.wander_step = wander_step
@@ -177,7 +183,7 @@ class ReceiveDsp:
 
         # lms on r3 errors and aligned sample signs
         next_accumulators = list(self.accumulators)
-        if self.lms_enable:
+        if self.lms_enable and (not self.quiet_hold or any(self.decisions)):
             signs = self.sign_delay[2]
             history = self.sign_history
             for k in range(taps):
@@ -313,6 +319,41 @@ def run_link(symbols, snr_db=SNR_DB, seed=1, settle_cycles=20000, **config):
                 rms_deviation=(squared / max(counted, 1)) ** 0.5, worst_deviation=worst)
 
 
+# a quiet line of 8 us at 6.4 ns, as from a far end held in core reset: noise around 0 alone
+QUIET_CYCLES = 1250
+QUIET_NOISE = 0.6
+
+
+def quiet_samples(cycles, quiet_from, seed=1):
+    """Link samples with the line quiet for QUIET_CYCLES cycles from quiet_from, and the sent decisions."""
+    a, b, x = link_samples(cycles, seed=seed)
+    rng = np.random.default_rng(seed + 200)
+    quiet = np.floor(rng.normal(0.0, QUIET_NOISE, (QUIET_CYCLES, 8)) + 0.5)
+    limit = 2 ** (SAMPLE_WIDTH - 1)
+    x[quiet_from:quiet_from + QUIET_CYCLES] = np.clip(quiet, -limit, limit - 1).astype(np.int64)
+    return target_decisions(b), x
+
+
+def run_quiet_line(seed=1, settle_cycles=3000, after_cycles=3000, **config):
+    """Cursor before and after a quiet line, and decision errors over the last half of the link after it."""
+    cycles = settle_cycles + QUIET_CYCLES + after_cycles
+    truth, x = quiet_samples(cycles, settle_cycles, seed)
+    dsp = ReceiveDsp(**config)
+    cursor = []
+    wrong = 0
+    counted = 0
+    for k in range(cycles):
+        if k in (settle_cycles, settle_cycles + QUIET_CYCLES):
+            cursor.append(dsp.accumulators[1] / float(1 << ACCUMULATOR_FRACTION))
+        dsp.edge(x[k].tolist())
+        source = k - 3
+        if source >= cycles - after_cycles // 2:
+            for lane in range(8):
+                counted += 1
+                wrong += int(dsp.decisions[lane] != truth[8 * source + lane - 1])
+    return dict(cursor_before=cursor[0], cursor_after=cursor[1], decision_errors=wrong, symbols=counted)
+
+
 def report():
     started = time.time()
     out = sys.stdout.write
@@ -370,6 +411,12 @@ def report():
         result = run_link(80000, settle_cycles=3000, **config)
         out('%-11s errors %d in %d symbols, rms deviation %.2f\n'
             % (name, result['decision_errors'], result['symbols'], result['rms_deviation']))
+    out('\nquiet line of %d cycles, noise %.1f LSB rms (cursor before and after, errors after)\n'
+        % (QUIET_CYCLES, QUIET_NOISE))
+    for name, config in (('3.0', DEFAULTS), ('4.0', RELEASE_40)):
+        result = run_quiet_line(**config)
+        out('  %s  %.3f  %.3f  %d in %d symbols\n' % (name, result['cursor_before'], result['cursor_after'],
+                                                     result['decision_errors'], result['symbols']))
     out('\nrun time %.1f s\n' % (time.time() - started))
 
 
@@ -383,6 +430,7 @@ CASES = {
                    cycles=3000),
     'limits': dict(config=dict(DEFAULTS, lms_step=2, wander_step=0, level=1023, threshold=0),
                    source='square', cycles=6000),
+    'quiet': dict(config=DEFAULTS, source='quiet', cycles=2000 + QUIET_CYCLES + 2000),
 }
 
 
@@ -391,6 +439,8 @@ def case_samples(case, taps):
     cycles = spec['cycles']
     if spec['source'] == 'link':
         return link_samples(cycles, seed=taps)[2]
+    if spec['source'] == 'quiet':
+        return quiet_samples(cycles, 2000, seed=taps)[1]
     rng = np.random.default_rng(taps)
     noise = rng.integers(-32, 32, (cycles, 8))
     if spec['source'] == 'random':
@@ -405,11 +455,11 @@ def case_samples(case, taps):
     return np.clip(level * lanes + (noise * 6) // 32, -32, 31)
 
 
-def write_vectors(folder, case, taps):
+def write_vectors(folder, case, taps, quiet_hold=0):
     """Write samples.hex, expected.hex, final.hex and config.txt for the unit testbench."""
     import os
     spec = CASES[case]
-    config = dict(spec['config'], taps=taps)
+    config = dict(spec['config'], taps=taps, quiet_hold=quiet_hold)
     samples = case_samples(case, taps)
     decisions, errors, bits, valid, dsp = expected_outputs(samples.tolist(), **config)
     os.makedirs(folder, exist_ok=True)
@@ -444,9 +494,11 @@ def main():
     parser.add_argument('--vectors', metavar='FOLDER', help='write testbench vectors')
     parser.add_argument('--case', default='link', choices=sorted(CASES))
     parser.add_argument('--taps', type=int, default=DEFAULTS['taps'])
+    parser.add_argument('--release', choices=('3.0', '4.0'), default='3.0',
+                        help='adaptation rule of the vectors: 4.0 updates only in cycles with a nonzero decision')
     args = parser.parse_args()
     if args.vectors:
-        write_vectors(args.vectors, args.case, args.taps)
+        write_vectors(args.vectors, args.case, args.taps, quiet_hold=int(args.release == '4.0'))
     elif args.report:
         report()
     else:
