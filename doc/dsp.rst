@@ -95,12 +95,23 @@ The update subtracts because the error is ``z - A*d``. At reset the cursor accum
 The block sets ``FFE_TAPS`` to 6. After a receive reset both the LMS update and the wander
 loop hold until the configuration reload brings the bus's enables, a few bus cycles later.
 
+In release 4.0 a tap updates only in a cycle in which at least one of the eight R3 decisions
+is nonzero. In a cycle whose eight decisions are all 0 every accumulator and its copies hold,
+as they do with ``lms_enable`` at 0. On a quiet line, such as a far end held in core reset,
+every decision is 0 and the error sign is the sign of ``y`` itself, so the update of earlier
+releases drives every tap towards 0. All-zero coefficients give only zero decisions, from
+which that update never returns. With the rule, the coefficients stay where the line left
+them, and the link restarts once the far end's markers return. In live traffic a word of eight
+zero decisions is rare, and only such words are skipped. The wander loop keeps its rule, since
+on a quiet line it follows the line's mean, which is its purpose.
+
 Arithmetic of the 156.25 MHz grade
 ----------------------------------
 
-Release 4.0 keeps every word width, scaling and rule above and changes two
-arithmetic forms, so that its decisions, error signs, estimate and
-coefficients equal revision 3.0's in every cycle.
+Release 4.0 keeps every word width and scaling above, and every rule but the
+adaptation rule of the previous section. It changes two arithmetic forms that
+give exactly revision 3.0's decisions, error signs, estimate and coefficients
+for the same inputs, accumulators and enables.
 
 The wander update is chosen, not added, after the count. With ``s`` =
 2^(15 - wander_step) and ``w`` the 26-bit estimate (integer and fraction), the

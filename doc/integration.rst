@@ -266,12 +266,16 @@ Resets
      - synchronous to hclk, within the 9 ns input budget
      - 80 ns (4 hclk cycles)
 
-Every clock that a reset reaches must run for the whole minimum length. At
-power-up all three resets are asserted while the clocks start, and they may be
-released in any order. The bus can be used from the first hclk cycle after
+Every clock that a reset reaches must run for the whole minimum length. In
+releases 1.0 to 2.1 all three resets are asserted at power-up while the clocks
+start, and they may be released in any order. Revision 3.0 and the 156.25 MHz
+grade need the power-up sequence of *ocotillo-xcvr Specification*, Clock muxes
+in revision 3.0: hresetn is released first, and pll_half, cdr_full and
+cdr_half stay low and rst_core_n and rst_rx_n stay asserted until at least
+200 ns after its release. The bus can be used from the first hclk cycle after
 hresetn is released, and configuration written while the core or receive
 domain is still in reset is applied when that domain comes out of it. A
-typical start is:
+typical start in releases 1.0 to 2.1 is:
 
 1. Assert rst_core_n, rst_rx_n and hresetn, and start the PLL and CDR clocks
    and hclk.
@@ -279,6 +283,9 @@ typical start is:
 3. Write LMS_CFG, SLICER_CFG and REPLAY_TIMEOUT if they differ from their
    reset values, then CTRL with link_enable = 1 and the wanted rate.
 4. Wait for link_up in STATUS, or for its interrupt.
+
+In revision 3.0 and the 156.25 MHz grade, that sequence takes the place of
+steps 1 and 2, and steps 3 and 4 follow it.
 
 A core reset of one end loses the frames that it held and restarts the
 sequence numbers of both directions with the far end. The packetizer must
@@ -314,9 +321,10 @@ the two ends by software outside the link. On each end:
 The packetizer and the stream consumer must switch their own clock muxes to
 follow pkt_rate_half and rx_rate_half, and the front end its transmit and
 sample rate to follow fe_rate_half, within RATE_SETTLE core cycles of the new
-clock (at least 457 ns) after the output changes. A core reset returns all
-three outputs to 0 (full rate) at once, and the neighbours then have the reset
-plus the same 64 cycles.
+clock (at least 64 x 7.142 = 457 ns, and 64 x 6.4 = 410 ns in the 156.25 MHz
+grade) after the output changes. A core reset returns all three outputs to 0
+(full rate) at once, and the neighbours then have the reset plus the same 64
+cycles.
 
 Both recovered clocks should run through a rate change. A mux can leave only
 an input that runs, so if the CDR output being left is stopped (held low), the
@@ -689,7 +697,8 @@ the chains are longer. Every mask changes.
 
 Release 4.0 (ID 0x0C07_0400) is revision 3.0 at 156.25 MHz word clocks, 1.25
 Gbaud at full rate and 625 Mbaud at half rate. At every port it behaves as
-revision 3.0 does, cycle for cycle, and its outline and pins are release 1.1's,
+revision 3.0 does, cycle for cycle, except where it mends errata E9 to E12
+below, and its outline and pins are release 1.1's,
 so a chip takes either grade in one floorplan. The abstract-change check finds
 every pin, the outline and the obstructions equal to release 1.1's LEF, with
 only the antenna figures of the pins' nets changed. Figures come from run
@@ -817,4 +826,42 @@ Resets in revision 3.0). Each erratum has a bench test, which fails on release
 In release 2.1's spares, E8 alone needs 48 flops and 48 multiplexers against
 34 flops and 35 multiplexers left (``eco2/spares.csv``), so no metal-only change
 of a release can carry the fixes.
+
+Four more faults hold for revision 3.0 and are fixed in release 4.0's RTL. E9
+and E12 hold for every earlier release too, whose adaptation rule and snapshot
+request are the same. E10 and E11 were not examined on releases 1.0 to 2.1.
+Each has a test of its own (``tests/unit/mends``) that fails on revision 3.0's
+logic and passes on release 4.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Case
+     - Effect, workaround and fix in release 4.0
+   * - E9
+     - A quiet line, such as a far end held in core reset for more than a few
+       microseconds with lms_enable at 1. Every decision is 0, so the LMS update
+       drives every coefficient to 0, from where no decision is ever nonzero.
+     - No word lock returns until rst_rx_n. Workaround: clear lms_enable
+       before a long far-end reset, or assert rst_rx_n once the far end is
+       back. Release 4.0 updates the coefficients only in cycles with a nonzero
+       decision (*ocotillo-xcvr Receive DSP*, Adaptation).
+   * - E10
+     - A header, CRC-32 or truncation event that the core takes while hresetn
+       is asserted, after an odd count of such events since the core reset.
+     - Its IRQ_STATUS bit is set after the release, where the Interface gives
+       none. Workaround: clear IRQ_STATUS bits 2 and 4 after every hresetn.
+       Release 4.0 drops events in the core while hresetn is asserted.
+   * - E11
+     - rst_core_n or rst_rx_n released while hresetn is asserted.
+     - The domain keeps its reset settings, so LMS and the wander loop do not
+       run, until the next configuration write. Workaround: rewrite the
+       configuration after hresetn, as the Resets section asks. Release 4.0
+       sends the bank after the release.
+   * - E12
+     - A write to SNAPSHOT while a capture is in flight.
+     - The write is dropped, and the groups hold values from before it.
+       Workaround: wait until SNAPSHOT reads 0 before the next write. Release
+       4.0 takes a second capture.
 

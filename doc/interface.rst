@@ -367,7 +367,8 @@ frame's header and CRC words are not streamed.
    again and it is streamed again.
 4. A frame cut short (word lock lost, rst_rx_n, the link taken down, or a rate
    change) is closed by one extra word with rx_valid, rx_last and rx_error high
-   and rx_data = 0.
+   and rx_data = 0. A frame cut before any of its payload words has been
+   received puts nothing on the stream, not even the error word.
 5. A frame whose header check fails, a frame behind the expected sequence
    number (a duplicate) and a frame ahead of it are not streamed at all.
 6. Every frame that the far end's packetizer hands over appears once on the
@@ -441,9 +442,10 @@ interfaces. fe_rate_half has no port budget. It reaches its pin within
 end must take it as an asynchronous level through a synchronizer of its own.
 
 A neighbour must have switched within RATE_SETTLE core cycles of the new clock
-after its rate output changes, at least 64 x 7.142 = 457 ns. The block keeps
-pkt_ready and rx_valid low over that time, so no word crosses either port while
-the two sides may run at different rates. After a core reset the neighbours get
+after its rate output changes, at least 64 x 7.142 = 457 ns, and
+64 x 6.4 = 410 ns in the 156.25 MHz grade. The block keeps pkt_ready and
+rx_valid low over that time, so no word crosses either port while the two
+sides may run at different rates. After a core reset the neighbours get
 the reset itself plus the same 64 cycles. If the recovered clock that the
 receive mux is leaving has stopped, the rate change waits until that clock runs
 again, with pkt_ready and rx_valid low and the rate outputs already at the new
@@ -557,7 +559,9 @@ Register map
      - TX_FRAMES
      - RO, snapshot
      - 0x0000_0000
-     - frames taken from the packetizer
+     - frames taken from the packetizer. A frame is counted when its last
+       word, or its 256th, enters the replay buffer, so a frame that waits in
+       the skid buffer for a table entry is not yet counted.
    * - 0x028
      - RX_FRAMES
      - RO, snapshot
@@ -567,12 +571,17 @@ Register map
      - RX_ERRORS
      - RO, snapshot
      - 0x0000_0000
-     - header and CRC-32 errors
+     - receive errors: a word at a frame boundary that fails its CRC-8 or
+       type, a CRC-32 mismatch, and a frame whose header was taken when word
+       lock is lost. A loss of word lock between frames is not counted.
    * - 0x030
      - REPLAYS
      - RO, snapshot
      - 0x0000_0000
-     - replays started
+     - replays: each NACK that the block takes while its link is up or that
+       brings the link up, and each expiry of the replay timer. A NACK that
+       names no frame sent is counted too, and the resending from the oldest
+       frame at link up is not.
    * - 0x034
      - WANDER
      - RO, snapshot
@@ -638,10 +647,13 @@ Register map
      - tx_buffer_empty
      - no frame is held in the replay buffer
 
-Each STATUS bit passes its own synchronizer into hclk, so bits read together can
-come from core or receive cycles up to two hclk cycles apart. The synchronizers
-are reset by hresetn, and STATUS reads 0 for the first two hclk cycles after
-its release.
+Every STATUS bit comes from a core-domain register, and bit 1 is the core's
+synchronized copy of the aligner's word lock. Each bit passes its own
+synchronizer into hclk, so bits read together can come from core cycles up to
+two hclk cycles apart. The synchronizers are reset by hresetn, and STATUS reads
+0 for the first two hclk cycles after its release. rst_core_n clears the core
+registers, so STATUS reads 0 while rst_core_n is asserted, from at most three
+hclk cycles after the pin falls, tx_buffer_empty and word_lock included.
 
 .. list-table:: IRQ_STATUS (0x00C) and IRQ_ENABLE (0x010)
    :header-rows: 1
@@ -653,7 +665,7 @@ its release.
    * - 1
      - link_up fell
    * - 2
-     - a header or CRC-32 error (the events counted in RX_ERRORS)
+     - a receive error, one of the events counted in RX_ERRORS
    * - 3
      - a rate change sequence ended
    * - 4
@@ -704,7 +716,7 @@ its release.
    * - REPLAY_TIMEOUT
      - 15:0
      - line words without acknowledgement progress before a replay from the
-       oldest unacknowledged frame, reset 512
+       oldest unacknowledged frame, reset 512. A value of 0 acts as 1.
    * - SNAPSHOT
      - 0
      - reads 1 while a capture is requested or in flight; a write of any
@@ -739,13 +751,19 @@ own copy, loaded by a toggle handshake.
    REPLAY_TIMEOUT, and the receive domain takes lms_enable, wander_enable,
    LMS_CFG and SLICER_CFG. A running domain never sees a mix of old and new
    values.
-3. The write that starts a transfer completes with zero wait states. A
-   configuration write that comes while a transfer is in flight is held with
-   hreadyout low until the transfer completes, then completes and starts the
-   next transfer. A transfer takes at most 8 hclk cycles: one to start, up to
-   three core or receive cycles at half rate for the request (43 ns), one to
-   load (14 ns), up to three hclk cycles for the answer (60 ns) and one to end
-   the wait (20 ns), 157 ns in all.
+3. The write that starts a transfer completes with zero wait states. No
+   transfer starts while a configuration write is in its data phase, so a
+   configuration write whose address phase falls in the data phase of another
+   configuration write also completes with zero wait states. The one transfer
+   that starts after the last of these data phases carries the bank of them
+   all, and no domain ever uses the earlier write's bank alone. A
+   configuration write that comes once a transfer has started (for example
+   one idle bus cycle after such a write) is held with hreadyout low until the
+   transfer completes, then completes and starts the next transfer. A
+   transfer takes at most 8 hclk cycles: one to start, up to three core or
+   receive cycles at half rate for the request (43 ns), one to load (14 ns),
+   up to three hclk cycles for the answer (60 ns) and one to end the wait
+   (20 ns), 157 ns in all.
 4. No transfer is started to a domain in reset (rst_core_n or rst_rx_n, or its
    end of the handshake still held after hresetn), so a write never waits for
    one. A domain leaving rst_core_n or rst_rx_n is sent the whole bank once
@@ -777,6 +795,13 @@ also changes items 4 and 5 as follows:
   Until then a further configuration write waits with hreadyout low, as in
   earlier revisions, and SNAPSHOT reads 1.
 
+In release 4.0 item 4 also holds for a core or receive reset that ends while
+hresetn is asserted. Each domain marks its copy from its reset until it applies
+a bank, and the bus sends the whole bank once it sees the mark after hresetn's
+release, with the bus registers' reset values unless a write came first. In
+revision 3.0 such a domain keeps its reset values until the next configuration
+write (erratum E11 in *ocotillo-xcvr Integration Notes*).
+
 link_ctrl compares the rate_half_request of the core copy with the held rate
 select, and a difference starts a rate change. A request that changes during a
 rate change is served by a second change after the first ends. After a core
@@ -802,8 +827,10 @@ Snapshots
    the core or receive domain alone, with no capture requested, leaves both
    groups as they are.
 4. A write to SNAPSHOT while a capture is in flight requests one more capture,
-   which starts when the first has ended. Further writes in that time add
-   nothing.
+   which starts in the hclk cycle after the first has ended. SNAPSHOT reads 1
+   until the second capture has ended, and the groups then hold values taken
+   after the second write. Further writes in that time add nothing. Releases
+   before 4.0 drop such a write (erratum E12).
 5. A request to a domain in reset is answered without waiting for the reset
    to end. That domain's group of snapshot registers then reads 0, and a
    capture in flight when the domain enters reset also ends with zeros.
@@ -840,8 +867,8 @@ same hclk edge as the bits that set it, and at the end of a write to
 IRQ_ENABLE that changes it. Bits 0, 1 and 3 are set on edges of the
 synchronized link_up and rate_change_busy. Those synchronizers restart from 0
 at hresetn, so edges in the first three hclk cycles after hresetn is released
-set no bit. Every header or CRC-32 error reaches bit 2, also when errors come
-faster than they can cross into hclk.
+set no bit. Every error counted in RX_ERRORS reaches bit 2, also when errors
+come faster than they can cross into hclk.
 
 Bit 4 is set by every frame that the transmit frame engine cuts at 256 words,
 the same events that TX_TRUNCATED counts. The event is taken one core cycle
@@ -885,11 +912,22 @@ hclk cycles before rst_core_n falls may or may not set bit 2. irq follows the
 bits at every hclk edge. The rules at hresetn and after its release are those
 above.
 
+Release 4.0 keeps the rules of revision 3.0 and applies the rule at hresetn's
+release to bit 2 as well. The core end takes no header, CRC-32 or truncation
+event, and drops one that it holds, while its view of hresetn, a synchronizer
+in core_clk, shows the bus in reset. A header or CRC-32 error that the core
+takes while hresetn is asserted, more than three core cycles before its
+release, therefore sets no bit, as a truncation does. In revision 3.0 such an
+event sets its bit after the release when the core end's toggle was left at 1
+by an odd count of earlier events (erratum E10).
+
 Bit 5 is set when word lock is lost. It is taken from STATUS bit 1 as that bit's
 synchronizer gives it in hclk, and follows the same rules as bits 0, 1 and 3.
 The bit is set one hclk edge after the synchronizer's output falls, which is the
 edge at which a STATUS read would first capture bit 1 as 0. Every loss sets it,
-whether four missing markers, rst_rx_n or a rate change took the lock away. A
+whether four missing markers, rst_rx_n, rst_core_n or a rate change took the
+lock away. rst_core_n sets it by clearing the core's copy of the lock, even at
+full rate, where the aligner itself keeps its lock through a core reset. A
 link disable alone does not, since the aligner keeps its lock while the far end
 sends markers. The synchronizer restarts from 0 at hresetn, so a loss that it
 never showed as a 1 sets no bit, and the earliest fall that it can show sets the
@@ -927,7 +965,10 @@ Requests that meet
        the old or the new bank, never a mix.
    * - configuration write during a transfer
      - The write waits with hreadyout low until the transfer completes, then
-       starts the next transfer.
+       starts the next transfer. A configuration write whose address phase
+       falls in the data phase of another configuration write meets no
+       transfer, because none starts in that phase. It completes with zero
+       wait states, and the one transfer that follows carries both writes.
    * - configuration write during a destination reset
      - No transfer goes to the domain in reset. The write waits only for a
        transfer in flight to the other domain, and the domain gets the whole

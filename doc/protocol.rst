@@ -146,8 +146,10 @@ An owed NACK also clears an owed ACK, since both carry the same number.
 
 A frame that has started is always finished, also when the link goes down
 during it, and its slots then carry IDLE with the boundary distance. Only a
-core reset or a rate change cuts a frame on the line, and the far end sees
-that as lost lock or as errors.
+core reset cuts a frame on the line, and the far end sees that as lost lock or
+as errors. A frame in progress at a rate change goes on at the new rate after
+the switch, and its control slots give its boundary distance. The far end,
+which has lost lock, hunts and skips the rest of the frame by that distance.
 
 Acknowledgements
 ~~~~~~~~~~~~~~~~
@@ -242,7 +244,9 @@ NACK. Frames stay in its buffer.
      - the sender has taken a RESTART since its link went down
    * - 2
      - SEEN
-     - the sender has received an INIT since its link went down
+     - the sender has received an INIT since its link went down. The INIT
+       that takes an up link down counts as received, so the end's next INITs
+       carry SEEN.
    * - 7:3
      -
      - always 0
@@ -283,7 +287,8 @@ while answering an earlier RESTART can still be on the line after a second
 reset, and taking it would complete the new restart before the far end has
 forgotten the old numbers. The guard holds while the round trip, from the
 reset end's transmit pins to the far end's frame engine and back to the reset
-end's frame engine, is shorter than 128 line words (3.7 us at full rate).
+end's frame engine, is shorter than 128 line words (3.7 us at full rate, and
+3.3 us in the 156.25 MHz grade).
 
 Frames in the reset end's buffer are lost. Frames that the reset end had
 streamed but not yet acknowledged are sent again by the far end and are

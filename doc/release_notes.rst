@@ -1009,11 +1009,13 @@ Open
 ----------------
 
 Release 4.0 (level ``ocotillo_xcvr_156``, ID 0x0C07_0400) runs revision 3.0's
-function at 6.4 ns and 12.8 ns word clocks, cycle for cycle at every port, in
-the outline and pins of release 1.1. Its RTL is a patch on revision 3.0's
-(``g156/rtl.patch``), each hunk naming the path class that it serves, and its
-bench is the bench of revision 3.0 with a patch that sets the grade's clock
-periods, the ID and the gate-level reset reach bound (``g156/tb.patch``,
+function at 6.4 ns and 12.8 ns word clocks, cycle for cycle at every port
+except for the mends of errata E9 to E12, in the outline and pins of release
+1.1. Its RTL is revision 3.0's with two patches, the timing changes
+(``g156/rtl.patch``, each hunk naming the path class that it serves) and the
+mends (``g156/mend.patch``). Its bench is the bench of revision 3.0 with a patch
+that sets the grade's clock periods, the ID, the gate-level reset reach bound
+and the adaptation rule of the receive DSP model (``g156/tb.patch``,
 ``g156/tb_delays.patch``). The plan is the Specification's section 156.25 MHz
 grade and the Receive DSP's Arithmetic of the 156.25 MHz grade, reviewed in
 rows K1 to K9 of *ocotillo-xcvr Design Review*. What it means for the chip is
