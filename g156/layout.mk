@@ -82,13 +82,10 @@ $(G156_ROUTE)/5_3_eco.odb: $(G156_ROUTE)/5_3_eco.sum | $(G156_ROUTE)/5_2_detail_
 	test -n "$$best" || { echo "eco: no timed layout meets hold"; exit 1; }; \
 	cp $(G156_ROUTE)/eco/best.odb $(G156_ROUTE)/5_3_eco.odb; cp $(G156_ROUTE)/eco/best.def $(G156_ROUTE)/5_3_eco.def
 
-# a scripted fix on the routed layout: scan inputs that lost their port buffer, and the core root's compensator
-$(eval $(call g156_route_stage,5_4_fix,g156/fix,$(G156_ROUTE)/5_3_eco))
-
-$(G156_ROUTE)/6_final.sum: $(G156_ROUTE)/5_4_fix.sum FORCE
-	@$(call stamp,$@,$(G156_ROUTE_SETTINGS) flow/finish.tcl $(SDC_FILES) $(G156_ROUTE)/5_4_fix.sum)
-$(G156_ROUTE)/6_final.odb: $(G156_ROUTE)/6_final.sum | $(G156_ROUTE)/5_4_fix.odb
-	FINISH_FROM=5_4_fix $(G156_ENV) $(call layout,flow/finish.tcl,$(G156_ROUTE)/6_final.log)
+$(G156_ROUTE)/6_final.sum: $(G156_ROUTE)/5_3_eco.sum FORCE
+	@$(call stamp,$@,$(G156_ROUTE_SETTINGS) flow/finish.tcl $(SDC_FILES) $(G156_ROUTE)/5_3_eco.sum)
+$(G156_ROUTE)/6_final.odb: $(G156_ROUTE)/6_final.sum | $(G156_ROUTE)/5_3_eco.odb
+	FINISH_FROM=5_3_eco $(G156_ENV) $(call layout,flow/finish.tcl,$(G156_ROUTE)/6_final.log)
 
 $(G156_ROUTE)/6_final.gds: $(G156_ROUTE)/6_final.odb flow/stream.py
 	klayout -zz -r flow/stream.py -rd def_file=$(G156_ROUTE)/6_final.def -rd top=$(TOP) -rd out=$@ \
