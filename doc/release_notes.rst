@@ -1062,6 +1062,40 @@ on the routed layout buffered a scan input that the repair had left bare and
 took out the core root's compensator to bring core insertion into the window
 (run g156-layout-3).
 
+Mends
+~~~~~
+
+Four faults of revision 3.0 are mended in ``g156/mend.patch`` and laid out
+with the timing changes (errata E9 to E12 in *ocotillo-xcvr Integration
+Notes*). Each has a test at the block's ports in ``tests/unit/mends``, which
+``make g156-check-mends`` runs on the grade and on a copy without the mends,
+and each test fails on that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Erratum
+     - Mend
+     - Test
+   * - E9
+     - the coefficients update only in a cycle with a nonzero decision
+     - quiet_line: a far end held in core reset for 8 us, word lock and link
+       up return by themselves
+   * - E10
+     - the core end of the event handshakes takes no event while hresetn is
+       asserted
+     - bus_reset_events: truncation and CRC-32 events during hresetn after odd
+       and even counts leave IRQ_STATUS at 0
+   * - E11
+     - each domain marks its copy missing until it applies a bank, and the bus
+       sends the bank on the mark
+     - receive_bank: a receive reset released inside hresetn gets the bank,
+       and the loops run
+   * - E12
+     - a SNAPSHOT write during a capture asks for a second capture
+     - snapshot_again: SNAPSHOT stays 1 through two captures, and each group
+       changes twice
+
 Results
 ~~~~~~~
 

@@ -53,3 +53,4 @@ g156-layout-2,-,ECO and finish of the grade with the one-hot wander unit and SRA
 g156-layout-3,18d6469,routed layout of the grade with its fixing stage (working build),6,34828,923876,1624.80 x 1016.82,55.9,65.4,0.052,0.000,0.040,341 edges over adjusted capacity,0,timing met after detailed routing (ECO rounds -0.202 / -0.176 / -0.075 dropped); fixing stage buffered scan_in[5] and took out the core root compensator; core insertion 2.253 to 2.591 ns on sign-off's extraction
 g156-signoff-1,18d6469,sign-off and own checks of the grade on layout 3 (working build),6,34820,684241,1624.80 x 1016.82,55.9,65.4,0.052,0.000,0.040,-,0,SIGNOFF FAIL on 7 planted faults (mended); bench / coverage / mutants / gatesim open on the locked bench run; own checks pass but gate-level typical run 6 (SRAM setup after a core reset); 53.54 mW; IR 0.149 %
 g156-faults-1,ee58260,planted faults of the grade (working build),6,-,-,1624.80 x 1016.82,-,-,-,-,-,-,-,first run 24 of 28 (folder names not reaching the check); second run 27 of 28 and the 28th caught with another line than expected
+g156-layout-4,602e430,routed layout of the grade with the mends of errata E9 to E12 (working build),6,34806,923911,1624.80 x 1016.82,55.9,65.5,0.179,0.000,0.092,392 edges over adjusted capacity,0,ECO rounds -0.627 / +0.179 (stopped when met); ECO repair on the routed extraction for the first time; fixing stage found nothing and left the build
