@@ -17,6 +17,7 @@ except ValueError:
     print(f"CHECK FAIL gate_sim: word-clock period {os.environ['CHECK_WORD_NS']} is not a number of ns")
     sys.exit(1)
 
+RESET_PORTS = ("hresetn", "rst_core_n", "rst_rx_n")
 CLASSES = ("first_stage", "reset_assertion", "released_with_source", "known", "outside")
 
 
@@ -173,7 +174,9 @@ def stages(liberty, netlist):
         return result
 
     # A first stage takes no data from a register of its own clock. Input ports count as the
-    # capturing register's own clock, since every data port is synchronous to one of the block's clocks.
+    # capturing register's own clock, since every data port is synchronous to one of the block's clocks,
+    # but the reset pins are asynchronous to all of them, so a synchronizer of a reset pin's level is a
+    # first stage.
     found = []
     unclocked = 0
     for cell, name, pins in registers:
@@ -182,7 +185,8 @@ def stages(liberty, netlist):
             unclocked += 1
             continue
         starts = data_starts(pins["D"])
-        same = any(kind == "port" or (kind == "clock" and value == own) for kind, value in starts)
+        same = any((kind == "port" and value not in RESET_PORTS) or (kind == "clock" and value == own)
+                   for kind, value in starts)
         if not same:
             found.append(name)
     print(f"# {len(found)} first stages among {len(registers)} registers, {unclocked} with no clock port (spares)")

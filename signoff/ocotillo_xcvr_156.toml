@@ -91,6 +91,18 @@ reason = "reset views: the bus ready flags enter two-flop synchronizers in the c
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_cfg_cdc.core_bank_missing", "u_cfg_cdc.rx_bank_missing"]
+reason = "each domain's mark that its copy has had no bank since its reset, a level that the domain's reset sets and the applied bank clears, entering a two-flop synchronizer in hclk whose rise marks the bank dirty"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cfg_cdc.u_core_bus_up_sync.stage1"]
+modes = ["func_full", "func_half"]
+reason = "the core end of the event handshakes sees hresetn's level only through this two-flop synchronizer on the core clock, and drops events while it shows the bus in reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_clocking.u_core_mux.half_count", "u_clocking.u_rx_mux.half_count", "u_clocking.u_rx_mux.full_monitor.full_count"]
 reason = "clock monitor counters, two-bit Gray (one bit changes at each edge of the monitored input), each entering a two-flop synchronizer on pll_full"
 
