@@ -245,7 +245,8 @@ release = true
 # clock switching on the routed netlist, with the layout's own slow extraction
 [[fault]]
 name = "clock_switch_mux_output_heavy"
-build = "sh tests/cases/clock_phase/rev3_heavy_mux_output.sh build/g156/route/6_final.spef build/g156/route/6_final.v"
+# 200 times left layout 4's core_clk high phase at 3.147 ns, over 3.136 ns, so the grade's fault takes 400
+build = "sh tests/cases/clock_phase/rev3_heavy_mux_output.sh build/g156/route/6_final.spef build/g156/route/6_final.v 400"
 command = "make g156-src && make check-clock-switch-routed CHECK_ROUTE=build/g156/route CHECK_DESIGN=build/g156/src/design.json SWITCH_SLOW_SPEF=build/g156/route/6_final.spef GATE_KNOWN= CHECK_WORD_NS=6.4 CHECK_PHASE_NS=3.136 CHECK_REACH_NS=6.4 CHECK_GRADE=_156"
 says = "CHECK FAIL core_clk high phase"
 needs = ["build/g156/route/6_final.v", "build/g156/route/6_final.def", "build/g156/route/6_final.spef"]
@@ -365,8 +366,8 @@ fails = "bench"
 # the changed units against revision 3.0's, and the clock monitor's unit bench
 [[fault]]
 name = "wander_candidate_three_steps_wrong"
-build = "make g156-src && sed -i 's/wire \\[25:0\\] three_steps = one_step | two_steps;/wire [25:0] three_steps = one_step | four_steps;/' build/g156/src/rtl/rx_slicer.v"
-command = "make rev3-src && g156/equal/run.sh build/rev3/src build/g156/src build/checks/g156_equal_fault"
+build = "make g156-src build/g156/unmended/rtl/cfg_cdc.v && sed -i 's/wire \\[25:0\\] three_steps = one_step | two_steps;/wire [25:0] three_steps = one_step | four_steps;/' build/g156/unmended/rtl/rx_slicer.v"
+command = "make rev3-src && g156/equal/run.sh build/rev3/src build/g156/unmended build/checks/g156_equal_fault"
 says = "CHECK FAIL grade_equal: wander_loop not proved"
 
 [[fault]]
