@@ -702,7 +702,8 @@ below, and its outline and pins are release 1.1's,
 so a chip takes either grade in one floorplan. The abstract-change check finds
 every pin, the outline and the obstructions equal to release 1.1's LEF, with
 only the antenna figures of the pins' nets changed. Figures come from run
-g156-signoff-1 and the grade's own checks on layout 3 (run g156-layout-3).
+g156-signoff-2, sign-off and the grade's own checks on layout 4 (run
+g156-layout-4).
 
 The chip must give the grade:
 
@@ -729,17 +730,19 @@ The chip must give the grade:
        after M, in place of 200 ns (*ocotillo-xcvr Interface*), since the
        block counts the same 40 receive edges at 6.4 ns
    * - cells
-     - 34,828 after synthesis with 4,955 registers, a start utilization of
+     - 34,806 after synthesis with 4,966 registers, a start utilization of
        55.9 % of the outline
    * - clock insertion at the slow corner, func_full, sign-off's extraction
-     - core 2.266 to 2.578 ns, receive 1.864 to 2.036 ns, bus 1.730 to
-       1.885 ns
+     - core 2.115 to 2.452 ns, receive 1.856 to 1.934 ns, bus 2.075 to
+       2.267 ns
    * - shortest phase on core_clk, slow corner, timer
-     - 3.146 ns against 3.136 ns
+     - 3.155 ns against 3.136 ns
    * - reset arrival at the slow corner
-     - rst_core_n 3.609 ns, rst_rx_n 3.377 ns, hresetn 1.969 ns
+     - rst_core_n 4.499 ns, rst_rx_n 3.706 ns, hresetn 2.650 ns at the
+       outputs; the arrival pairs 0.593, 0.909 and 0.721 ns later, against
+       12, 4.2 and 4.2 ns
    * - scan
-     - core 729, 729, 729 and 730, receive 514 each, bus 496 flops
+     - core 730 each, receive 514, 514 and 515, bus 503 flops
    * - spare cells
      - revision 3.0's grid, every row point within 145.2 um of a group
        (``g156/spares.csv``)

@@ -1099,17 +1099,17 @@ and each test fails on that copy.
 Results
 ~~~~~~~
 
-Run g156-signoff-1 on layout 3: setup +0.052 ns and hold +0.040 ns, the worst
-of every mode and corner; core insertion 2.253 to 2.591 ns and receive
-insertion 1.936 to 2.036 ns on sign-off's extraction; power on the workload
-53.54 mW at the typical corner against 47.81 mW for revision 3.0; static IR
-drop 0.149 % against 0.094 %; DRC, LVS and antennas clean; the pins equal to
-release 1.1's. Sign-off's verdict was FAIL on planted faults alone, which
-were mended after it; a faults-only run then caught 27 of 28 as written, and
-the 28th was caught on another line than expected (run g156-faults-1). Every
-own check passed but the gate-level check, whose typical
-run 6 meets an SRAM setup check after an asynchronous core reset (35 of 36
-runs, a pending row). The README gives the whole table.
+Layout 4 carries the mends (run g156-layout-4). Run g156-signoff-2 on it:
+setup +0.179 ns and hold +0.092 ns, the worst of every mode and corner; core
+insertion 2.115 to 2.452 ns and receive insertion 1.856 to 1.934 ns on
+sign-off's extraction; power on the workload 53.28 mW at the typical corner
+against 47.81 mW for revision 3.0; static IR drop 0.075 % against 0.094 %;
+DRC, LVS and antennas clean; the pins equal to release 1.1's. Sign-off's verdict was SIGNOFF OPEN, with
+28 of 28 planted faults caught and only bench, coverage, mutants and the
+gate-level runs open on the locked bench's pending rows.
+Every own check passed, the gate-level check with 36 of 36 runs, and the reset
+arrival pairs measured 0.721, 0.909 and 0.593 ns at the slow corner against
+4.2, 4.2 and 12 ns. The README gives the whole table.
 
 Open
 ~~~~
@@ -1121,11 +1121,8 @@ Open
   patch may not carry it. The bench, coverage, mutants and gate-level checks
   are open on pending rows, so coverage and mutants of the grade are not
   measured.
-- Typical gate-level run 6: rst_core_n's clear reaches the inputs of
-  ``u_sram_6`` inside its setup window. Reasoned harmless, since the buffer is
-  empty after a core reset, but not proven.
-- The core_clk low phase at the slow corner is 3.146 ns by the timer, 10 ps
-  over the 3.136 ns target.
+- The quiet-line test of E9 holds the bench channel's slow offset drift at 0,
+  without which it does not catch the unmended copy.
 - The start utilization is 55.9 % against 53 %.
 - ``make signoff`` runs the six levels one after another, not side by side,
   and has not been run as one command with the grade.
