@@ -1,9 +1,9 @@
-# tests of the grade's four mends (errata E9 to E12), three seeds each in the simulator and in Verilator: every
+# tests of the grade's five mends (errata E9 to E13), three seeds each in the simulator and in Verilator: every
 # run must pass on the grade's sources and end in its own BENCH FAIL on a copy made without g156/mend.patch
 MENDS_OUT := build/checks/mends
 MENDS_UNMENDED := $(MENDS_OUT)/unmended
 MENDS_PATCHES := $(filter-out g156/mend.patch,$(G156_PATCHES))
-MENDS_TESTS := quiet_line bus_reset_events receive_bank snapshot_again
+MENDS_TESTS := quiet_line bus_reset_events receive_bank snapshot_again lock_slot
 MENDS_SEEDS := 1 2 3
 MENDS_RUNS := $(words $(MENDS_SEEDS) $(MENDS_SEEDS))
 .PHONY: g156-check-mends

@@ -15,6 +15,8 @@ BUFFER_WORDS = 2048
 REPLAY_TIMEOUT = 512
 LOCK_LOSS_MARKERS = 4
 NO_BOUNDARY = 0xFF
+# words that an empty descrambler history takes to hold the 58 bits that both taps reach
+HISTORY_WORDS = 2
 
 # A restarted end ignores RESTART_SEEN for this many line words, so that an answer to an earlier
 # RESTART that is still on the line is not taken for the answer to its own.
@@ -239,11 +241,14 @@ class BitAligner:
     """Marker search at every bit offset, lock after two markers one block apart.
 
     Lock is lost after LOCK_LOSS_MARKERS missing markers in a row. Words after the marker are
-    passed on with a slot flag for the first, still scrambled. The descrambler restarts at each
-    lock, so the first two words after a new lock can come out wrong.
+    passed on with a slot flag for the first. The descrambler restarts at each lock, so the first
+    HISTORY_WORDS words after a new lock can come out wrong. Release 4.0 (unread_after_lock set to
+    HISTORY_WORDS) passes neither on, so the slot after the lock is never read.
     """
 
-    def __init__(self):
+    def __init__(self, unread_after_lock=0):
+        self.unread_after_lock = unread_after_lock
+        self.unread = 0
         self.shift = 0
         self.locked = False
         self.candidate = None
@@ -274,6 +279,7 @@ class BitAligner:
                         self.missed = 0
                         self.phase = 0
                         self.descrambler = Descrambler()
+                        self.unread = self.unread_after_lock
                         events.append(('lock',))
                         continue
                     self.candidate = None
@@ -299,7 +305,10 @@ class BitAligner:
                         continue
             else:
                 plain = self.descrambler.descramble(self.shift)
-                events.append(('word', plain, self.position == 1))
+                if self.unread:
+                    self.unread -= 1
+                else:
+                    events.append(('word', plain, self.position == 1))
             self.position = (self.position + 1) % BLOCK_WORDS
         return events
 

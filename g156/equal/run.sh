@@ -56,7 +56,8 @@ prove wander_unit "$here/wander_unit.tcl" -- "$grade" "$(cd "$out" && pwd)/unit_
 prove acknowledgement "$here/unit.tcl" -- "$reference" "$grade" tx_frame_engine sent_high_next
 prove equalizer "$here/ffe.tcl" -- "$reference" "$grade"
 prove coefficient_copies "$here/copies.tcl" -- "$grade" "$here"
-# the mends change the configuration crossing and the top alone, and keep the wander unit
+# the mends change the configuration crossing, the receive frame engine and the top alone, and keep the wander
+# unit
 if [ -n "$mended" ]; then
   if [ -d "$mended/rtl" ]; then
     mended=$(cd "$mended" && pwd)
@@ -65,7 +66,7 @@ if [ -n "$mended" ]; then
       [ -f "$mended/rtl/$name" ] || { fail "$name is missing from the mended grade"; continue; }
       cmp -s "$file" "$mended/rtl/$name" && continue
       case $name in
-        cfg_cdc.v | ocotillo_xcvr.v) echo "mended: $name" ;;
+        cfg_cdc.v | rx_frame_engine.v | ocotillo_xcvr.v) echo "mended: $name" ;;
         *) fail "$name is changed by the mends" ;;
       esac
     done

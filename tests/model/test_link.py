@@ -239,6 +239,44 @@ def test_hunting_takes_only_slots():
     assert end.state == 'payload'
 
 
+def lock_line(slot_word, rng):
+    """Data bits of three blocks whose second marker gives lock and whose slot after it is slot_word raw."""
+    words = []
+    for block in range(3):
+        words.append(link.MARKER)
+        words.append(slot_word if block == 1 else int(rng.integers(0, 1 << 32)))
+        words.extend(int(word) for word in rng.integers(0, 1 << 32, link.BLOCK_WORDS - 2, dtype=np.uint64))
+    return link.words_to_bits([0] + words)
+
+
+def hunt_after_lock(unread_after_lock, slot_word):
+    aligner = link.BitAligner(unread_after_lock)
+    end = link.LinkEnd('rx')
+    words = []
+    taken = []
+    for event in aligner.push(lock_line(slot_word, np.random.default_rng(11))):
+        if event[0] == 'word':
+            words.append(event[1])
+            end.receive(event[1], event[2])
+            if event[2]:
+                taken.append((event[1], end.state))
+    return aligner, words, taken
+
+
+def test_slot_after_lock_is_not_read():
+    # the raw slot is a valid INIT with RESTART, which an empty history passes unchanged
+    slot_word = link.control_word(link.INIT, 78, link.RESTART | link.INIT_SEEN)
+
+    # revision 3.0's rule reads it and leaves the hunt
+    aligner, earlier_words, taken = hunt_after_lock(0, slot_word)
+    assert aligner.locks == 1 and len(taken) == 2 and taken[0] == (slot_word, 'boundary')
+
+    # release 4.0's rule reads neither word of the unfilled history and hunts on to the next slot
+    aligner, words, taken = hunt_after_lock(link.HISTORY_WORDS, slot_word)
+    assert aligner.locks == 1 and words == earlier_words[2:]
+    assert len(taken) == 1 and taken[0][0] != slot_word
+
+
 def test_word_by_word_hunting_fails_the_lookalike_case():
     faults, _ = link.run_scenario('lookalike', frames=60, hunt_slots_only=False, drain_words=4000)
     assert any('freed frame' in fault for fault in faults)

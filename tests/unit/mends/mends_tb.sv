@@ -834,6 +834,345 @@ module mends_bench;
                          BUSY_ROUNDS + GROUP_ROUNDS));
   endtask
 
+  // slot after the lock-giving marker (E13)
+
+  // The far end's 256-word frame is sent with its payload at block words 62 and 63 chosen so that the next
+  // slot leaves the scrambler as a valid INIT with RESTART, while the slot still descrambles to the IDLE that
+  // the far end sends inside a long frame. Only a receiver whose descrambler history is empty reads the INIT.
+  int craft_frame = -1;
+  bit crafting = 0;
+  bit slot_pending = 0;
+  int craft_errors = 0;
+  logic [31:0] craft_target = '0;
+  realtime word_start = 0.0;
+  realtime header_at = -1.0;
+  int header_position = -1;
+  realtime crafted_slots[$];
+  string lock_text = "";
+
+  // The line bits x of words 62 and 63 fix slot line bit k as plain bit k ^ x[25+k] ^ x[6+k], so x[25+k]
+  // follows in order from the target once x[0..24] and x[57..63] are chosen freely. The payload words are x
+  // descrambled from the far end's present state, and the slot is then sent through a copy of that state.
+  function automatic void craft_slot();
+    logic [57:0] state;
+    logic [63:0] line;
+    logic [63:0] data;
+    logic [31:0] plain;
+    logic [31:0] sent;
+    int remaining;
+    int unsigned id;
+    remaining = partner.frame_length - partner.frame_word - 1;
+    plain = control_word(TYPE_IDLE, partner.expected_seq, (remaining <= BLOCK_WORDS - 3) ? 8'(remaining) : 8'hFF);
+    line = {$urandom, $urandom};
+    for (int k = 0; k < 32; k++) line[25 + k] = craft_target[k] ^ plain[k] ^ line[6 + k];
+    state = partner.scramble_state;
+    for (int i = 0; i < 64; i++) begin
+      data[i] = line[i] ^ state[38] ^ state[57];
+      state = {state[56:0], line[i]};
+    end
+    for (int k = 0; k < 32; k++) begin
+      sent[k] = plain[k] ^ state[38] ^ state[57];
+      state = {state[56:0], sent[k]};
+    end
+    id = inbound[craft_frame].id;
+    if (sent != craft_target || payload_override.exists({id, 32'(partner.frame_word)})
+        || payload_override.exists({id, 32'(partner.frame_word + 1)}) || partner.slot_words.size() != 0) begin
+      craft_errors++;
+      return;
+    end
+    payload_override[{id, 32'(partner.frame_word)}] = data[31:0];
+    payload_override[{id, 32'(partner.frame_word + 1)}] = data[63:32];
+    partner.slot_words.push_back(plain);
+    slot_pending = 1'b1;
+  endfunction
+
+  // At a rise of cdr_full the far end has not yet sent in this cycle, and with bit_in_word at 0 its next
+  // send starts the word at block_position.
+  always @(posedge cdr_full) begin
+    if (craft_frame >= 0 && partner.bit_in_word == 0) begin
+      bit in_target;
+      in_target = partner.in_frame && partner.frame_app == craft_frame;
+      if (header_at < 0.0 && in_target && partner.frame_header_sent && partner.frame_word == 0) begin
+        header_at = word_start;
+        header_position = (partner.block_position + BLOCK_WORDS - 1) % BLOCK_WORDS;
+      end
+      if (header_at >= 0.0 && !in_target) crafting = 1'b0;
+      if (crafting && in_target && partner.block_position == BLOCK_WORDS - 2 && partner.frame_header_sent
+          && partner.frame_word + 1 < partner.frame_length)
+        craft_slot();
+      if (partner.block_position == 1 && slot_pending) begin
+        crafted_slots.push_back($realtime + rx_port_ns);
+        slot_pending = 1'b0;
+      end
+      word_start = $realtime + rx_port_ns;
+    end
+  end
+
+  // the block's numbers as the far end reads them
+  // Its expected number may only move ahead by the far-end frames streamed since the reset, and its headers
+  // stay within a window of its own frames delivered since.
+  task automatic watch_numbers(input logic [7:0] far_number, input logic [7:0] block_number,
+                               input int streamed_before, input int delivered_before);
+    logic [7:0] ack_seen;
+    logic [7:0] header_seen;
+    int bad_acks;
+    ack_seen = partner.last_ack_seen;
+    header_seen = partner.last_header_seq;
+    bad_acks = partner.bad_acks;
+    forever begin
+      @(posedge pll_full);
+      #(core_port_ns + 0.2);
+      if (partner.last_ack_seen != ack_seen) begin
+        ack_seen = partner.last_ack_seen;
+        if (seq_distance(far_number, ack_seen) > inbound_delivered - streamed_before + 1)
+          finish_run(1'b0, $sformatf("mends lock_slot: the block's IDLE or ACK carries expected number %0d, where it expected %0d before rst_rx_n and %0d far-end frames have been streamed since (far end expects %0d, its link %0s); %s",
+                                     ack_seen, far_number, inbound_delivered - streamed_before, partner.expected_seq,
+                                     partner.link_up ? "up" : "down", lock_text));
+      end
+      if (partner.last_header_seq != header_seen) begin
+        header_seen = partner.last_header_seq;
+        if (seq_distance(block_number, header_seen) >= outbound_delivered - delivered_before + WINDOW)
+          finish_run(1'b0, $sformatf("mends lock_slot: the block sends a header numbered %0d, where its next frame was %0d before rst_rx_n and %0d of its frames have been delivered since; %s",
+                                     header_seen, block_number, outbound_delivered - delivered_before, lock_text));
+      end
+      if (partner.bad_acks != bad_acks)
+        finish_run(1'b0, $sformatf("mends lock_slot: the block acknowledges a far-end frame never sent (far end's oldest %0d, block expected %0d before rst_rx_n); %s",
+                                   partner.send_base, far_number, lock_text));
+    end
+  endtask
+
+  function automatic string slots_text();
+    string text;
+    text = "";
+    foreach (crafted_slots[i]) text = {text, $sformatf(" %0.1f", crafted_slots[i])};
+    return text;
+  endfunction
+
+  function automatic bit far_end_settled();
+    return partner.outstanding.size() == 0 && partner.app_queue.size() == 0 && !partner.in_frame
+           && inbound_next == inbound.size();
+  endfunction
+
+  function automatic bit both_settled();
+    return far_end_settled() && outbound.size() == 0 && !packetizer.in_frame;
+  endfunction
+
+  // Bounds in line words of 25.6 ns, from the release of rst_rx_n. The receive domain leaves reset within
+  // 3 cycles, takes no sample at the next 40 edges and decides 6 cycles later, 13 words in all. The aligner
+  // then sees a whole marker within 65 words and locks at the next, 64 words on, and one marker that the
+  // restarting equalizer misses adds 64: word lock within 206 words. The frame cut by the reset has left the
+  // far end within 268 words (258 frame words, 5 markers and 5 slots from its header, which came earlier).
+  // The far end has been down since the block's first INIT without SEEN, and sends INIT between frames and in
+  // slots outside a frame. The block passes over the slot at the lock and reads the next one, or the boundary
+  // that a slot's distance gives, so it reads an INIT with SEEN and comes up by max(206 + 64, 268) + 1 words,
+  // and its next IDLE brings the far end up 2 words later. 276 words allows 3 words of receive latency. The
+  // far end then resends every frame from the oldest unacknowledged one, each frame taking its length plus
+  // 2 words and the line 64 words for 62. Should that resend be lost, the far end's replay timer
+  // (REPLAY_TIMEOUT, 512 words) brings it once more, which the bound also allows. 1 us more covers the
+  // stream's latency and the polling.
+  localparam int LOCK_WORDS = 206;
+  localparam int LINK_WORDS = 276;
+  localparam real POLL_NS = 500.0;
+  // The marker ends as its slot starts at the far end, and STATUS shows the lock after 6 receive cycles,
+  // 3 core cycles and 3 hclk cycles, read within one read of 3 hclk cycles, about 180 ns in all. 600 ns
+  // keeps a margin and stays far below the 1,638 ns between slots.
+  localparam real LOCK_LAG_NS = 600.0;
+
+  function automatic int line_words(input int frame_words);
+    return (frame_words * BLOCK_WORDS + BLOCK_WORDS - 3) / (BLOCK_WORDS - 2);
+  endfunction
+
+  task automatic run_lock_slot;
+    logic [31:0] status;
+    logic [7:0] far_number;
+    logic [7:0] block_number;
+    int warm_frames;
+    int queued;
+    int resend_words;
+    int streamed_before;
+    int delivered_before;
+    int flagged_before;
+    int far_words;
+    int block_words;
+    int far_frames;
+    int block_frames;
+    int lock_marker;
+    realtime deadline;
+    realtime window_start;
+    realtime window_end;
+    realtime reset_at;
+    realtime released;
+    realtime lost_at;
+    realtime locked_at;
+    realtime lock_slot_at;
+    realtime settled_at;
+    realtime stopped_at;
+    real far_word_ns;
+    real pulse_ns;
+    real phase_bound_ns;
+    real drain_bound_ns;
+
+    power_up();
+
+    // warm-up, so that both expected numbers are well away from 0
+    warm_frames = pick(8, 16);
+    traffic(1, 24, 1, 64, 10);
+    deadline = $realtime + 100000.0;
+    while (inbound_delivered < warm_frames || outbound_delivered < warm_frames) begin
+      if ($realtime > deadline) fail("lock_slot: warm-up frames not delivered within 100 us");
+      microseconds(0.5);
+    end
+    packetizer.enable = 1'b0;
+    partner.saturate = 1'b0;
+    deadline = $realtime + 100000.0;
+    forever begin
+      ahb.read(REG_STATUS, status);
+      if (both_settled() && status[STATUS_TX_EMPTY] && status[STATUS_LINK_UP] && partner.link_up) break;
+      if ($realtime > deadline) fail("lock_slot: warm-up frames not acknowledged within 100 us");
+      microseconds(0.5);
+    end
+    far_number = partner.send_base;
+    block_number = partner.expected_seq;
+    streamed_before = inbound_delivered;
+    delivered_before = outbound_delivered;
+    flagged_before = inbound_flagged;
+    note($sformatf("block expects far-end frame %0d and sends its frame %0d next", far_number, block_number));
+
+    // far-end frames with the crafted one first, from a random block word
+    microseconds(uniform(0.0, BLOCK_WORDS * WORD_NS / 1000.0));
+    craft_target = control_word(TYPE_INIT, 8'(pick(0, 255)), INIT_RESTART | INIT_SEEN);
+    partner.queue_frames(1, MAX_FRAME_WORDS);
+    craft_frame = inbound.size() - 1;
+    crafting = 1'b1;
+    resend_words = line_words(MAX_FRAME_WORDS + 2);
+    queued = pick(2, 6);
+    for (int n = 0; n < queued; n++) begin
+      int length;
+      length = pick(1, 64);
+      partner.queue_frames(1, length);
+      resend_words += line_words(length + 2);
+    end
+    fork
+      watch_numbers(far_number, block_number, streamed_before, delivered_before);
+    join_none
+
+    deadline = $realtime + 10000.0;
+    while (header_at < 0.0) begin
+      if ($realtime > deadline) fail("lock_slot: the far end did not start its 256-word frame");
+      #(WORD_NS);
+    end
+
+    // The reset falls after the frame's first three words and before the next marker, so the block finds
+    // its first marker one or two blocks later and locks one block after that, at a slot of the frame's first
+    // sending whose words 62 and 63 were crafted.
+    far_word_ns = 4.0 * clocks.cdr_full_period;
+    window_start = header_at + 3.0 * far_word_ns;
+    window_end = header_at + (BLOCK_WORDS - header_position) * far_word_ns;
+    while (window_end <= window_start) window_end += BLOCK_WORDS * far_word_ns;
+    reset_at = window_start + uniform(0.0, 1.0) * (window_end - window_start);
+    pulse_ns = uniform(RESET_NS, 280.0);
+    inbound_flag_allowed++;
+    wait_until(reset_at);
+    clocks.rst_rx_n = 1'b0;
+    #(pulse_ns);
+    clocks.rst_rx_n = 1'b1;
+    released = $realtime;
+    note($sformatf("rst_rx_n for %0.1f ns, %0.1f far-end words after the header at block word %0d", pulse_ns,
+                   (reset_at - header_at) / far_word_ns, header_position));
+
+    // word lock as STATUS shows it, after its fall
+    lost_at = -1.0;
+    locked_at = -1.0;
+    deadline = released + LOCK_WORDS * WORD_NS + POLL_NS;
+    while (locked_at < 0.0 && $realtime < deadline) begin
+      ahb.read(REG_STATUS, status);
+      if (!status[STATUS_WORD_LOCK] && lost_at < 0.0) lost_at = $realtime;
+      if (status[STATUS_WORD_LOCK] && lost_at >= 0.0) locked_at = $realtime;
+    end
+    if (locked_at < 0.0) begin
+      finish_run(1'b0, $sformatf("mends lock_slot: no word lock within %0.2f us of the release of rst_rx_n (STATUS %08h, lock loss %0s)",
+                                 (deadline - released) / 1000.0, status, lost_at < 0.0 ? "not seen" : "seen"));
+      return;
+    end
+
+    lock_slot_at = -1.0;
+    foreach (crafted_slots[i]) if (crafted_slots[i] < locked_at) lock_slot_at = crafted_slots[i];
+    if (craft_errors != 0) fail($sformatf("lock_slot: %0d slots could not be crafted", craft_errors));
+    if (lock_slot_at < released || locked_at - lock_slot_at > LOCK_LAG_NS)
+      fail($sformatf("lock_slot: word lock seen at %0.1f ns, not within %0.0f ns of a crafted slot after the release at %0.1f ns (crafted slots at%s ns)",
+                     locked_at, LOCK_LAG_NS, released, slots_text()));
+    lock_marker = int'($floor((lock_slot_at - far_word_ns - released) / (BLOCK_WORDS * far_word_ns))) + 1;
+    lock_text = $sformatf("frame header at block word %0d, rst_rx_n for %0.1f ns from %0.1f far-end words into the frame, word lock seen %0.1f ns after the crafted slot at %0.1f ns (marker %0d after the release), target %08h, numbers %0d and %0d before the reset",
+                          header_position, pulse_ns, (reset_at - header_at) / far_word_ns, locked_at - lock_slot_at,
+                          lock_slot_at, lock_marker, craft_target, far_number, block_number);
+    note(lock_text);
+
+    // far-end frames alone, with the block's packetizer stopped
+    phase_bound_ns = (LINK_WORDS + REPLAY_TIMEOUT_DEFAULT + 2 * resend_words) * WORD_NS + 1000.0;
+    deadline = released + phase_bound_ns;
+    while (!far_end_settled()) begin
+      if ($realtime > deadline) begin
+        finish_run(1'b0, $sformatf("mends lock_slot: %0d of %0d far-end frames streamed within %0.1f us of the release (far end expects %0d, its oldest %0d, block's last IDLE or ACK %0d, far end %0s); %s",
+                                   inbound_delivered - streamed_before, queued + 1, phase_bound_ns / 1000.0,
+                                   partner.expected_seq, partner.send_base, partner.last_ack_seen,
+                                   partner.link_up ? "up" : "down", lock_text));
+        return;
+      end
+      #(WORD_NS);
+    end
+    settled_at = $realtime;
+    if (inbound_repeats != 0 || inbound_delivered - streamed_before != queued + 1) begin
+      finish_run(1'b0, $sformatf("mends lock_slot: %0d far-end frames streamed for %0d sent, %0d twice; %s",
+                                 inbound_delivered - streamed_before, queued + 1, inbound_repeats, lock_text));
+      return;
+    end
+
+    // both directions
+    traffic(1, 24, 1, 64, 10);
+    microseconds(uniform(5.0, 10.0));
+    packetizer.enable = 1'b0;
+    partner.saturate = 1'b0;
+    stopped_at = $realtime;
+
+    // Every frame still waiting crosses its line at its length plus 2 words, 64 line words for 62, with one
+    // ACK word for each frame of the other direction. Both lines are counted as one, the last ACK can wait
+    // 64 words for a slot, and one replay timer period covers a lost last ACK.
+    far_words = 0;
+    far_frames = 0;
+    for (int index = inbound_next; index < inbound.size(); index++) begin
+      far_words += inbound[index].length + 2;
+      far_frames++;
+    end
+    block_words = packetizer.in_frame ? packetizer.max_length + 2 : 0;
+    block_frames = packetizer.in_frame ? 1 : 0;
+    foreach (outbound[i]) begin
+      block_words += outbound[i].length + 2;
+      block_frames++;
+    end
+    drain_bound_ns = (line_words(far_words + block_frames + block_words + far_frames) + BLOCK_WORDS
+                      + REPLAY_TIMEOUT_DEFAULT) * WORD_NS + 1000.0;
+    deadline = stopped_at + drain_bound_ns;
+    while (!both_settled()) begin
+      if ($realtime > deadline) begin
+        finish_run(1'b0, $sformatf("mends lock_slot: with both directions running, %0d block frames and %0d far-end frames still waiting %0.1f us after the sources stopped (far end expects %0d, its oldest %0d); %s",
+                                   outbound.size() + packetizer.in_frame, inbound.size() - inbound_next,
+                                   drain_bound_ns / 1000.0, partner.expected_seq, partner.send_base, lock_text));
+        return;
+      end
+      #(WORD_NS);
+    end
+    if (inbound_repeats != 0 || outbound_repeats != 0) begin
+      finish_run(1'b0, $sformatf("mends lock_slot: %0d far-end and %0d block frames delivered twice; %s",
+                                 inbound_repeats, outbound_repeats, lock_text));
+      return;
+    end
+    finish_run(1'b1, $sformatf("mends lock_slot: %0d far-end frames streamed once %0.2f us after the release (bound %0.1f), then %0d far-end and %0d block frames delivered once, the last %0.2f us after the sources stopped (bound %0.1f), %0d frame flagged; %s; crafted slots at%s ns",
+                               queued + 1, (settled_at - released) / 1000.0, phase_bound_ns / 1000.0,
+                               inbound_delivered - streamed_before - queued - 1, outbound_delivered - delivered_before,
+                               ($realtime - stopped_at) / 1000.0, drain_bound_ns / 1000.0,
+                               inbound_flagged - flagged_before, lock_text, slots_text()));
+  endtask
+
   // run selection
   initial begin
     if ($value$plusargs("test=%s", test_name)) ;
@@ -852,6 +1191,7 @@ module mends_bench;
       "bus_reset_events": run_bus_reset_events();
       "receive_bank": run_receive_bank();
       "snapshot_again": run_snapshot_again();
+      "lock_slot": run_lock_slot();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   end

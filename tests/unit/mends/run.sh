@@ -7,7 +7,7 @@ sources=$1
 out=$2
 shift 2
 seeds=${*:-1 2 3}
-tests="quiet_line bus_reset_events receive_bank snapshot_again"
+tests="quiet_line bus_reset_events receive_bank snapshot_again lock_slot"
 cells=${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 files="$(ls "$sources"/rtl/*.v) $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v
