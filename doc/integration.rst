@@ -697,7 +697,7 @@ the chains are longer. Every mask changes.
 
 Release 4.0 (ID 0x0C07_0400) is revision 3.0 at 156.25 MHz word clocks, 1.25
 Gbaud at full rate and 625 Mbaud at half rate. At every port it behaves as
-revision 3.0 does, cycle for cycle, except where it mends errata E9 to E12
+revision 3.0 does, cycle for cycle, except where it mends errata E9 to E13
 below, and its outline and pins are release 1.1's,
 so a chip takes either grade in one floorplan. The abstract-change check finds
 every pin, the outline and the obstructions equal to release 1.1's LEF, with
@@ -830,9 +830,10 @@ In release 2.1's spares, E8 alone needs 48 flops and 48 multiplexers against
 34 flops and 35 multiplexers left (``eco2/spares.csv``), so no metal-only change
 of a release can carry the fixes.
 
-Four more faults hold for revision 3.0 and are fixed in release 4.0's RTL. E9
-and E12 hold for every earlier release too, whose adaptation rule and snapshot
-request are the same. E10 and E11 were not examined on releases 1.0 to 2.1.
+Five more faults hold for revision 3.0 and are fixed in release 4.0's RTL. E9,
+E12 and E13 hold for every earlier release too, whose adaptation rule,
+snapshot request and receive frame engine are the same. E10 and E11 were not
+examined on releases 1.0 to 2.1.
 Each has a test of its own (``tests/unit/mends``) that fails on revision 3.0's
 logic and passes on release 4.0's.
 
@@ -867,4 +868,16 @@ logic and passes on release 4.0's.
      - The write is dropped, and the groups hold values from before it.
        Workaround: wait until SNAPSHOT reads 0 before the next write. Release
        4.0 takes a second capture.
+   * - E13
+     - Word lock gained at a marker whose control slot, descrambled from an
+       empty history, is a valid control word as it stands on the line. A raw
+       slot passes CRC-8 with a control type in about one lock in 16,000, and
+       payload ahead of the marker can make it one at will.
+     - The hunting receiver takes it. An INIT with RESTART renumbers both
+       directions from 0 without a core reset, so each end takes the other's
+       frames as duplicates or as ahead, and delivery stops both ways. An
+       ACK, NACK or boundary distance is taken as well. No workaround avoids
+       it, and a core reset at either end restores the numbering. Release 4.0
+       does not read the slot after the marker that gives word lock (*Line
+       Protocol*, Errors and hunting).
 

@@ -374,7 +374,8 @@ frame's header and CRC words are not streamed.
 6. Every frame that the far end's packetizer hands over appears once on the
    stream without rx_error. The one exception follows a core reset at this
    end, after which frames delivered shortly before the reset can appear a
-   second time (see the resets in *ocotillo-xcvr Specification*).
+   second time (see the resets in *ocotillo-xcvr Specification*). Releases
+   before 4.0 can also stop delivering after a word lock (erratum E13).
 7. Words arrive on average once every four core cycles. Words held in the
    receive FIFO can come in consecutive cycles, so the consumer must accept one
    in every cycle.

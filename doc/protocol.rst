@@ -99,8 +99,9 @@ s(n) = d(n) xor s(n-39) xor s(n-58) in transmit order, one bit at a time. Its
 state is the last 58 scrambled bits and resets to zero. The receiver's
 descrambler d(n) = s(n) xor s(n-39) xor s(n-58) takes its history from the
 received bits, so it is correct 58 bits after any start. It restarts empty at
-every word lock, and the first two words after a lock can be wrong, which the
-receiver covers because it is hunting after any lock.
+every word lock, and the first two words after a lock can be wrong. The
+receiver is hunting after any lock and does not read the control slot among
+them (see `Errors and hunting`_).
 
 The precoder b(n) = a(n) xor b(n-2) runs over every line bit, markers
 included, from a reset state of 0. fe_tx_bits[i] is b(8k+i).
@@ -214,13 +215,16 @@ the receiver asks for a NACK and hunts. A NACK is sent at most once in an
 error episode, which ends when the expected number advances or the link comes
 up. A lost NACK is covered by the far end's replay timer.
 
-While hunting, the receiver reads only control slots. A valid slot is taken as
-a control word. Its boundary distance of 0 (or an INIT) resumes frame
-reception at the next word, a distance d skips d words first, and 8'hFF keeps
-hunting until the next slot. No word outside a slot is ever read as a header or
-control word while hunting, because payload is unrestricted and can equal a
-valid ACK. A frame cut by lost lock is closed on rx_* with one extra word with
-rx_valid, rx_last and rx_error set and data 0.
+While hunting, the receiver reads only control slots. It does not read the slot
+after the marker that gives word lock, whose line word meets an empty
+descrambler history. Releases before 4.0 read that slot (erratum E13 in
+*ocotillo-xcvr Integration Notes*). A valid slot is taken as a control word.
+Its boundary distance of 0 (or an INIT) resumes frame reception at the next
+word, a distance d skips d words first, and 8'hFF keeps hunting until the next
+slot. No word outside a slot is ever read as a header or control word while
+hunting, because payload is unrestricted and can equal a valid ACK. A frame cut
+by lost lock is closed on rx_* with one extra word with rx_valid, rx_last and
+rx_error set and data 0.
 
 Link start
 ----------

@@ -1412,9 +1412,9 @@ tree.
 ----------------
 
 Release 4.0 is a faster grade of revision 3.0 for 1.25 Gbaud at full rate and
-625 Mbaud at half rate. Its function is revision 3.0's with errata E9 to E12
+625 Mbaud at half rate. Its function is revision 3.0's with errata E9 to E13
 mended (*ocotillo-xcvr Integration Notes*, Errata), and its ID is 0x0C07_0400.
-Apart from the four mends it matches revision 3.0 cycle for cycle at every
+Apart from the five mends it matches revision 3.0 cycle for cycle at every
 port. It is synthesized again and
 laid out afresh in the outline and pin places of release 1.1, so that a chip
 can take either grade in one floorplan.
@@ -1611,13 +1611,14 @@ jitter. The other cases (a change to half rate, rst_core_n, an input that
 restarts late) leave more.
 
 Cycle for cycle. The units changed for timing are proven equal to revision
-3.0's: the wander loop and the transmit frame engine register for register,
-the equalizer with both copies fed from one bus, and the copies equal to their
+3.0's: the wander loop and the transmit frame engine register for register, the
+equalizer with both copies fed from one bus, and the copies equal to their
 accumulators' top bits in every cycle after a reset by induction. The mends
-change the configuration crossing (``cfg_cdc``) and the LMS enable at the top,
-and nothing else. Every other unit is revision 3.0's text. The locked bench
-runs on the grade with its receive DSP model brought to the adaptation rule of
-release 4.0.
+change the configuration crossing (``cfg_cdc``), the LMS enable at the top and
+the word lock that the receive frame engine passes with the two words after an
+empty descrambler history, and nothing else. Every other unit is revision 3.0's
+text. The locked bench runs on the grade with its receive DSP model brought to
+the adaptation rule of release 4.0.
 
 Clock tree. The core tree is rebuilt for the grade's placement so that core
 insertion stays at least 0.1 ns inside each end of the window. The cause of
