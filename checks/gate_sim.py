@@ -239,12 +239,45 @@ def probe(netlist, module, table, scope=BENCH_SCOPE):
             seen += 1
         return net
 
+    # the registers behind each clock gate, through the tree's buffers and inverters, or '-' where the
+    # gated clock reaches anything else
+    loads = defaultdict(list)
+    for cell, name, pins in instances:
+        for pin, net in pins.items():
+            loads[net].append((cell, name, pin, pins))
+    gated = {}
+    for cell, name, pins in instances:
+        if "GCLK" not in pins:
+            continue
+        registers = []
+        others = 0
+        nets_left = [pins["GCLK"]]
+        seen = set()
+        while nets_left:
+            net = nets_left.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load_cell, load_name, load_pin, load_pins in loads[net]:
+                output = load_pins.get("X") or load_pins.get("Y")
+                if load_pin in ("X", "Y", "Q", "GCLK"):
+                    continue
+                if re.match(r"sg13g2_(buf|inv)_", load_cell) and load_pin == "A" and output:
+                    nets_left.append(output)
+                elif load_pin == "CLK" and "RESET_B" in load_pins:
+                    registers.append(load_name)
+                else:
+                    others += 1
+        gated[name] = " ".join(sorted(registers)) if registers and not others else "-"
+
     # the register whose output reaches each register's data input, through buffers and delay cells
     # too, since timing repair puts them between the stages of a synchronizer
     with open(table, "w") as handle:
         for index, net in enumerate(sorted(nets)):
             for name in nets[net]:
                 handle.write(f"{name}\t{index}\t{register_of.get(root(data_of[name]), '-')}\t{root(net)}\n")
+        for name in sorted(gated):
+            handle.write(f"gate\t{name}\t{gated[name]}\n")
 
 
 # delay file of a functional run
@@ -382,8 +415,13 @@ class Classes:
         self.reset_net = {}
         self.reset_root = {}
         self.data_register = {}
+        self.gated = {}
         for line in open(reset_table):
             parts = line.rstrip("\n").split("\t")
+            if len(parts) == 3 and parts[0] == "gate":
+                if parts[2] != "-":
+                    self.gated[parts[1]] = parts[2].split()
+                continue
             if len(parts) != 4:
                 fail(f"unparsed line in {reset_table}: {line.strip()}")
             name, net, driver, root = parts
@@ -447,6 +485,11 @@ class Classes:
         if name in self.first:
             return "first_stage", None
         if self.cleared(name, reference):
+            return "reset_assertion", None
+        # A clock gate whose enable a reset moved passes at most a broken pulse, to registers that the
+        # reset clears before they can hand on what it loads.
+        registers = self.gated.get(name)
+        if registers and all(self.cleared(register, reference) for register in registers):
             return "reset_assertion", None
         if self.released_with_source(name, row[3], (reference, event)):
             return "released_with_source", None
