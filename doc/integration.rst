@@ -702,8 +702,8 @@ below, and its outline and pins are release 1.1's,
 so a chip takes either grade in one floorplan. The abstract-change check finds
 every pin, the outline and the obstructions equal to release 1.1's LEF, with
 only the antenna figures of the pins' nets changed. Figures come from run
-g156-signoff-2, sign-off and the grade's own checks on layout 4 (run
-g156-layout-4).
+g156-signoff-3, sign-off and the grade's own checks on layout 5 (run
+g156-layout-5).
 
 The chip must give the grade:
 
@@ -730,19 +730,19 @@ The chip must give the grade:
        after M, in place of 200 ns (*ocotillo-xcvr Interface*), since the
        block counts the same 40 receive edges at 6.4 ns
    * - cells
-     - 34,806 after synthesis with 4,966 registers, a start utilization of
-       55.9 % of the outline
+     - 34,879 after synthesis with 4,968 registers, a start utilization of
+       56.0 % of the outline
    * - clock insertion at the slow corner, func_full, sign-off's extraction
-     - core 2.115 to 2.452 ns, receive 1.856 to 1.934 ns, bus 2.075 to
-       2.267 ns
+     - core 2.143 to 2.523 ns, receive 1.915 to 2.000 ns, bus 1.733 to
+       1.911 ns
    * - shortest phase on core_clk, slow corner, timer
      - 3.155 ns against 3.136 ns
    * - reset arrival at the slow corner
-     - rst_core_n 4.499 ns, rst_rx_n 3.706 ns, hresetn 2.650 ns at the
-       outputs; the arrival pairs 0.593, 0.909 and 0.721 ns later, against
+     - rst_core_n 3.407 ns, rst_rx_n 3.481 ns, hresetn 2.581 ns at the
+       outputs; the arrival pairs 0.930, 0.789 and 1.077 ns later, against
        12, 4.2 and 4.2 ns
    * - scan
-     - core 730 each, receive 514, 514 and 515, bus 503 flops
+     - core 730, 731, 730 and 731, receive 514, 514 and 515, bus 503 flops
    * - spare cells
      - revision 3.0's grid, every row point within 145.2 um of a group
        (``g156/spares.csv``)

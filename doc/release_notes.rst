@@ -1010,7 +1010,7 @@ Open
 
 Release 4.0 (level ``ocotillo_xcvr_156``, ID 0x0C07_0400) runs revision 3.0's
 function at 6.4 ns and 12.8 ns word clocks, cycle for cycle at every port
-except for the mends of errata E9 to E12, in the outline and pins of release
+except for the mends of errata E9 to E13, in the outline and pins of release
 1.1. Its RTL is revision 3.0's with two patches, the timing changes
 (``g156/rtl.patch``, each hunk naming the path class that it serves) and the
 mends (``g156/mend.patch``). Its bench is the bench of revision 3.0 with a patch
@@ -1065,8 +1065,8 @@ took out the core root's compensator to bring core insertion into the window
 Mends
 ~~~~~
 
-Four faults of revision 3.0 are mended in ``g156/mend.patch`` and laid out
-with the timing changes (errata E9 to E12 in *ocotillo-xcvr Integration
+Five faults of revision 3.0 are mended in ``g156/mend.patch`` and laid out
+with the timing changes (errata E9 to E13 in *ocotillo-xcvr Integration
 Notes*). Each has a test at the block's ports in ``tests/unit/mends``, which
 ``make g156-check-mends`` runs on the grade and on a copy without the mends,
 and each test fails on that copy.
@@ -1095,21 +1095,29 @@ and each test fails on that copy.
      - a SNAPSHOT write during a capture asks for a second capture
      - snapshot_again: SNAPSHOT stays 1 through two captures, and each group
        changes twice
+   * - E13
+     - the two words after an empty descrambler history travel without word
+       lock, so the slot after the marker that gives lock is not read
+     - lock_slot: the far end's payload makes the slot after each of its
+       markers a raw INIT with RESTART, rst_rx_n inside the frame puts the
+       lock there, and every frame is delivered once both ways with the
+       numbers kept
 
 Results
 ~~~~~~~
 
-Layout 4 carries the mends (run g156-layout-4). Run g156-signoff-2 on it:
-setup +0.179 ns and hold +0.092 ns, the worst of every mode and corner; core
-insertion 2.115 to 2.452 ns and receive insertion 1.856 to 1.934 ns on
-sign-off's extraction; power on the workload 53.28 mW at the typical corner
-against 47.81 mW for revision 3.0; static IR drop 0.075 % against 0.094 %;
-DRC, LVS and antennas clean; the pins equal to release 1.1's. Sign-off's verdict was SIGNOFF OPEN, with
-28 of 28 planted faults caught and only bench, coverage, mutants and the
-gate-level runs open on the locked bench's pending rows.
-Every own check passed, the gate-level check with 36 of 36 runs, and the reset
-arrival pairs measured 0.721, 0.909 and 0.593 ns at the slow corner against
-4.2, 4.2 and 12 ns. The README gives the whole table.
+Layout 5 carries the mends of E9 to E13 (run g156-layout-5), laid out from
+synthesis with layout 4's flow, and met every margin after one ECO round. Run
+g156-signoff-3 on it: setup +0.120 ns and hold +0.098 ns, the worst of every
+mode and corner; core insertion 2.143 to 2.523 ns and receive insertion 1.915
+to 2.000 ns on sign-off's extraction; power on the workload 52.94 mW at the
+typical corner against 47.81 mW for revision 3.0; static IR drop 0.104 %;
+DRC, LVS and antennas clean; the pins equal to release 1.1's. Sign-off's
+verdict was SIGNOFF OPEN, with 28 of 28 planted faults caught and only bench,
+coverage, mutants and the gate-level runs open on the locked bench's pending
+rows. Every own check passed, the gate-level check with 36 of 36 runs, and the
+reset arrival pairs measured 1.077, 0.789 and 0.930 ns at the slow corner
+against 4.2, 4.2 and 12 ns. The README gives the whole table.
 
 Open
 ~~~~
@@ -1123,7 +1131,9 @@ Open
   measured.
 - The quiet-line test of E9 holds the bench channel's slow offset drift at 0,
   without which it does not catch the unmended copy.
-- The start utilization is 55.9 % against 53 %.
+- The lock-slot test of E13 places the lock with rst_rx_n alone and tries one
+  raw slot word. The other causes of a lock rest on reasoning.
+- The start utilization is 56.0 % against 53 %.
 - ``make signoff`` runs the six levels one after another, not side by side,
   and has not been run as one command with the grade.
 

@@ -16,19 +16,19 @@ ocotillo_xcvr,timed_endpoints,40531
 ocotillo_xcvr,wire_length_um,1.88019e+06
 ocotillo_xcvr_156,bench_line_cycles_per_word,4
 ocotillo_xcvr_156,bench_rx_latency_cycles,6
-ocotillo_xcvr_156,cell_area_um2,683332
+ocotillo_xcvr_156,cell_area_um2,679522
 ocotillo_xcvr_156,core_area_um2,1.65213e+06
 ocotillo_xcvr_156,die_area_um2,1.69255e+06
-ocotillo_xcvr_156,excepted_endpoints,6230
+ocotillo_xcvr_156,excepted_endpoints,6238
 ocotillo_xcvr_156,exceptions,30
-ocotillo_xcvr_156,hold_slack_ns,0.091723
+ocotillo_xcvr_156,hold_slack_ns,0.097949
 ocotillo_xcvr_156,max_delays_ns,21.8
 ocotillo_xcvr_156,period_ns,6.4
-ocotillo_xcvr_156,power_mw,53.284
-ocotillo_xcvr_156,setup_slack_ns,0.178747
-ocotillo_xcvr_156,synth_cells,34798
-ocotillo_xcvr_156,timed_endpoints,44998
-ocotillo_xcvr_156,wire_length_um,2.06273e+06
+ocotillo_xcvr_156,power_mw,52.9444
+ocotillo_xcvr_156,setup_slack_ns,0.120036
+ocotillo_xcvr_156,synth_cells,34871
+ocotillo_xcvr_156,timed_endpoints,45020
+ocotillo_xcvr_156,wire_length_um,2.03269e+06
 ocotillo_xcvr_compact,bench_line_cycles_per_word,4
 ocotillo_xcvr_compact,bench_rx_latency_cycles,6
 ocotillo_xcvr_compact,cell_area_um2,598300

@@ -57,3 +57,4 @@ g156-layout-4,602e430,routed layout of the grade with the mends of errata E9 to 
 g156-signoff-2,94b4a28,sign-off and own checks of the grade on layout 4 (working build),6,34798,683332,1624.80 x 1016.82,55.9,65.5,0.179,0.000,0.092,-,0,SIGNOFF OPEN: 28 of 28 planted faults caught; bench / coverage / mutants / gatesim open on the locked bench run; every own check passes (gate-level 36 of 36; reset arrival pairs 0.721 / 0.909 / 0.593 ns slow); 53.28 mW; IR 0.075 %
 reach-1,c7cca31,reset arrival pairs of revision 3.0 on its rebuilt layout (working build),6,-,-,-,-,-,0.065,-,0.119,-,-,pairs 0.921 / 1.266 / 0.073 ns slow and 0.345 / 0.494 / 0.000 ns fast against 5.0 / 5.0 / 12 ns; reach to the outputs 4.046 ns as in signoff-11
 g156-layout-5,cbe82b0,routed layout of the grade with the mends of errata E9 to E13 (working build),6,34879,924489,1624.80 x 1016.82,56.0,65.5,0.120,0.000,0.098,377 edges over adjusted capacity,0,routed layout +0.027 setup / +0.010 hold (under the margin); one ECO round to +0.120 / +0.098; same flow and settings as layout 4
+g156-signoff-3,d717d9c,sign-off and own checks of the grade on layout 5 (working build),6,34871,679522,1624.80 x 1016.82,56.0,65.5,0.120,0.000,0.098,-,0,SIGNOFF OPEN: 28 of 28 planted faults caught after the gate-level check took clock gates into its reset rule (first run FAIL on faults 24 of 28); bench / coverage / mutants / gatesim open on the locked bench run; every own check passes (gate-level 36 of 36; reset arrival pairs 1.077 / 0.789 / 0.930 ns slow); 52.94 mW; IR 0.104 %
