@@ -64,19 +64,19 @@ Clocks
      - Requirement
    * - pll_full
      - PLL
-     - 7.142 ns
+     - 7.142 ns (6.4 ns in the 156.25 MHz grade)
      - runs whenever any reset is released; also the scan clock (40 ns)
    * - pll_half
      - PLL
-     - 14.284 ns
+     - 14.284 ns (12.8 ns in the grade)
      - same PLL as pll_full, rising with every other pll_full rise
    * - cdr_full
      - front-end CDR
-     - 7.142 ns
+     - 7.142 ns (6.4 ns in the 156.25 MHz grade)
      - toggles during and after rst_rx_n and rst_core_n, locked or not
    * - cdr_half
      - front-end CDR
-     - 14.284 ns
+     - 14.284 ns (12.8 ns in the grade)
      - as cdr_full; no phase relation to it is assumed
    * - hclk
      - system bus

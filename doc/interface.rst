@@ -27,13 +27,15 @@ Ports
      - 1
      -
      -
-     - core mux input, 7.142 ns; scan shift clock in test mode
+     - core mux input, 7.142 ns (6.4 ns in the 156.25 MHz grade); scan shift
+       clock in test mode
    * - pll_half
      - in
      - 1
      -
      -
-     - core mux input, 14.284 ns, rises with every other pll_full rise
+     - core mux input, 14.284 ns (12.8 ns in the grade), rises with every other
+       pll_full rise
    * - cdr_full, cdr_half
      - in
      - 1
@@ -239,7 +241,9 @@ Each budget is the part of the cycle used outside the block, counted from the
 mean clock arrival at the block's port registers. The minimum input and output
 delays are 0 ns, so the block holds its inputs and the neighbour its own with
 no outside delay. The inside column is what is left for the block at the slow
-corner after the 200 ps setup uncertainty.
+corner after the 200 ps setup uncertainty. In the 156.25 MHz grade it is
+0.742 ns less at full rate and 1.484 ns less at half rate for the core and
+receive clocks; the bus and scan rows stay as they are.
 
 .. list-table::
    :header-rows: 1
