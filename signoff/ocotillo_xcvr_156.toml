@@ -367,7 +367,7 @@ fails = "bench"
 [[fault]]
 name = "wander_candidate_three_steps_wrong"
 build = "make g156-src build/g156/unmended/rtl/cfg_cdc.v && sed -i 's/wire \\[25:0\\] three_steps = one_step | two_steps;/wire [25:0] three_steps = one_step | four_steps;/' build/g156/unmended/rtl/rx_slicer.v"
-command = "make rev3-src && g156/equal/run.sh build/rev3/src build/g156/unmended build/checks/g156_equal_fault"
+command = "make rev3-src build/g156/unmended/rtl/cfg_cdc.v && g156/equal/run.sh build/rev3/src build/g156/unmended build/checks/g156_equal_fault"
 says = "CHECK FAIL grade_equal: wander_loop not proved"
 
 [[fault]]

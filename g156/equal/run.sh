@@ -1,6 +1,8 @@
 #!/bin/sh
 # usage: run.sh REFERENCE GRADE OUT [NETLIST [MENDED]], with REFERENCE and GRADE the source copies of revision 3.0
 # and of the grade without its mends, NETLIST the grade's synthesized netlist, and MENDED the grade's sources
+[ -d "$1/rtl" ] || { echo "CHECK FAIL grade_equal: no revision 3.0 sources in $1"; exit 1; }
+[ -d "$2/rtl" ] || { echo "CHECK FAIL grade_equal: no grade sources in $2"; exit 1; }
 reference=$(cd "$1" && pwd)
 grade=$(cd "$2" && pwd)
 out=$3
