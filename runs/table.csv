@@ -58,3 +58,4 @@ g156-signoff-2,94b4a28,sign-off and own checks of the grade on layout 4 (working
 reach-1,c7cca31,reset arrival pairs of revision 3.0 on its rebuilt layout (working build),6,-,-,-,-,-,0.065,-,0.119,-,-,pairs 0.921 / 1.266 / 0.073 ns slow and 0.345 / 0.494 / 0.000 ns fast against 5.0 / 5.0 / 12 ns; reach to the outputs 4.046 ns as in signoff-11
 g156-layout-5,cbe82b0,routed layout of the grade with the mends of errata E9 to E13 (working build),6,34879,924489,1624.80 x 1016.82,56.0,65.5,0.120,0.000,0.098,377 edges over adjusted capacity,0,routed layout +0.027 setup / +0.010 hold (under the margin); one ECO round to +0.120 / +0.098; same flow and settings as layout 4
 g156-signoff-3,d717d9c,sign-off and own checks of the grade on layout 5 (working build),6,34871,679522,1624.80 x 1016.82,56.0,65.5,0.120,0.000,0.098,-,0,SIGNOFF OPEN: 28 of 28 planted faults caught after the gate-level check took clock gates into its reset rule (first run FAIL on faults 24 of 28); bench / coverage / mutants / gatesim open on the locked bench run; every own check passes (gate-level 36 of 36; reset arrival pairs 1.077 / 0.789 / 0.930 ns slow); 52.94 mW; IR 0.104 %
+g156-signoff-4,55d16d9,sign-off and own checks of the grade on layout 5 rebuilt from an empty build folder,6,34871,679522,1624.80 x 1016.82,56.0,65.5,0.120,0.000,0.098,-,0,SIGNOFF OPEN: 28 of 28 planted faults caught after the wander candidate fault's command built its own sources (a clean checkout of 8c9b37b failed that fault's clean run); bench / coverage / mutants / gatesim open on the locked bench run; every own check passes with the figures of g156-signoff-3 (abstract against release 1.1 after its views were built); 52.94 mW; IR 0.104 %
